@@ -1,0 +1,348 @@
+COLOMBO-ASD specification
+=========================
+
+The detector counts, for every protected host, how often each of four kinds of
+traffic enters and leaves the network, and flags a host whose incoming count is
+out of proportion to its outgoing count. Four independent count-min rows keep
+the counts. A front end classifies descriptors, takes the minimum over the rows
+and decides the flag. The block is one hard macro in ASAP7, clocked at 962 MHz
+(1.04 ns) in the base revision and at 1.00 GHz after a timing ECO.
+
+What you see at the ports and registers is given in the interface description
+(doc/interface.rst). This document gives the internal function, the pipeline,
+the partitions and their ports, the floorplan and the clocking.
+
+Levels
+------
+
+=========  ============  ===================================  ==============================  ===========
+Level      Module        Placed                               Memories                        Utilization
+=========  ============  ===================================  ==============================  ===========
+ROW        ``asd_row``   four times (``u_row0`` to ``u_row3``)  12 ``fakeregfile_128x64``        53%
+FE         ``asd_fe``    once (``u_fe``)                      none                            58%
+top        ``asd_top``   the macro                            the five partitions             not set
+=========  ============  ===================================  ==============================  ===========
+
+The sizing parameter is ``BUCKETS`` on ``asd_row`` (512, accepted 256 to 1,024
+in powers of two). Each array has ``BUCKETS/128`` banks of one macro each.
+
+Clocks ``clk_core`` (1.04 ns, 1.00 ns after the ECO) and ``clk_cfg`` (10 ns) are
+asynchronous to each other. Resets ``rst_core_n`` and ``rst_cfg_n`` are active
+low, one for each domain. The modes are ``func`` and ``shift``.
+
+Descriptor
+----------
+
+Each direction presents one descriptor a cycle: a valid bit and a 256-bit
+header.
+
+===========  ======  =======================================================
+Bits         Width   Field
+===========  ======  =======================================================
+[255:128]    128     host address (IPv6, or IPv4 in [159:128])
+[127:120]    8       IP protocol
+[119:112]    8       TCP flags
+[111:96]     16      source port
+[95:80]      16      destination port
+[79:64]      16      application flags
+[63:56]      8       tag
+[55:52]      4       IP version
+[51:0]       52      not read
+===========  ======  =======================================================
+
+Bits [127:64] form the 64-bit classification field. When the IP version is 4
+the host key is ``{80'h0, 16'hffff, header[159:128]}`` (the ::ffff:0:0/96
+mapping) and the upper 96 address bits are ignored. Any other version uses
+``header[255:128]`` as it is.
+
+Classification
+--------------
+
+Rule *r* (0 to 15) holds a 64-bit value, a 64-bit mask, a class (0 to 3), a
+direction (0 ingress, 1 egress) and an enable. A descriptor matches rule *r*
+when the rule is enabled, its direction is the descriptor's and
+``((field ^ value) & mask) == 0``. The lowest-numbered matching rule gives the
+class. A descriptor that matches no rule is unmatched: it is counted in the
+statistics, changes no bucket and, on the ingress side, returns a flag record
+with the flag at 0 and class 0.
+
+The match stage registers, for every rule, its match bit together with a copy
+of the rule's class. Class select in the next stage uses only these copies, so
+a rule applied between the two stages can never pair an old match with a new
+class.
+
+Hash
+----
+
+Each ROW maps the 128-bit host key to a bucket index with a multilinear hash
+over GF(2^16):
+
+.. math::
+
+   h = \sum_{i=0}^{7} k_i \cdot m_i \bmod p(x), \qquad p(x) = x^{16} + x^5 + x^3 + x^2 + 1
+
+where ``m_i = host[16*i+15 : 16*i]`` and ``k_i = secret[16*i+15 : 16*i]``, the
+products are carry-less and the sum is exclusive-or. The eight 31-bit products
+are summed before one reduction. The bucket index is ``h[8:0]`` for 512
+buckets (the low ``log2(BUCKETS)`` bits in general). Index bits [8:7] select
+the bank and bits [6:0] the macro address.
+
+Only bits [8:0] of *h* are needed, and they depend on product bits [8:0] and
+[30:16] alone, so product bits [15:9] are never built. Each of the 16
+multipliers in a ROW is a plain partial-product array (256 AND terms and an
+exclusive-or tree), which gives the least depth. Karatsuba-Ofman splitting
+would save AND terms at the cost of extra exclusive-or levels in front of the
+tree (Karatsuba-Ofman multiplier over GF(3^m), section on the multiplier
+structure), and the pruning above already removes the upper half of the
+middle product bits, so the array form is kept.
+
+Bucket word
+-----------
+
+A bucket is one 64-bit macro word.
+
+=========  =====  ===========================
+Bits       Width  Field
+=========  =====  ===========================
+[13:0]     14     count of class 0
+[27:14]    14     count of class 1
+[41:28]    14     count of class 2
+[55:42]    14     count of class 3
+[63:56]    8      epoch stamp of the last write
+=========  =====  ===========================
+
+Counts saturate at 16,383.
+
+Decay and age
+-------------
+
+A count that is read is shifted right by the number of epochs elapsed since
+its stamp, ``(epoch - stamp) mod 256``, and reads as zero when 14 or more
+epochs have elapsed.
+
+Beside each array a ROW keeps a 2-bit age for every bucket in flip-flops: one
+table for the ingress array and one for the egress arrays (both copies are
+always written together). A write sets the bucket's age to 0. Whenever bits
+[7:6] of the epoch in the ROW's key input register change, every age steps up
+by one, saturating at 2, except the ages of buckets written at that same edge,
+which become 0. A bucket of age 2 reads as all counts zero, whatever its macro
+word holds. A core reset and a secret apply set every age to 2 in one cycle.
+
+A bucket of age 0 or 1 was written less than 128 epochs ago, so its stamp
+cannot alias. A bucket of age 2 is at least 64 epochs old, and zero is its
+correct decayed value. The effect at the ports is therefore exactly that of an
+unbounded epoch counter: a count reads as its stored value shifted right by
+the true number of elapsed epochs, and as zero after 14 or more. The
+reference model works that way and holds no ages.
+
+Row update
+----------
+
+An ingress event reads its bucket in the ingress array, decays it to the
+event's epoch, increments its class count (saturating), writes the whole word
+back with the event's epoch as stamp, and sets the bucket's age to 0. An
+egress event does the same in egress copy A and writes the same word into
+copy B. The ingress event also reads copy B at its own index and returns the
+decayed egress count of its class.
+
+The ROW returns two estimates for every ingress event: the ingress count of
+its class after the increment, and the egress count of its class from
+copy B.
+
+Ordering. An event sees every earlier event of its own direction, including
+one in the previous cycle. An ingress event sees every egress event presented
+in an earlier cycle, and not the egress event presented in its own cycle.
+
+Bypass
+------
+
+The macros read before they write when both ports address one word at the
+same edge. An event that reads at edge *e* therefore misses the write of the
+event one cycle ahead (still in stage W1) and the write at edge *e* (now in
+stage W2). Each array compares its read index with W1 and W2, and takes the
+newest match, W1 before W2, before the macro word. The ingress lookup in copy B
+compares with the egress pipeline's W1 and W2 in the same way. A bypassed word
+has age 0 and is decayed to the reading event's epoch like any other.
+
+Pipeline
+--------
+
+Edge *n* ends cycle *n*. A descriptor presented in cycle *c* is sampled at
+edge *c*, which is stage 1 below.
+
+=======  =====  =========================================================
+Stage    Level  Work
+=======  =====  =========================================================
+1        FE     descriptor input register at the west or east edge
+2        FE     16 masked compares, match bits and class copies registered
+3        FE     class select, host extract, epoch and warming mask stamped,
+                key output registers under the ROW pins
+4        ROW    key input register
+5        ROW    hash: carry-less products summed in pairs
+6        ROW    hash: final sum and reduction, registered index drives the
+                macro read address, age read, bypass compare
+7        ROW    macro read edge. Read data, bank select, bypass, decay and
+                increment settle in this cycle
+8        ROW    new bucket word and estimates registered (W1), W1 drives the
+                macro write port
+9        ROW    macro write edge, W1 moves to W2, estimate output register
+10       FE     estimate input registers, one set for each ROW
+11       FE     minimum of each estimate over the rows not warming
+12       FE     threshold compare
+13       FE     flag output register and record to the top's queue
+=======  =====  =========================================================
+
+The flag of a descriptor presented in cycle *c* is on the flag return ports in
+cycle *c* + 13, so the flag latency is exactly 13 cycles, against the limit of
+18. The five spare cycles are not used.
+
+Estimates and flag
+------------------
+
+FE takes the minimum of the ingress estimates and, separately, of the egress
+estimates over the rows that are not warming. It flags when
+
+``(ingress_min << S) >= M * egress_min + OFFSET``
+
+where the 4-bit shift *S*, the 4-bit multiplier *M* and the 16-bit *OFFSET*
+are set for each class. The compare is done on 30 bits, unsigned, so nothing
+overflows. An unmatched ingress descriptor never flags.
+
+A flagged ingress event sends one 176-bit mitigation record to the top's
+queue in the cycle its flag is presented.
+
+=========  =====  ===================================================
+Bits       Width  Field
+=========  =====  ===================================================
+[175:48]   128    host key (IPv4-mapped for version 4)
+[47:40]    8      tag
+[39:32]    8      epoch of the event
+[31:18]    14     ingress estimate (minimum)
+[17:4]     14     egress estimate (minimum)
+[3:2]      2      class
+[1]        1      1 when the IP version was 4
+[0]        1      0
+=========  =====  ===================================================
+
+Epoch
+-----
+
+The epoch is an 8-bit count in the top. After a core reset it is 0 and the
+timer counts from the first accepting cycle. Epoch 0 lasts the reset period
+(1,024 cycles). At every step the epoch increments modulo 256 and the new
+epoch lasts the period then held in ``EPOCH_PERIOD``. A write to
+``EPOCH_PERIOD`` therefore changes the length of the epoch after the one in
+which it lands. An event's epoch is the epoch of the cycle in which its
+descriptor is presented.
+
+Secrets and warming
+-------------------
+
+A row's secret is written word by word into a staging register and applied in
+one clk_core cycle by a write to that row's apply register. Applying a secret
+sets every age of that row to 2. If some rule is enabled, the row then warms:
+FE leaves it out of both minimums for every event whose epoch is below
+*k* + 14, where *k* is the epoch in which the apply took effect. Only one row
+may warm at a time. An apply while any row warms is refused and sets the
+status bit ``SECRET_REFUSED``. While no rule is enabled (after a core reset, say)
+every apply takes effect without warming, so all four secrets can be loaded
+before traffic is counted. The reset value of every secret is zero, which maps
+every host to bucket 0 until a secret is applied.
+
+An event presented within 16 cycles of a secret apply may be hashed with
+either secret; everything else about it is exact.
+
+Partitions and their ports
+--------------------------
+
+Every crossing between partitions is register to register. All signals below
+are in the clk_core domain and are active high.
+
+``asd_row`` (placed four times):
+
+======================  =====  ====  ================================================
+Port                    Width  Dir   Function
+======================  =====  ====  ================================================
+``clk_core``            1      in    core clock
+``core_reset``          1      in    synchronous reset from the top, registered on entry
+``scan_en``             1      in    scan shift enable, clock-gate test enable
+``test_mode``           1      in    test mode (not read inside a ROW)
+``scan_in``             4      in    scan chain inputs
+``scan_out``            4      out   scan chain outputs (0 until scan is stitched)
+``key_epoch``           8      in    current epoch, every cycle
+``key_ig_valid``        1      in    matched ingress event
+``key_ig_class``        2      in    its class
+``key_ig_host``         128    in    its host key
+``key_eg_valid``        1      in    matched egress event
+``key_eg_class``        2      in    its class
+``key_eg_host``         128    in    its host key
+``est_ig_count``        14     out   ingress estimate of the ingress event
+``est_eg_count``        14     out   egress estimate (copy B) of the ingress event
+``cfg_stage_write``     1      in    write one word of the secret staging register
+``cfg_stage_word``      2      in    which word (bits 32w+31 to 32w)
+``cfg_wdata``           32     in    the word
+``cfg_apply``           1      in    apply the staged secret to this row
+======================  =====  ====  ================================================
+
+The key of stage 3 is registered at stage 4, and the estimates of an ingress
+event leave their output register at stage 9. The estimates are undefined for
+cycles without a valid ingress event.
+
+``asd_fe``:
+
+==========================  =====  ====  ============================================
+Port                        Width  Dir   Function
+==========================  =====  ====  ============================================
+``clk_core``                1      in    core clock
+``core_reset``              1      in    synchronous reset from the top
+``scan_en``                 1      in    scan shift enable
+``test_mode``               1      in    test mode (not read inside FE)
+``scan_in``                 6      in    scan chain inputs
+``scan_out``                6      out   scan chain outputs
+``ig_desc_valid``           1      in    macro port
+``ig_desc_header``          256    in    macro port
+``eg_desc_valid``           1      in    macro port
+``eg_desc_header``          256    in    macro port
+``fl_valid``                1      out   macro port
+``fl_flag``                 1      out   macro port
+``fl_class``                2      out   macro port
+``fl_tag``                  8      out   macro port
+``key0_*``, ``key1_*``      270    out   key sets for ROW0 and ROW2 (0), ROW1 and ROW3 (1),
+                                         the ROW key ports by name (``key0_epoch`` and so on)
+``est0_ig_count`` to ``est3_ig_count``  14  in  estimates of each ROW
+``est0_eg_count`` to ``est3_eg_count``  14  in  estimates of each ROW
+``epoch``                   8      in    current epoch from the top
+``row_warming``             4      in    rows left out of the minimums
+``rules_armed``             1      out   1 when some rule is enabled
+``cfg_write``               1      in    register write
+``cfg_addr``                8      in    word address inside FE's range (0x0100 to 0x01FF)
+``cfg_wdata``               32     in    write data
+``cfg_rdata``               32     out   read data for ``cfg_addr``, two cycles later
+``ev_ig_valid``             1      out   ingress descriptor at stage 3
+``ev_ig_matched``           1      out   it matched a rule
+``ev_ig_class``             2      out   its class
+``ev_eg_valid``             1      out   egress descriptor at stage 3
+``ev_eg_matched``           1      out   it matched a rule
+``ev_eg_class``             2      out   its class
+``rec_valid``               1      out   record for the queue (with ``fl_flag``)
+``rec_data``                176    out   the record
+==========================  =====  ====  ============================================
+
+The ``epoch`` and ``row_warming`` inputs hold the values of the current cycle,
+and FE samples them with the descriptors at stage 1. FE carries them with the
+event, stamps the epoch into the key at stage 3 and uses the warming mask at
+stage 11. The key buses carry the stamped epoch in every cycle, valid or not.
+
+``asd_top`` has the macro ports listed in the interface description and holds
+the register port and its crossing, the register block, the epoch timer, the
+warming control, the record queue and the statistics counters. Each clock
+domain has one reset synchroniser, whose two flip-flops are the only ones with
+an asynchronous reset, kept out of the scan chains and bypassed when
+``test_mode`` is 1. Each level registers ``core_reset`` once on entry before it
+fans out.
+
+Clock gates (the ASAP7 ``ICGx*`` cells behind the wrapper ``asd_clock_gate``)
+gate configuration registers, statistics counters and pipeline registers that
+hold only valid data. Their test enable is ``scan_en`` and each is forced open
+while ``core_reset`` is 1, so that gated registers are reset too. SRAMs sit
+behind ``asd_sram_128x64`` and synchronisers behind ``asd_sync``.
