@@ -346,3 +346,110 @@ gate configuration registers, statistics counters and pipeline registers that
 hold only valid data. Their test enable is ``scan_en`` and each is forced open
 while ``core_reset`` is 1, so that gated registers are reset too. SRAMs sit
 behind ``asd_sram_128x64`` and synchronisers behind ``asd_sync``.
+
+Floorplan
+---------
+
+The die is 320 by 200 um (1.6:1). FE is a spine about 310 by 20 um across the
+full width at mid-height, so that ingress descriptors enter its west end and
+egress descriptors its east end with no top-level logic in between. ROW0 and
+ROW1 sit above it, ROW2 and ROW3 below it, mirrored about the x axis so that
+every ROW's FE-facing pins face FE. The channels between FE and the ROWs are
+plain and about 8 um wide (at most 12 um). The top's own logic sits in two
+regions of about 14 by 78 um: between ROW0 and ROW1 (register port, record
+queue, north pins) and between ROW2 and ROW3 (statistics, epoch timer).
+
+============================  ========================  ====================================
+Dimension                     Figure                    Derivation
+============================  ========================  ====================================
+die width                     320 um                    2 x 148 (ROW) + 14 (region) + 2 x 5
+die height                    200 um                    2 x 78 (ROW) + 20 (FE) + 2 x 8 + 2 x 4
+ROW                           about 148 x 78 um         six macro columns (50.2 um) and three
+                                                        32 um channels, two macros high
+                                                        (67.2 um) plus the rows above and below
+FE                            about 310 x 20 um         synthesised area at 58%
+============================  ========================  ====================================
+
+A ROW's 12 macros stand in six columns of two. Each pair of columns faces one
+logic channel of about 32 um, with the macro pins on the facing edges (MY on
+the west side of a channel, R0 on the east side). From west to east the
+channels hold the ingress array with its update logic, egress copy B with the
+ingress lookup, and egress copy A with the egress update. The ingress age
+table sits in the ingress channel and the egress age table in the egress
+channel. The write port of copy B and the bypass into the ingress lookup cross
+the two back-to-back macro columns on M6, the only horizontal layer above the
+macros' M1 to M4 obstruction. A ROW's pins lie on its FE-facing edge under the
+channel that uses them, and FE's pins lie directly opposite, so the top's nets
+are straight M5 wires across the channel.
+
+FE registers every crossing on its own side. The key register set for ROW0
+and ROW2 sits under their pins in the west half, and the set for ROW1 and ROW3
+in the east half. The descriptor and flag pins take FE's west or east edge and
+spill onto its north and south edges within about 30 um of each end, because
+one 20 um edge has too few M4 and M6 tracks for 269 pins at a two-track
+spacing. FE's M6 straps are kept sparse, because its horizontal buses (about
+390 wires across a cut near each end) need M4 and M6.
+
+Layers: partitions use M1 to M6 for signals, the top M1 to M7, and M8 and M9
+carry power only.
+
+Clocks
+------
+
+``clk_core`` enters at the north centre. The top's tree is a balanced H-tree to
+the five partition clock pins (each at the centre of the partition's FE-facing
+edge, FE's at the centre of its north edge) and to the top's own registers.
+The insertion delay from the macro pin to every register and SRAM clock pin
+is at most 595 ps at every corner, and all these sinks lie within 100 ps of
+each other. The sinks are kept near the upper end of that window, because the
+neighbouring pipelines balance their trees to 595 ps.
+
+==================================  =============  =========================================
+Item                                Budget at SS   Note
+==================================  =============  =========================================
+top tree to a partition clock pin   about 200 ps   H-tree, padded to FE's longer trunk
+tree inside a partition             about 340 ps   every partition padded to the same figure
+SRAM clock pin lead                 25 to 30 ps    own branch, for the read path and the
+                                                   macros' 50 ps input hold
+register skew inside a partition    at most 35 ps
+skew between partitions             at most 15 ps  the top's own registers inside the window
+==================================  =============  =========================================
+
+The SRAM lead shrinks to about half at the fast corner, so the SRAM inputs
+still get hold buffers there. Sign-off's skew figures leave out SRAM pins and
+the partitions' registers, so the project's own flat script measures insertion
+and skew at every corner. ``clk_cfg`` has its own small tree in the north
+region.
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets, 10% on the typical-only SRAM views, 3% setup uncertainty and
+8 ps hold uncertainty.
+
+=====================================  =========  =========  ================
+Path segment                           Share      1.04 ns    1.00 ns
+=====================================  =========  =========  ================
+launching partition (clock to pin)     35%        364 ps     350 ps
+top-level wire                         30%        312 ps     300 ps
+capturing partition (pin to setup)     35%        364 ps     350 ps
+=====================================  =========  =========  ================
+
+A partition therefore sees an input delay and an output delay of 65% of the
+period on every port. The macro ports use the budgets of the interface
+description, counted from the mean clock arrival at the macro's own
+registers.
+
+The hardest paths are the ROW read-modify-write (about 240 ps of macro delay
+with its derate, then bypass, decay, increment and saturation), the hash and
+FE's spine. SLVT cells are used only where a report shows a path that needs
+them, and stay under 28% of the cells at every level.
+
+Power
+-----
+
+Partitions use M1 and M2 rails, M5 and M6 straps, and supply pins on M6. The
+top uses M7 straps over the partitions and M8 and M9 for power only. The
+static drop limit of 3% for each rail is shared as 1% inside a partition and
+2% in the top, with 1.5 mW for each SRAM macro.

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later from a second reading of the plan. Each row gives the case
+that failed, its severity, the fix now in the specification, and the test or
+run that shows it closed. Test names are runs of the top-level testbench
+(``+test=NAME``). Runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A saturated host is followed by a line-rate flood of another bucket
+       for 256 epochs, so no idle-slot sweep runs. The 8-bit stamp then
+       aliases and the host's old count of 16,383 reads as current.
+     - high
+     - A 2-bit age for every bucket in flip-flops, set to 0 on write,
+       stepped every 64 epochs, and age 2 reads as zero (specification,
+       section Decay and age). No sweep and no clear after reset.
+     - ``alias``
+   * - O2
+     - After one row is re-keyed its buckets hold only recent traffic, so
+       its egress estimate of a balanced host is far below the other rows'
+       and the minimum flags the host.
+     - medium
+     - Applying a secret makes the row warm for 14 epochs and FE leaves it
+       out of both minimums. One row warms at a time.
+     - ``rekey``
+   * - L1
+     - ASAP7 scan flops have no reset pin and the configuration registers'
+       clock gates stay shut during reset, so rules, thresholds and the
+       epoch period come out of reset random.
+     - high
+     - Synchronous resets inside, one synchroniser for each domain, clock
+       gates forced open during reset, a reset value for every field, and
+       minimum reset lengths with first accepting cycles in the interface
+       description.
+     - ``core_reset``, ``cfg_reset``, ``resets``, gate-level runs from random
+       and all-ones starts, four-state run (not built yet)
+   * - L2
+     - A rule rewritten word by word is live while half written and
+       classifies about 40 descriptors with a mixed value and mask.
+     - medium
+     - Rules, thresholds and secrets are staged and applied in one clk_core
+       cycle by their control word. A threshold is one word.
+     - ``rules``
+   * - L3
+     - A core reset alone disables every rule and nothing tells software.
+     - medium
+     - ``STATUS.CORE_RESET`` is set by every core reset and cleared by
+       writing 1. Rules and thresholds can be read back.
+     - ``core_reset``
+   * - B1
+     - FE at 310 by 13 um cannot hold about 4,980 flip-flops and its logic
+       at 58%.
+     - high
+     - FE is about 20 um tall, its height set from its synthesised area at
+       58%, and the FE-to-ROW channels narrow to about 8 um.
+     - FE synthesis and placement run (``runs/``)
+   * - B2
+     - FE's 20 um ends have too few M4 and M6 tracks for 269 pins and about
+       390 horizontal wires near each end.
+     - high
+     - Descriptor and flag pins spill onto FE's north and south edges within
+       30 um of each end, and FE's M6 straps are sparse.
+     - FE global route with no overflow (not run yet)
+   * - B3
+     - Registers at 500 to 580 ps and SRAM clock pins 40 to 60 ps earlier
+       spread over 140 ps against the 100 ps skew limit.
+     - medium
+     - A written skew budget at SS: SRAM lead of 25 to 30 ps, at most 35 ps
+       inside a partition, at most 15 ps between partitions.
+     - flat insertion and skew at SS, TT and FF after the clock trees (not
+       run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset only one row may warm, so the four secrets take
+       42 epochs to load and the rows hash with zero secrets meanwhile.
+     - medium
+     - While no rule is enabled every secret apply takes effect without
+       warming. Later an apply while a row warms is refused and sets
+       ``STATUS.SECRET_REFUSED``.
+     - ``rekey``
+   * - S2
+     - Port budgets count from the macro's own mean clock arrival, but the
+       neighbouring pipelines capture at 595 ps, so a flag launched from an
+       early register can race the next capture.
+     - medium
+     - The ``ig_*``, ``eg_*`` and ``fl_*`` ports are also constrained against a
+       virtual clock arriving at 595 ps, beside the mean-based budgets.
+     - top sign-off timing (not run yet)
+   * - S3
+     - A core reset between staging and the control word clears the staging
+       register, and the control write then makes a zero entry live.
+     - high
+     - While ``STATUS.CORE_RESET`` is 1 every apply write is acknowledged and
+       changes nothing, so you must clear the bit and stage again.
+     - ``core_reset``
+   * - S4
+     - A rule applied between the match stage and class select pairs the
+       old match with the new class.
+     - medium
+     - The match stage registers each rule's class together with its match
+       bit, and class select reads only these copies.
+     - ``rules``
