@@ -79,8 +79,8 @@ acknowledge. The port answers with ``rp_ack`` at 1 for exactly one cycle, and
 completes at the edge at which ``rp_req`` and ``rp_ack`` are both 1. If
 ``rp_req`` is still 1 in the next cycle it starts a new transfer. A transfer
 takes at most 8 ``clk_cfg`` cycles from the edge that samples ``rp_req`` to
-``rp_ack``, and the port can be busy for up to 4 more cycles before it
-samples the next request. Every
+``rp_ack`` outside a core reset, and the port can be busy for up to 4 more
+cycles before it samples the next request. Every
 register sits in the clk_core domain, and each access acts in one clk_core
 cycle between the request and the acknowledge.
 
@@ -94,7 +94,7 @@ Registers
 Address        Name                     Access  Reset         Function
 =============  =======================  ======  ============  ==========================================
 0x0000         ``STATUS``               see     0x0000_0001   status bits, below
-0x0001         ``EPOCH_PERIOD``         RW      0x0000_0400   epoch length in clk_core cycles, at least 16
+0x0001         ``EPOCH_PERIOD``         RW      0x0000_0400   epoch length in clk_core cycles (32 bits)
 0x0002         ``EPOCH``                RO      0             current epoch in [7:0]
 0x0010+c       ``INGRESS_EVENTS[c]``    RC      0             matched ingress descriptors of class c
 0x0014+c       ``EGRESS_EVENTS[c]``     RC      0             matched egress descriptors of class c
@@ -151,7 +151,7 @@ reset you clear ``CORE_RESET`` first and then stage every entry again from its
 first word.
 
 A ``SECRET_APPLY`` write while no rule is enabled takes effect at once and the
-row does not warm. Once a rule is enabled, an apply makes the row warm for 14
+row does not warm, even while another row still warms. Once a rule is enabled, an apply makes the row warm for 14
 epochs (specification, section Secrets and warming), and an apply while any
 row warms is refused and sets ``SECRET_REFUSED``.
 
@@ -175,8 +175,8 @@ Let edge *R* be the first rising edge of ``clk_core`` at least 50 ps after
 ``rst_core_n`` rises. A descriptor presented in the cycle that ends at edge
 *R* + 3 is the first that is accepted, and this cycle is the first cycle of
 epoch 0. Earlier descriptors are ignored. ``fl_valid`` and ``mr_valid`` are 0
-from the assertion of ``rst_core_n`` until records of accepted descriptors
-arrive.
+from the second rising edge of ``clk_core`` after ``rst_core_n`` falls until
+records of accepted descriptors arrive.
 
 Let edge *Q* be the first rising edge of ``clk_cfg`` at least 200 ps after
 ``rst_cfg_n`` rises. ``rp_req`` is first sampled at edge *Q* + 2. ``rp_ack`` is 0
@@ -187,11 +187,15 @@ A reset of one domain alone:
 * ``rst_cfg_n`` during a transfer drops it. No acknowledge is given. A write
   may or may not have acted in the clk_core domain. The core keeps running and
   every register keeps its value.
-* ``rst_core_n`` during a transfer holds the transfer until the core leaves
-  reset. The access then acts on the reset state and is acknowledged. A write
-  that applies an entry is ignored, because ``CORE_RESET`` is then 1.
-* While ``rst_core_n`` is low no descriptor is accepted and no transfer is
-  acknowledged.
+* ``rst_core_n`` during a transfer holds the transfer until the core has left
+  reset and run 32 more clk_core cycles, which lets an acknowledge from before
+  the reset clear out of the clk_cfg side. The access then acts on the reset
+  state and is acknowledged. A write that applies an entry is ignored, because
+  ``CORE_RESET`` is then 1.
+* While ``rst_core_n`` is low no descriptor is accepted and no transfer
+  starts to act. An acknowledge already on its way can still arrive in the
+  first two clk_cfg cycles of a core reset, for an access that acted before
+  it.
 
 Where requests meet
 -------------------

@@ -242,7 +242,8 @@ A row's secret is written word by word into a staging register and applied in
 one clk_core cycle by a write to that row's apply register. Applying a secret
 sets every age of that row to 2. If some rule is enabled, the row then warms:
 FE leaves it out of both minimums for every event whose epoch is below
-*k* + 14, where *k* is the epoch in which the apply took effect. Only one row
+*k* + 14, where *k* is the epoch of the cycle after the apply acts (an
+epoch step at the edge of the apply is not counted). Only one row
 may warm at a time. An apply while any row warms is refused and sets the
 status bit ``SECRET_REFUSED``. While no rule is enabled (after a core reset, say)
 every apply takes effect without warming, so all four secrets can be loaded
