@@ -187,15 +187,19 @@ A reset of one domain alone:
 * ``rst_cfg_n`` during a transfer drops it. No acknowledge is given. A write
   may or may not have acted in the clk_core domain. The core keeps running and
   every register keeps its value.
-* ``rst_core_n`` during a transfer holds the transfer until the core has left
-  reset and run 32 more clk_core cycles, which lets an acknowledge from before
-  the reset clear out of the clk_cfg side. The access then acts on the reset
-  state and is acknowledged. A write that applies an entry is ignored, because
-  ``CORE_RESET`` is then 1.
+* ``rst_core_n`` during a transfer has one of two outcomes, depending on
+  where in the transfer it lands. If the access has already acted in the
+  clk_core domain, the transfer completes with that access: a read returns
+  the value from before the reset, and the acknowledge can arrive while
+  ``rst_core_n`` is low or just after. Otherwise the transfer is held until
+  the core has left reset and run 32 more clk_core cycles (which lets any
+  acknowledge from before the reset clear the clk_cfg side), and the access
+  then acts on the reset state. A write that applies an entry is then
+  ignored, because ``CORE_RESET`` is 1. You cannot tell the two apart from
+  the port, so after a core reset you read ``STATUS`` and load the
+  configuration again.
 * While ``rst_core_n`` is low no descriptor is accepted and no transfer
-  starts to act. An acknowledge already on its way can still arrive in the
-  first two clk_cfg cycles of a core reset, for an access that acted before
-  it.
+  starts to act.
 
 Where requests meet
 -------------------

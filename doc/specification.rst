@@ -145,7 +145,7 @@ egress event does the same in egress copy A and writes the same word into
 copy B. The ingress event also reads copy B at its own index and returns the
 decayed egress count of its class.
 
-The ROW returns two estimates for every ingress event: the ingress count of
+The ROW returns two estimates for every matched ingress event: the ingress count of
 its class after the increment, and the egress count of its class from
 copy B.
 
@@ -186,9 +186,12 @@ Stage    Level  Work
 8        ROW    new bucket word and estimates registered (W1), W1 drives the
                 macro write port
 9        ROW    macro write edge, W1 moves to W2, estimate output register
-10       FE     estimate input registers, one set for each ROW
-11       FE     minimum of each estimate over the rows not warming
-12       FE     threshold compare
+10       FE     estimate input registers, one set for each ROW, and the
+                event's class thresholds selected
+11       FE     minimum of each estimate over the rows not warming, with
+                ``M * egress + OFFSET`` formed for every row and the one of
+                the minimum egress row kept
+12       FE     shift and threshold compare
 13       FE     flag output register and record to the top's queue
 =======  =====  =========================================================
 
@@ -205,7 +208,10 @@ estimates over the rows that are not warming. It flags when
 ``(ingress_min << S) >= M * egress_min + OFFSET``
 
 where the 4-bit shift *S*, the 4-bit multiplier *M* and the 16-bit *OFFSET*
-are set for each class. The compare is done on 30 bits, unsigned, so nothing
+are set for each class. Because ``M * e + OFFSET`` never falls as *e* grows,
+taking it at the row of the minimum egress estimate equals forming it from the
+minimum. If no row is eligible both minimums read 0, which the one-row
+warming rule never allows in use. The compare is done on 30 bits, unsigned, so nothing
 overflows. An unmatched ingress descriptor never flags.
 
 A flagged ingress event sends one 176-bit mitigation record to the top's
