@@ -23,3 +23,49 @@ reason = "scan flops are swapped in and chains stitched after placement"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Partition ports: 35% launch, 30% top wire, 35% capture
+[[timing.port]]
+name = "key_*"
+modes = ["func"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = "core_reset"
+modes = ["func"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = "est_*"
+modes = ["func"]
+output_pct = [0.0, 65.0]
+
+# Scan ports are idle in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Tester budget in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]

@@ -36,3 +36,54 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Scan ports are idle in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Tester budget in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Neighbouring pipelines' edge, a virtual clock
+[[timing.clock]]
+name = "clk_pipe"
+modes = ["func"]
+period_ns = 1.04
+uncertainty_ns = [0.008, 0.0312]
+
+# Resets, one synchroniser for each domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous assert and synchronous release in u_core_reset_sync and u_cfg_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, and the tester holds both resets steady while it shifts"
+
+# Register port, four-phase handshake between clk_cfg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request", "u_regs.acknowledge"]
+reason = "request and acknowledge levels of the register port, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.held_write", "u_regport.held_addr", "u_regport.held_wdata", "u_regs.acknowledge_rdata"]
+reason = "held stable while the synchronised request or acknowledge that qualifies them is 1"
