@@ -87,10 +87,11 @@ are summed before one reduction. The bucket index is ``h[8:0]`` for 512
 buckets (the low ``log2(BUCKETS)`` bits in general). Index bits [8:7] select
 the bank and bits [6:0] the macro address.
 
-Only bits [8:0] of *h* are needed, and they depend on product bits [8:0] and
-[30:16] alone, so product bits [15:9] are never built. Each of the 16
-multipliers in a ROW is a plain partial-product array (256 AND terms and an
-exclusive-or tree), which gives the least depth. Karatsuba-Ofman splitting
+Only the index bits of *h* are needed, and they depend on the same product
+bits and on bits [30:16] alone, so product bits [15:9] are never built at 512
+buckets. Each of the 16 multipliers in a ROW is then a plain partial-product
+array of 165 AND terms with one exclusive-or tree for each bit, which gives
+the least depth. Karatsuba-Ofman splitting
 would save AND terms at the cost of extra exclusive-or levels in front of the
 tree (Karatsuba-Ofman multiplier over GF(3^m), section on the multiplier
 structure), and the pruning above already removes the upper half of the
@@ -122,13 +123,14 @@ epochs have elapsed.
 
 Beside each array a ROW keeps a 2-bit age for every bucket in flip-flops: one
 table for the ingress array and one for the egress arrays (both copies are
-always written together). A write sets the bucket's age to 0. Whenever bits
-[7:6] of the epoch in the ROW's key input register change, every age steps up
-by one, saturating at 2, except the ages of buckets written at that same edge,
-which become 0. A bucket of age 2 reads as all counts zero, whatever its macro
+always written together). A write sets the bucket's age to 0. One edge after
+bits [7:6] of the epoch in the ROW's key input register change, every age
+steps up by one, saturating at 2, except the ages of buckets written at that
+same edge, which become 0. The step is registered once so that its fanout of
+2,048 flip-flops starts from a register. A bucket of age 2 reads as all counts zero, whatever its macro
 word holds. A core reset and a secret apply set every age to 2 in one cycle.
 
-A bucket of age 0 or 1 was written less than 128 epochs ago, so its stamp
+A bucket of age 0 or 1 was written less than 129 epochs ago, so its stamp
 cannot alias. A bucket of age 2 is at least 64 epochs old, and zero is its
 correct decayed value. The effect at the ports is therefore exactly that of an
 unbounded epoch counter: a count reads as its stored value shifted right by
@@ -179,8 +181,9 @@ Stage    Level  Work
                 key output registers under the ROW pins
 4        ROW    key input register
 5        ROW    hash: carry-less products summed in pairs
-6        ROW    hash: final sum and reduction, registered index drives the
-                macro read address, age read, bypass compare
+6        ROW    hash: final sum and reduction, index registered. In the next
+                cycle the index drives the macro read address, and the age
+                read and bypass compares are registered at edge 7
 7        ROW    macro read edge. Read data, bank select, bypass, decay and
                 increment settle in this cycle
 8        ROW    new bucket word and estimates registered (W1), W1 drives the

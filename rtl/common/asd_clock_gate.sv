@@ -8,7 +8,7 @@ module asd_clock_gate (
   output logic gated_clk
 );
 
-  // Open the gate while the domain is in reset, so gated registers take their reset value
+  // Open the gate while the domain is in reset, so gated registers take their reset value.
   ICGx2_ASAP7_75t_L u_cell (
     .CLK  (clk),
     .ENA  (enable | force_open),

@@ -6,7 +6,7 @@ module asd_row_array #(
   input  logic                            clk,
   input  logic                            read_valid,
   input  logic [$clog2(BUCKETS)-1:0]      read_index,
-  output logic [BUCKETS / 2 - 1:0]         bank_data,
+  output logic [BUCKETS / 2 - 1:0]        bank_data,
   input  logic                            write_valid,
   input  logic [$clog2(BUCKETS)-1:0]      write_index,
   input  logic [63:0]                     write_word

@@ -11,7 +11,7 @@ module asd_row_read #(
   input  logic [7:0]                      read_epoch,
   input  logic [$clog2(BUCKETS)-1:0]      read_index,
   input  logic [BUCKETS-1:0]              expired,
-  input  logic [BUCKETS / 2 - 1:0]         bank_data,
+  input  logic [BUCKETS / 2 - 1:0]        bank_data,
   input  logic                            pending_valid,
   input  logic [$clog2(BUCKETS)-1:0]      pending_index,
   input  logic                            w1_valid,

@@ -11,7 +11,7 @@ module asd_row_update #(
   input  logic [7:0]                      read_epoch,
   input  logic [$clog2(BUCKETS)-1:0]      read_index,
   input  logic [BUCKETS-1:0]              expired,
-  input  logic [BUCKETS / 2 - 1:0]         bank_data,
+  input  logic [BUCKETS / 2 - 1:0]        bank_data,
   output logic                            event_valid,
   output logic [$clog2(BUCKETS)-1:0]      event_index,
   output logic                            w1_valid,
@@ -70,8 +70,9 @@ module asd_row_update #(
   end
 
   // Count the event, saturating
-  assign counted = decayed[14 * event_class +: 14];
-  assign incremented = (counted == 14'h3FFF) ? counted : counted + 14'd1;
+  // The class count is taken from the raw word and the expiry is applied after the increment, so the stamp compare runs beside the shift and the adder rather than in front of them.
+  assign counted = word[14 * event_class +: 14] >> elapsed[3:0];
+  assign incremented = !live ? 14'd1 : (counted == 14'h3FFF) ? counted : counted + 14'd1;
 
   for (genvar class_index = 0; class_index < 4; class_index++) begin : g_count
     assign count_next[14 * class_index +: 14] = (event_class == 2'(class_index)) ? incremented : decayed[14 * class_index +: 14];
