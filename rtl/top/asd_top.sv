@@ -34,9 +34,9 @@ module asd_top (
     input  logic         scan_en,
     input  logic         test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [23:0]  scan_in,
+    input  logic [25:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [23:0]  scan_out
+    output logic [25:0]  scan_out
 );
 
     // Resets
@@ -370,6 +370,6 @@ module asd_top (
     );
 
     // Tie the top's own chains until scan is stitched
-    assign scan_out[23:22] = 2'b00;
+    assign scan_out[25:22] = 4'b0000;
 
 endmodule
