@@ -1,0 +1,176 @@
+# COLOMBO-ASD implementation flow
+
+LEVEL ?= asd_row
+LEVELS := asd_row asd_fe asd_top
+BUILD := build/$(LEVEL)
+LOGS := $(BUILD)/logs
+
+include flow/config/common.mk
+include flow/config/platform.mk
+include flow/config/$(LEVEL).mk
+
+SDC_FUNC := constraints/$(LEVEL).func.sdc
+SDC_SHIFT := constraints/$(LEVEL).shift.sdc
+
+# Settings that the scripts read
+export LEVEL TOP RTL_FILES PARAMS BLACKBOXES CELL_ESTIMATE
+export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO MIN_BUFFER DONT_USE
+export TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF SS_LIBS TT_LIBS FF_LIBS SET_RC_TCL TRACKS_TCL TAP_CELL SITE
+export UTILIZATION CORE_HEIGHT CORE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_X MACRO_HALO_Y PDN_TCL M5_STRAP_PITCH M6_STRAP_PITCH SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_CLOCKS PLACE_DENSITY PLACE_ROUTABILITY ROUTING_LAYERS CLOCK_LAYERS PICTURE_RESOLUTION SETUP_MARGIN HOLD_MARGIN
+export THREADS SDC_FUNC SDC_SHIFT
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: all synth floorplan place gplace route-check report picture abstract ci-flow ci-checks synth-all place-all clean-level FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Run one stage and record its wall time
+# $(1) stage, $(2) command
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "flow: $(LEVEL) $(1) started"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; echo "flow: $(LEVEL) $(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds" >> $(LOGS)/times.txt; \
+	echo "flow: $(LEVEL) $(1) done in $$seconds s"
+endef
+
+openroad_stage = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/$(1).tcl
+python_stage = $(OPENROAD) -python -exit flow/$(1).py
+
+# Stamp a stage's inputs by content
+# A stage reruns when a file or setting that it reads changes, never for a newer date alone.
+# $(1) settings that the stage reads; the prerequisites are its files
+stamp = $(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^) --settings "$(LEVEL) $(1)"
+
+# Synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.inputs: flow/synth.tcl $(RTL_FILES) FORCE
+	@$(call stamp,$(TOP) $(RTL_FILES) $(PARAMS) $(BLACKBOXES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(DONT_USE) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(TIE_HI) $(TIE_LO) $(MIN_BUFFER))
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(call run_stage,1_synth,OUT_DIR=$(BUILD) FLOP_LIB="$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" MAP_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(SYNTH_MACRO_LIBS)" $(YOSYS) -c flow/synth.tcl)
+	@grep "^synth: .* cells (estimate" $(LOGS)/1_synth.log
+
+# Floorplan, macros, pins, taps and grid
+floorplan: $(BUILD)/2_6_pdn.odb
+
+$(BUILD)/2_1_floorplan.inputs: $(BUILD)/synth.v flow/floorplan.tcl flow/setup.tcl $(FLOORPLAN_INPUTS) FORCE
+	@$(call stamp,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(UTILIZATION) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(SITE) $(TRACKS_TCL))
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.inputs
+	$(call run_stage,2_1_floorplan,IN_NETLIST=$(BUILD)/synth.v OUT_DB=$@ $(call openroad_stage,floorplan))
+
+$(BUILD)/2_2_scan.inputs: $(BUILD)/2_1_floorplan.odb flow/scan_swap.py FORCE
+	@$(call stamp,)
+$(BUILD)/2_2_scan.odb: $(BUILD)/2_2_scan.inputs
+	$(call run_stage,2_2_scan,IN_DB=$(BUILD)/2_1_floorplan.odb OUT_DB=$@ $(call python_stage,scan_swap))
+
+$(BUILD)/2_3_macros.inputs: $(BUILD)/2_2_scan.odb flow/macros.py flow/plan.py $(MACRO_INPUTS) FORCE
+	@$(call stamp,$(MACRO_SETTINGS))
+$(BUILD)/2_3_macros.odb: $(BUILD)/2_3_macros.inputs
+	$(call run_stage,2_3_macros,IN_DB=$(BUILD)/2_2_scan.odb OUT_DB=$@ $(call python_stage,macros))
+
+$(BUILD)/2_4_pins.inputs: $(BUILD)/2_3_macros.odb flow/pins.py flow/plan.py $(PIN_INPUTS) FORCE
+	@$(call stamp,$(PIN_SETTINGS))
+$(BUILD)/2_4_pins.odb: $(BUILD)/2_4_pins.inputs
+	$(call run_stage,2_4_pins,IN_DB=$(BUILD)/2_3_macros.odb OUT_DB=$@ PIN_FILE=$(BUILD)/pins.json ROW_PIN_FILE=$(ROW_PIN_FILE) $(call python_stage,pins))
+
+$(BUILD)/2_5_taps.inputs: $(BUILD)/2_4_pins.odb flow/taps.tcl flow/setup.tcl FORCE
+	@$(call stamp,$(TAP_CELL) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(CORE_HEIGHT))
+$(BUILD)/2_5_taps.odb: $(BUILD)/2_5_taps.inputs
+	$(call run_stage,2_5_taps,IN_DB=$(BUILD)/2_4_pins.odb OUT_DB=$@ $(call openroad_stage,taps))
+
+$(BUILD)/2_6_pdn.inputs: $(BUILD)/2_5_taps.odb flow/pdn.tcl $(PDN_TCL) flow/setup.tcl FORCE
+	@$(call stamp,$(PDN_TCL) $(M5_STRAP_PITCH) $(M6_STRAP_PITCH))
+$(BUILD)/2_6_pdn.odb: $(BUILD)/2_6_pdn.inputs
+	$(call run_stage,2_6_pdn,IN_DB=$(BUILD)/2_5_taps.odb OUT_DB=$@ $(call openroad_stage,pdn))
+
+# Placement
+gplace: $(BUILD)/3_2_stitch.odb
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/3_1_gplace.inputs: $(BUILD)/2_6_pdn.odb flow/global_place.tcl flow/setup.tcl $(SDC_FUNC) FORCE
+	@$(call stamp,$(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(DONT_USE) $(SET_RC_TCL))
+$(BUILD)/3_1_gplace.odb: $(BUILD)/3_1_gplace.inputs
+	$(call run_stage,3_1_gplace,IN_DB=$(BUILD)/2_6_pdn.odb OUT_DB=$@ $(call openroad_stage,global_place))
+
+$(BUILD)/3_2_stitch.inputs: $(BUILD)/3_1_gplace.odb flow/scan_stitch.py FORCE
+	@$(call stamp,$(SCAN_CHAINS) $(SCAN_FIRST_CHAIN) $(SCAN_CLOCKS))
+$(BUILD)/3_2_stitch.odb: $(BUILD)/3_2_stitch.inputs
+	$(call run_stage,3_2_stitch,IN_DB=$(BUILD)/3_1_gplace.odb OUT_DB=$@ CHAIN_FILE=$(BUILD)/scan_chains.json $(call python_stage,scan_stitch))
+
+$(BUILD)/3_3_repair.inputs: $(BUILD)/3_2_stitch.odb flow/repair.tcl flow/setup.tcl $(SDC_FUNC) FORCE
+	@$(call stamp,$(ROUTING_LAYERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(BUILD)/3_3_repair.odb: $(BUILD)/3_3_repair.inputs
+	$(call run_stage,3_3_repair,IN_DB=$(BUILD)/3_2_stitch.odb OUT_DB=$@ $(call openroad_stage,repair))
+
+$(BUILD)/3_place.inputs: $(BUILD)/3_3_repair.odb flow/detail_place.tcl flow/setup.tcl $(SDC_FUNC) FORCE
+	@$(call stamp,)
+$(BUILD)/3_place.odb: $(BUILD)/3_place.inputs
+	$(call run_stage,3_4_dplace,IN_DB=$(BUILD)/3_3_repair.odb OUT_DB=$@ $(call openroad_stage,detail_place))
+
+# Reports and pictures of the placed level
+report: $(BUILD)/place_report.txt
+
+$(BUILD)/place_report.inputs: $(BUILD)/3_place.odb flow/report.tcl flow/setup.tcl $(SDC_FUNC) FORCE
+	@$(call stamp,$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
+$(BUILD)/place_report.txt: $(BUILD)/place_report.inputs
+	$(call run_stage,3_5_report,IN_DB=$(BUILD)/3_place.odb REPORT=$@ $(call openroad_stage,report))
+	@cat $@
+
+picture: $(BUILD)/3_place.png
+
+$(BUILD)/3_place_png.inputs: $(BUILD)/3_place.odb flow/picture.tcl FORCE
+	@$(call stamp,$(PICTURE_RESOLUTION))
+$(BUILD)/3_place.png: $(BUILD)/3_place_png.inputs
+	$(call run_stage,3_6_picture,IN_DB=$(BUILD)/3_place.odb OUT_PNG=$@ $(call openroad_stage,picture))
+
+# Global route of the placed level, for congestion
+route-check: $(BUILD)/groute_report.txt
+
+$(BUILD)/groute_report.inputs: $(BUILD)/3_place.odb flow/global_route.tcl flow/setup.tcl FORCE
+	@$(call stamp,$(ROUTING_LAYERS) $(CLOCK_LAYERS) $(PICTURE_RESOLUTION))
+$(BUILD)/groute_report.txt: $(BUILD)/groute_report.inputs
+	$(call run_stage,4_groute,IN_DB=$(BUILD)/3_place.odb REPORT=$@ CONGESTION_PNG=$(BUILD)/congestion.png $(call openroad_stage,global_route))
+	@cat $@
+
+# Abstract and timing views for the top
+# Each timing view is written in a session with its corner alone.
+abstract: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_ss.lib $(BUILD)/$(LEVEL)_ff.lib
+
+$(BUILD)/abstract.inputs: $(BUILD)/3_place.odb flow/abstract.tcl flow/setup.tcl $(SDC_FUNC) FORCE
+	@$(call stamp,$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
+$(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.inputs
+	$(call run_stage,5_abstract_lef,IN_DB=$(BUILD)/3_place.odb VIEW=lef OUT_FILE=$@ $(call openroad_stage,abstract))
+$(BUILD)/$(LEVEL)_ss.lib: $(BUILD)/abstract.inputs
+	$(call run_stage,5_abstract_ss,IN_DB=$(BUILD)/3_place.odb VIEW=ss OUT_FILE=$@ $(call openroad_stage,abstract))
+$(BUILD)/$(LEVEL)_ff.lib: $(BUILD)/abstract.inputs
+	$(call run_stage,5_abstract_ff,IN_DB=$(BUILD)/3_place.odb VIEW=ff OUT_FILE=$@ $(call openroad_stage,abstract))
+
+# Flow checks for CI
+ci-flow:
+	$(MAKE) LEVEL=asd_row ci-checks
+
+ci-checks: $(BUILD)/3_2_stitch.odb flow/ci_checks.tcl flow/setup.tcl
+	$(call run_stage,ci_checks_func,IN_DB=$< SDC=$(SDC_FUNC) MODE=func $(call openroad_stage,ci_checks))
+	@grep "^ci:" $(LOGS)/ci_checks_func.log
+	$(call run_stage,ci_checks_shift,IN_DB=$< SDC=$(SDC_SHIFT) MODE=shift $(call openroad_stage,ci_checks))
+	@grep "^ci:" $(LOGS)/ci_checks_shift.log
+
+# Every level
+synth-all:
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) synth &&) true
+
+place-all:
+	$(MAKE) LEVEL=asd_row place report picture abstract
+	$(MAKE) LEVEL=asd_fe place report picture abstract
+	$(MAKE) LEVEL=asd_top place report picture
+	$(MAKE) LEVEL=asd_fe route-check
+
+clean-level:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,53 @@
+# FE partition settings
+
+# Synthesis
+TOP         := asd_fe
+RTL_FILES   := rtl/common/asd_clock_gate.sv $(sort $(wildcard rtl/fe/*.sv))
+PARAMS      :=
+BLACKBOXES  :=
+CELL_ESTIMATE := 20000
+
+# Floorplan
+# The spine spans both ROW columns and the region between them, and its height follows from the area.
+ROW_PIN_FILE  := build/asd_row/pins.json
+UTILIZATION   := 0.58
+CORE_MARGIN_X := 0.432
+CORE_MARGIN_Y := 1.08
+CORE_WIDTH     = $(shell $(PYTHON) flow/plan.py fe-core-width $(ROW_PIN_FILE) $(CORE_MARGIN_X))
+CORE_HEIGHT   :=
+FLOORPLAN_INPUTS := $(ROW_PIN_FILE)
+MACRO_INPUTS :=
+PIN_INPUTS := $(ROW_PIN_FILE)
+
+# Macro halos
+MACRO_HALO_X := 1.08
+MACRO_HALO_Y := 0.54
+
+# Power grid
+# M6 straps are sparse, because the horizontal buses near each end need M4 and M6.
+PDN_TCL := flow/config/pdn_partition.tcl
+M5_STRAP_PITCH := 5.4
+M6_STRAP_PITCH := 10.8
+
+# Scan
+SCAN_CHAINS := 6
+SCAN_FIRST_CHAIN := 0
+SCAN_CLOCKS := clk_core clk_core clk_core clk_core clk_core clk_core
+
+# Placement
+PLACE_DENSITY  := 0.66
+PLACE_ROUTABILITY := 1
+ROUTING_LAYERS := M2-M6
+CLOCK_LAYERS   := M4-M6
+
+# Repair
+SETUP_MARGIN := 0.0
+HOLD_MARGIN  := 10
+
+# Pictures in um per pixel
+PICTURE_RESOLUTION := 0.08
+
+# ROW pins come from the ROW's own flow
+# The ROW is made without this make's command-line settings, which belong to FE.
+$(ROW_PIN_FILE): FORCE
+	MAKEFLAGS= $(MAKE) LEVEL=asd_row build/asd_row/2_4_pins.odb

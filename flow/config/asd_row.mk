@@ -1,0 +1,48 @@
+# ROW partition settings
+
+# Synthesis
+TOP         := asd_row
+RTL_FILES   := rtl/common/asd_clock_gate.sv rtl/common/asd_sram_128x64.sv $(sort $(wildcard rtl/row/*.sv))
+PARAMS      := BUCKETS=512
+BLACKBOXES  :=
+CELL_ESTIMATE := 23000
+
+# Floorplan
+# The height holds two macros (67.2 um) with rows above and below, and sets the top at 1.6:1.
+# The width follows from the area.
+UTILIZATION   := 0.53
+CORE_WIDTH    :=
+CORE_HEIGHT   := 79.92
+CORE_MARGIN_X := 0.432
+CORE_MARGIN_Y := 1.08
+FLOORPLAN_INPUTS :=
+MACRO_INPUTS  :=
+PIN_INPUTS    :=
+ROW_PIN_FILE  :=
+
+# Macro halos
+MACRO_HALO_X := 1.08
+MACRO_HALO_Y := 0.54
+
+# Power grid
+PDN_TCL := flow/config/pdn_partition.tcl
+M5_STRAP_PITCH := 5.4
+M6_STRAP_PITCH := 5.4
+
+# Scan
+SCAN_CHAINS := 4
+SCAN_FIRST_CHAIN := 0
+SCAN_CLOCKS := clk_core clk_core clk_core clk_core
+
+# Placement
+PLACE_DENSITY  := 0.62
+PLACE_ROUTABILITY := 0
+ROUTING_LAYERS := M2-M6
+CLOCK_LAYERS   := M4-M6
+
+# Repair
+SETUP_MARGIN := 0.0
+HOLD_MARGIN  := 10
+
+# Pictures in um per pixel
+PICTURE_RESOLUTION := 0.05

@@ -1,0 +1,65 @@
+# Top settings
+
+# Synthesis
+# The partitions stay black boxes, read for their ports only.
+TOP         := asd_top
+RTL_FILES   := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/row/*.sv)) $(sort $(wildcard rtl/fe/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+PARAMS      :=
+BLACKBOXES  := asd_row asd_fe
+CELL_ESTIMATE := 9000
+
+# Partition views from their own flows
+ROW_PIN_FILE := build/asd_row/pins.json
+FE_PIN_FILE  := build/asd_fe/pins.json
+PARTITION_VIEWS := build/asd_row/asd_row.lef build/asd_fe/asd_fe.lef \
+  build/asd_row/asd_row_ss.lib build/asd_fe/asd_fe_ss.lib build/asd_row/asd_row_ff.lib build/asd_fe/asd_fe_ff.lib
+MACRO_LEFS    := $(MACRO_LEFS) build/asd_row/asd_row.lef build/asd_fe/asd_fe.lef
+MACRO_LIBS_SS := build/asd_row/asd_row_ss.lib build/asd_fe/asd_fe_ss.lib
+MACRO_LIBS_FF := build/asd_row/asd_row_ff.lib build/asd_fe/asd_fe_ff.lib
+
+# Floorplan
+# The die follows from the partitions at 1.6:1, so no utilization applies.
+UTILIZATION   := 1.0
+CORE_MARGIN_X := 0.432
+CORE_MARGIN_Y := 1.08
+TOP_CORE       = $(shell $(PYTHON) flow/plan.py top-core $(ROW_PIN_FILE) $(FE_PIN_FILE) $(CORE_MARGIN_X) $(CORE_MARGIN_Y))
+CORE_WIDTH     = $(word 1,$(TOP_CORE))
+CORE_HEIGHT    = $(word 2,$(TOP_CORE))
+FLOORPLAN_INPUTS := $(PARTITION_VIEWS) $(ROW_PIN_FILE) $(FE_PIN_FILE)
+MACRO_INPUTS  :=
+PIN_INPUTS    := $(ROW_PIN_FILE) $(FE_PIN_FILE)
+
+# Macro halos
+MACRO_HALO_X := 0.54
+MACRO_HALO_Y := 0.54
+
+# Power grid
+PDN_TCL := flow/config/pdn_top.tcl
+M5_STRAP_PITCH := 5.4
+M6_STRAP_PITCH := 10.8
+
+# Scan
+# Chains 0 to 21 belong to the partitions.
+SCAN_CHAINS := 4
+SCAN_FIRST_CHAIN := 22
+SCAN_CLOCKS := clk_core clk_core clk_core clk_cfg
+
+# Placement
+PLACE_DENSITY  := 0.60
+PLACE_ROUTABILITY := 0
+ROUTING_LAYERS := M2-M7
+CLOCK_LAYERS   := M4-M7
+
+# Repair
+SETUP_MARGIN := 0.0
+HOLD_MARGIN  := 10
+
+# Pictures in um per pixel
+PICTURE_RESOLUTION := 0.1
+
+# Partition views come from their own flows
+# They are made without this make's command-line settings, which belong to the top.
+$(ROW_PIN_FILE) build/asd_row/asd_row.lef build/asd_row/asd_row_ss.lib build/asd_row/asd_row_ff.lib: FORCE
+	MAKEFLAGS= $(MAKE) LEVEL=asd_row abstract
+$(FE_PIN_FILE) build/asd_fe/asd_fe.lef build/asd_fe/asd_fe_ss.lib build/asd_fe/asd_fe_ff.lib: FORCE
+	MAKEFLAGS= $(MAKE) LEVEL=asd_fe abstract

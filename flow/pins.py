@@ -1,0 +1,201 @@
+"""Pin placement."""
+
+import os
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.dirname(__file__))
+import plan  # noqa: E402
+
+db = odb.dbDatabase.create()
+odb.read_db(db, os.environ["IN_DB"])
+block = db.getChip().getBlock()
+tech = db.getTech()
+dbu = block.getDbUnitsPerMicron()
+level = os.environ["LEVEL"]
+die = block.getDieArea()
+die_width = die.xMax() / dbu
+die_height = die.yMax() / dbu
+
+PIN_LENGTH = 0.192
+SPACING = 0.096
+placed = {}
+
+
+def to_dbu(value):
+    return int(round(value * dbu))
+
+
+def bit_order(name):
+    match = re.match(r"^(.*?)(?:\[(\d+)\])?$", name)
+    return match.group(1), int(match.group(2) or 0)
+
+
+def ports(pattern):
+    """Ports whose names match a regular expression, in bus order."""
+    found = [bterm for bterm in block.getBTerms() if re.match(pattern, bterm.getName())]
+    if not found:
+        raise SystemExit(f"pins: no port matches {pattern}")
+    return sorted(found, key=lambda bterm: bit_order(bterm.getName()))
+
+
+def make_pin(bterm, layer_name, edge, position):
+    """Put a pin on an edge at position um along it, centred on a track of its layer."""
+    if bterm.getName() in placed:
+        raise SystemExit(f"pins: {bterm.getName()} placed twice")
+    layer = tech.findLayer(layer_name)
+    half = layer.getWidth() / dbu / 2
+    if edge == "S":
+        box = (position - half, 0, position + half, PIN_LENGTH)
+    elif edge == "N":
+        box = (position - half, die_height - PIN_LENGTH, position + half, die_height)
+    elif edge == "W":
+        box = (0, position - half, PIN_LENGTH, position + half)
+    else:
+        box = (die_width - PIN_LENGTH, position - half, die_width, position + half)
+    pin = odb.dbBPin_create(bterm)
+    odb.dbBox_create(pin, layer, *[to_dbu(value) for value in box])
+    pin.setPlacementStatus("FIRM")
+    placed[bterm.getName()] = {"layer": layer_name, "edge": edge, "position": round(position, 4)}
+
+
+def track(layer_name):
+    return {
+        "M4": (plan.M4_PITCH, plan.M4_OFFSET),
+        "M5": (plan.M5_PITCH, plan.M5_OFFSET),
+        "M6": (plan.M6_PITCH, plan.M6_OFFSET),
+        "M7": (plan.M7_PITCH, plan.M7_OFFSET),
+    }[layer_name]
+
+
+def spread(bterms, layer_name, edge, start, end):
+    """Spread pins evenly over [start, end] um of an edge, at least two tracks apart."""
+    pitch, offset = track(layer_name)
+    step = (end - start) / max(len(bterms), 1)
+    step = max(2 * pitch, step // pitch * pitch)
+    if not bterms:
+        return
+    if step * (len(bterms) - 1) > end - start + 1e-6:
+        raise SystemExit(f"pins: {len(bterms)} pins do not fit in {end - start:.2f} um of edge {edge}")
+    first = plan.snap(start + (end - start - step * (len(bterms) - 1)) / 2, pitch, offset)
+    for index, bterm in enumerate(bterms):
+        make_pin(bterm, layer_name, edge, first + index * step)
+
+
+def at_positions(bterms, layer_name, edge, positions):
+    """Put pins at given positions, one for each port in order."""
+    if len(bterms) != len(positions):
+        raise SystemExit(f"pins: {len(bterms)} ports for {len(positions)} positions on edge {edge}")
+    for bterm, position in zip(bterms, positions):
+        make_pin(bterm, layer_name, edge, position)
+
+
+def row_pins():
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    width = macros[0].getMaster().getWidth() / dbu
+    core = block.getCoreArea()
+    _, channels = plan.row_columns([core.xMin() / dbu, core.yMin() / dbu, core.xMax() / dbu, core.yMax() / dbu], width)
+    margin = 1.0
+
+    # Ingress key and estimate under the ingress channel
+    west, east = channels[0]
+    spread(ports(r"key_ig_") + ports(r"est_ig_count"), "M5", "S", west + margin, east - margin)
+
+    # Egress key under the egress channel
+    west, east = channels[2]
+    spread(ports(r"key_eg_"), "M5", "S", west + margin, east - margin)
+
+    # Clock at the centre, then the shared inputs around it in the lookup channel
+    west, east = channels[1]
+    centre = plan.snap(die_width / 2, plan.M5_PITCH, plan.M5_OFFSET)
+    make_pin(ports(r"clk_core$")[0], "M5", "S", centre)
+    spread(ports(r"key_epoch") + ports(r"est_eg_count") + ports(r"core_reset") + ports(r"scan_"), "M5", "S", west + margin, centre - 1.0)
+    spread(ports(r"cfg_") + ports(r"test_mode"), "M5", "S", centre + 1.0, east - margin)
+
+
+def fe_pins():
+    row = plan.read_pins(os.environ["ROW_PIN_FILE"])
+    row_width = row["die"][0]
+    east_offset = die_width - row_width
+
+    def row_positions(pattern, offset):
+        names = sorted((name for name in row["pins"] if re.match(pattern, name)), key=bit_order)
+        return [row["pins"][name]["position"] + offset for name in names]
+
+    # Keys and estimates opposite each ROW's pins
+    # Ingress keys face ROW0 and ROW1 on the north edge, egress keys face ROW2 and ROW3 on the south edge.
+    for key, offset in (("key0", 0.0), ("key1", east_offset)):
+        at_positions(ports(rf"{key}_ig_"), "M5", "N", row_positions(r"key_ig_", offset))
+        at_positions(ports(rf"{key}_epoch"), "M5", "N", row_positions(r"key_epoch", offset))
+        at_positions(ports(rf"{key}_eg_"), "M5", "S", row_positions(r"key_eg_", offset))
+    for index, edge, offset in ((0, "N", 0.0), (1, "N", east_offset), (2, "S", 0.0), (3, "S", east_offset)):
+        at_positions(ports(rf"est{index}_ig_count"), "M5", edge, row_positions(r"est_ig_count", offset))
+        at_positions(ports(rf"est{index}_eg_count"), "M5", edge, row_positions(r"est_eg_count", offset))
+
+    # Descriptors and flags on the end edges, the rest spilling onto north and south
+    # M4 holds a pin every two tracks; the spill stays west of the first key channel.
+    key_start = min(row_positions(r"key_ig_", 0.0)) - 1.0
+    key_end = max(row_positions(r"key_eg_", east_offset)) + 1.0
+    edge_slots = int((die_height - 2.0) / SPACING)
+    west = ports(r"ig_desc_") + ports(r"fl_")
+    spill = max(0, (len(west) - edge_slots + 1) // 2)
+    spread(west[spill:len(west) - spill], "M4", "W", 1.0, die_height - 1.0)
+    spread(west[:spill], "M5", "N", 0.5, key_start)
+    spread(west[len(west) - spill:], "M5", "S", 0.5, key_start)
+    east = ports(r"eg_desc_")
+    spill = max(0, (len(east) - edge_slots + 1) // 2)
+    spread(east[spill:len(east) - spill], "M4", "E", 1.0, die_height - 1.0)
+    spread(east[:spill], "M5", "N", key_end, die_width - 0.5)
+    spread(east[len(east) - spill:], "M5", "S", key_end, die_width - 0.5)
+
+    # Configuration, records and clock in the middle, facing the top's own regions
+    # Records and configuration go north to the register port and queue, events and epoch south to the statistics.
+    middle_start = max(row_positions(r"key_eg_", 0.0) + row_positions(r"est_", 0.0)) + 1.0
+    middle_end = min(row_positions(r"key_ig_", east_offset) + row_positions(r"est_", east_offset)) - 1.0
+    centre = plan.snap(die_width / 2, plan.M5_PITCH, plan.M5_OFFSET)
+    make_pin(ports(r"clk_core$")[0], "M5", "N", centre)
+    north = ports(r"rec_") + ports(r"core_reset") + ports(r"scan_en") + ports(r"cfg_") + ports(r"rules_armed")
+    west_share = round(len(north) * (centre - 0.5 - middle_start) / (middle_end - middle_start - 1.0))
+    spread(north[:west_share], "M5", "N", middle_start, centre - 0.5)
+    spread(north[west_share:], "M5", "N", centre + 0.5, middle_end)
+    spread(ports(r"epoch") + ports(r"row_warming") + ports(r"ev_") + ports(r"scan_in") + ports(r"scan_out") + ports(r"test_mode"),
+           "M5", "S", middle_start, middle_end)
+
+
+def top_pins():
+    middle = die_height / 2
+
+    # Descriptors and flags on the end edges, centred on FE
+    spread(ports(r"ig_desc_") + ports(r"fl_"), "M4", "W", middle - 15.0, middle + 15.0)
+    spread(ports(r"eg_desc_"), "M4", "E", middle - 15.0, middle + 15.0)
+
+    # Records, register port, clocks, resets and test on the north edge
+    # M7 passes over the ROWs, so these pins may spread beyond the region between ROW0 and ROW1.
+    centre = plan.snap(die_width / 2, plan.M7_PITCH, plan.M7_OFFSET)
+    make_pin(ports(r"clk_core$")[0], "M7", "N", centre)
+    west = ports(r"mr_") + ports(r"rst_core_n") + ports(r"scan_en") + ports(r"test_mode")
+    east = ports(r"rp_") + ports(r"clk_cfg") + ports(r"rst_cfg_n") + ports(r"scan_in") + ports(r"scan_out")
+    spread(west, "M7", "N", centre - 0.5 - len(west) * 2 * plan.M7_PITCH * 1.1, centre - 0.5)
+    spread(east, "M7", "N", centre + 0.5, centre + 0.5 + len(east) * 2 * plan.M7_PITCH * 1.1)
+
+
+# Place by level
+if level == "asd_row":
+    row_pins()
+elif level == "asd_fe":
+    fe_pins()
+elif level == "asd_top":
+    top_pins()
+else:
+    raise SystemExit(f"pins: no pin plan for {level}")
+
+# Check that every port has a pin
+missing = [bterm.getName() for bterm in block.getBTerms() if bterm.getName() not in placed]
+if missing:
+    raise SystemExit(f"pins: {len(missing)} ports without a pin, first {missing[:5]}")
+print(f"pins: {len(placed)} pins placed on {level}")
+plan.write_pins(os.environ["PIN_FILE"], {"die": [die_width, die_height], "pins": placed})
+
+odb.write_db(db, os.environ["OUT_DB"])

@@ -1,0 +1,103 @@
+"""Floorplan geometry shared by the levels."""
+
+import json
+import math
+
+# ROW macro columns
+# West to east: ingress array, egress copy B, egress copy A, each around its own channel.
+ROW_ARRAYS = ["u_ig_array", "u_eg_b_array", "u_eg_a_array"]
+ROW_STACK_BOTTOM_GAP = 5.76
+
+# Top arrangement
+TOP_EDGE_X = 5.0
+# The region is 14 um rounded to the 0.432 um grid, so that ROW1 and its FE pins share the M5 tracks.
+TOP_REGION_WIDTH = 13.824
+TOP_CHANNEL = 8.0
+TOP_MIN_EDGE_Y = 4.0
+TOP_ASPECT = 1.6
+
+# Grids in um
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+M4_PITCH = 0.048
+M4_OFFSET = 0.012
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
+M6_PITCH = 0.064
+M6_OFFSET = 0.016
+M7_PITCH = 0.064
+M7_OFFSET = 0.016
+TOP_GRID = 0.432
+
+
+def snap(value, pitch, offset=0.0, up=False):
+    steps = (value - offset) / pitch
+    steps = math.ceil(steps - 1e-9) if up else round(steps)
+    return offset + steps * pitch
+
+
+def row_columns(core, macro_width):
+    """Macro column x positions and channel spans of a ROW core (x0, y0, x1, y1) in um."""
+    x0, _, x1, _ = core
+    channel = (x1 - x0 - 6 * macro_width) / 3
+    columns = []
+    channels = []
+    west = x0
+    for index in range(3):
+        east = snap(west + macro_width + channel, SITE_WIDTH, x0)
+        if index == 2:
+            east = x1 - macro_width
+        columns.append((round(west, 3), "MY"))
+        columns.append((round(east, 3), "R0"))
+        channels.append((round(west + macro_width, 3), round(east, 3)))
+        west = east + macro_width
+    return columns, channels
+
+
+def top_outline(row_die, fe_die):
+    """Top die and partition origins in um, from the ROW and FE die sizes (width, height)."""
+    row_width, row_height = row_die
+    fe_width, fe_height = fe_die
+    width = 2 * TOP_EDGE_X + 2 * row_width + TOP_REGION_WIDTH
+    height = max(width / TOP_ASPECT, 2 * row_height + fe_height + 2 * TOP_CHANNEL + 2 * TOP_MIN_EDGE_Y)
+    width = snap(width, TOP_GRID, up=True)
+    height = snap(height, TOP_GRID, up=True)
+    fe_x = snap((width - fe_width) / 2, TOP_GRID)
+    fe_y = snap((height - fe_height) / 2, TOP_GRID)
+    row_west = fe_x
+    row_east = round(fe_x + fe_width - row_width, 3)
+    north_y = snap(fe_y + fe_height + TOP_CHANNEL, TOP_GRID)
+    south_y = snap(fe_y - TOP_CHANNEL - row_height, TOP_GRID)
+    return {
+        "die": (width, height),
+        "u_fe": (fe_x, fe_y, "R0"),
+        "u_row0": (row_west, north_y, "R0"),
+        "u_row1": (row_east, north_y, "R0"),
+        "u_row2": (row_west, south_y, "MX"),
+        "u_row3": (row_east, south_y, "MX"),
+    }
+
+
+def read_pins(path):
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def write_pins(path, data):
+    with open(path, "w") as handle:
+        json.dump(data, handle, indent=1)
+
+
+# Print a derived figure for make
+if __name__ == "__main__":
+    import os
+    import sys
+
+    if sys.argv[1] == "fe-core-width":
+        if os.path.isfile(sys.argv[2]):
+            row_width = read_pins(sys.argv[2])["die"][0]
+            print(f"{2 * row_width + TOP_REGION_WIDTH - 2 * float(sys.argv[3]):.3f}")
+    elif sys.argv[1] == "top-core":
+        if os.path.isfile(sys.argv[2]) and os.path.isfile(sys.argv[3]):
+            width, height = top_outline(read_pins(sys.argv[2])["die"], read_pins(sys.argv[3])["die"])["die"]
+            print(f"{width - 2 * float(sys.argv[4]):.3f} {height - 2 * float(sys.argv[5]):.3f}")
