@@ -139,6 +139,13 @@ def make_record(host, tag, epoch, ingress, egress, klass, ipv4):
     return (host << 48) | (tag << 40) | (epoch << 32) | (ingress << 18) | (egress << 4) | (klass << 2) | (int(ipv4) << 1)
 
 
+def judge(threshold, ingress, egress):
+    shift = threshold & 0xF
+    multiplier = (threshold >> 4) & 0xF
+    offset = threshold >> 16
+    return (ingress << shift) >= multiplier * egress + offset
+
+
 class Rule:
     def __init__(self):
         self.value = 0
@@ -169,6 +176,7 @@ class Detector:
         self.reset_low = True
         self.records = []
         self.dropped_records = []
+        self.estimates = {}
         self.reset_core()
 
     # Core reset state
@@ -274,7 +282,7 @@ class Detector:
                 self.apply_secret(address - SECRET_APPLY)
 
     def apply_secret(self, row):
-        if self.warming():
+        if self.armed() and self.warming():
             self.secret_refused = True
             return
         self.secrets[row] = sum(word << (32 * w) for w, word in enumerate(self.secret_stage))
@@ -325,11 +333,9 @@ class Detector:
                 egress_estimates.append(egress_count)
         ingress_min = min(ingress_estimates)
         egress_min = min(egress_estimates)
+        self.estimates[cycle + FLAG_LATENCY] = (klass, ingress_min, egress_min)
         threshold = self.thresholds[klass]
-        shift = threshold & 0xF
-        multiplier = (threshold >> 4) & 0xF
-        offset = threshold >> 16
-        flag = (ingress_min << shift) >= multiplier * egress_min + offset
+        flag = judge(threshold, ingress_min, egress_min)
         record = None
         if flag:
             ipv4 = ((header >> 52) & 0xF) == 4

@@ -14,6 +14,11 @@ sdc = ["constraints/asd_fe.func.sdc"]
 name = "shift"
 sdc = ["constraints/asd_fe.shift.sdc"]
 
+# The top bench that tests FE also simulates the ROWs' memories
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

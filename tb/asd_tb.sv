@@ -5,10 +5,11 @@ module asd_tb;
   localparam int MAX_CYCLES = 1 << 16;
   localparam int MAX_HEADERS = 1 << 15;
   localparam int MAX_OPS = 1024;
-  localparam int MAX_RECORDS = 8192;
+  localparam int MAX_RECORDS = 16384;
   localparam int REPORTED_MISMATCHES = 40;
   localparam int PROGRESS_CYCLES = 4000;
   localparam int LONGEST_TRANSFER = 13;
+  localparam int HELD_CYCLES = 32;
   localparam int IDLE_BEFORE_LATENCY = 16;
   localparam real CFG_PERIOD_NS = 10.0;
 
@@ -32,7 +33,10 @@ module asd_tb;
     logic [14:0] egress_header;
     logic [7:0]  egress_tag;
     logic [15:0] repeat_count;
-    logic [9:0]  unused;
+    logic [6:0]  unused;
+    logic        new_flag;
+    logic        new_flag_valid;
+    logic        record_follows;
     logic        care;
     logic        fl_valid;
     logic        fl_flag;
@@ -58,7 +62,10 @@ module asd_tb;
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] other;
-    logic [59:0] unused;
+    logic [19:0] reset_cycle;
+    logic [19:0] release_cycle;
+    logic [11:0] link;
+    logic [7:0]  unused;
   } access_t;
 
   // Ports
@@ -85,8 +92,8 @@ module asd_tb;
   logic [31:0]  rp_rdata;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [23:0]  scan_in = '0;
-  logic [23:0]  scan_out;
+  logic [25:0]  scan_in = '0;
+  logic [25:0]  scan_out;
 
   asd_top dut (
     .clk_core       (clk_core),
@@ -120,7 +127,7 @@ module asd_tb;
   logic [95:0]  cycle_table [0:MAX_CYCLES];
   logic [255:0] header_table [0:MAX_HEADERS];
   logic [255:0] access_table [0:MAX_OPS];
-  logic [176:0] record_table [0:MAX_RECORDS];
+  logic [177:0] record_table [0:MAX_RECORDS];
 
   string test_name = "workload";
   real   period_ns = 1.04;
@@ -138,9 +145,12 @@ module asd_tb;
   int     flags_seen = 0;
   bit     switched = 1'b0;
   int     switch_cycle = -1;
-  real    core_reset_fall = -1.0;
-  real    core_reset_rise = -1.0;
+  bit     last_flag = 1'b0;
+  bit     record_offered = 1'b0;
+  bit     skip_record = 1'b0;
   longint figure_egress = 0;
+  real    drive_time [0:MAX_CYCLES-1];
+  int     ack_cycles [0:MAX_OPS-1];
 
   task automatic mismatch(string message);
     mismatches++;
@@ -195,10 +205,14 @@ module asd_tb;
 
   // Flag return and record queue checks
   task automatic check_outputs(cycle_vector_t vector);
+    logic expected_mr_valid;
     if (!vector.switch_window) begin
       switched = 1'b0;
     end
+    record_offered = vector.mr_valid;
     if (!vector.care) begin
+      last_flag = 1'b0;
+      skip_record = 1'b0;
       return;
     end
 
@@ -210,19 +224,31 @@ module asd_tb;
       if (fl_flag === 1'b1) begin
         flags_seen++;
       end
-      if (fl_flag !== vector.fl_flag || fl_tag !== vector.fl_tag) begin
-        mismatch($sformatf("flag %b tag %02x, expected flag %b tag %02x", fl_flag, fl_tag, vector.fl_flag,
-                           vector.fl_tag));
+      if (fl_tag !== vector.fl_tag) begin
+        mismatch($sformatf("fl_tag %02x, expected %02x", fl_tag, vector.fl_tag));
       end
-      check_class(vector);
+      check_entry(vector);
     end else if (fl_flag !== 1'b0 || fl_class !== 2'd0 || fl_tag !== 8'd0) begin
       mismatch($sformatf("flag outputs %b %0d %02x while fl_valid is 0", fl_flag, fl_class, fl_tag));
     end
 
+    // Follow a switched flag with its record, or skip the record if it did not flag
+    expected_mr_valid = vector.record_follows ? last_flag : vector.mr_valid;
+    if (vector.record_follows && !last_flag && skip_record) begin
+      if (record_index >= record_count || !record_table[1 + record_index][177]) begin
+        mismatch("a record that every entry sends is missing");
+      end else begin
+        record_index++;
+      end
+    end
+    skip_record = vector.new_flag_valid && fl_flag !== 1'b1;
+    last_flag = fl_valid === 1'b1 && fl_flag === 1'b1;
+    record_offered = expected_mr_valid;
+
     // Compare the head of the record queue
-    if (mr_valid !== vector.mr_valid) begin
-      mismatch($sformatf("mr_valid %b, expected %b", mr_valid, vector.mr_valid));
-    end else if (vector.mr_valid) begin
+    if (mr_valid !== expected_mr_valid) begin
+      mismatch($sformatf("mr_valid %b, expected %b", mr_valid, expected_mr_valid));
+    end else if (expected_mr_valid) begin
       if (record_index >= record_count) begin
         mismatch("record offered beyond the expected list");
       end else if (mr_data !== record_table[1 + record_index][175:0]) begin
@@ -232,27 +258,39 @@ module asd_tb;
     end
   endtask
 
-  // A rule applied under traffic may judge each descriptor by the old or the new entry, and must
-  // switch once. The class alone locates the switch.
-  task automatic check_class(cycle_vector_t vector);
-    if (!vector.new_class_valid) begin
+  // A rule or threshold written under traffic may judge each descriptor by the old or the new
+  // entry, and must switch once. The class or the flag locates the switch.
+  task automatic check_entry(cycle_vector_t vector);
+    bit is_old;
+    bit is_new;
+    if (!vector.new_class_valid && !vector.new_flag_valid) begin
+      if (fl_flag !== vector.fl_flag) begin
+        mismatch($sformatf("fl_flag %b, expected %b", fl_flag, vector.fl_flag));
+      end
       if (fl_class !== vector.fl_class) begin
         mismatch($sformatf("fl_class %0d, expected %0d", fl_class, vector.fl_class));
       end
-    end else if (fl_class === vector.new_class) begin
+      return;
+    end
+    is_old = fl_class === vector.fl_class && fl_flag === vector.fl_flag;
+    is_new = fl_class === (vector.new_class_valid ? vector.new_class : vector.fl_class) &&
+             fl_flag === (vector.new_flag_valid ? vector.new_flag : vector.fl_flag);
+    if (is_new) begin
       if (!switched) begin
         switched = 1'b1;
         switch_cycle = cycle;
-        $display("cycle %0d: rule switch seen on the flag return", cycle);
+        $display("cycle %0d: entry switch seen on the flag return", cycle);
       end
-    end else if (fl_class === vector.fl_class) begin
+    end else if (is_old) begin
       if (switched) begin
-        mismatch($sformatf("fl_class %0d from the old rule after the switch at cycle %0d", fl_class,
+        mismatch($sformatf("class %0d flag %b from the old entry after the switch at cycle %0d", fl_class, fl_flag,
                            switch_cycle));
       end
     end else begin
-      mismatch($sformatf("fl_class %0d, expected %0d (old rule) or %0d (new rule)", fl_class, vector.fl_class,
-                         vector.new_class));
+      mismatch($sformatf("class %0d flag %b, expected %0d %b (old entry) or %0d %b (new entry)", fl_class, fl_flag,
+                         vector.fl_class, vector.fl_flag,
+                         vector.new_class_valid ? vector.new_class : vector.fl_class,
+                         vector.new_flag_valid ? vector.new_flag : vector.fl_flag));
     end
   endtask
 
@@ -292,16 +330,31 @@ module asd_tb;
     end
   endtask
 
+  // Repeat the last header in most idle cycles, so that a lost valid bit shows
+  function automatic logic [255:0] idle_header(logic [255:0] last);
+    logic [255:0] noise;
+    noise = {8{$urandom}};
+    if (noise[1:0] == 2'd0) begin
+      return noise;
+    end
+    last[63:56] = noise[63:56];
+    return last;
+  endfunction
+
   // Core clock side: check and drive on the falling edge
   initial begin
     cycle_vector_t vector;
     logic [255:0]  ingress;
     logic [255:0]  egress;
+    logic [255:0]  last_ingress;
+    logic [255:0]  last_egress;
     int            line;
     int            remaining;
     wait (loaded);
     line = 0;
     remaining = 0;
+    last_ingress = '0;
+    last_egress = '0;
     for (cycle = 0; cycle < cycle_count; cycle++) begin
       @(negedge clk_core);
 
@@ -316,7 +369,7 @@ module asd_tb;
       // Check this cycle's outputs
       check_outputs(vector);
       measure(vector);
-      if (mr_valid === 1'b1 && vector.mr_valid && vector.mr_ready) begin
+      if (mr_valid === 1'b1 && record_offered && vector.mr_ready) begin
         record_index++;
       end
 
@@ -326,22 +379,25 @@ module asd_tb;
       ingress[63:56] = vector.ingress_tag;
       egress[63:56] = vector.egress_tag;
       ig_desc_valid = vector.ingress_valid;
-      ig_desc_header = vector.ingress_valid ? ingress : {8{$urandom}};
       eg_desc_valid = vector.egress_valid;
-      eg_desc_header = vector.egress_valid ? egress : {8{$urandom}};
+      if (vector.ingress_valid) begin
+        last_ingress = ingress;
+      end
+      if (vector.egress_valid) begin
+        last_egress = egress;
+      end
+      ig_desc_header = vector.ingress_valid ? ingress : idle_header(last_ingress);
+      eg_desc_header = vector.egress_valid ? egress : idle_header(last_egress);
       mr_ready = vector.mr_ready;
       if (rst_core_n && !vector.rst_core_n) begin
-        core_reset_fall = $realtime;
 
         // Skip the records that the reset discards
         while (record_index < record_count && record_table[1 + record_index][176]) begin
           record_index++;
         end
       end
-      if (!rst_core_n && vector.rst_core_n) begin
-        core_reset_rise = $realtime;
-      end
       rst_core_n = vector.rst_core_n;
+      drive_time[cycle] = $realtime;
 
       if (cycle % PROGRESS_CYCLES == 0 && cycle > 0) begin
         $display("cycle %0d of %0d: %0d flag returns, %0d flags, %0d records, %0d accesses, %0d mismatches",
@@ -396,18 +452,12 @@ module asd_tb;
   task automatic run_access(int index);
     access_t     access;
     logic [31:0] data;
-    logic [31:0] low;
-    logic [31:0] high;
     int          edges;
     bit          acknowledged;
-    real         raise_time;
     real         sample_time;
     real         ack_time;
-    bit          held;
-    string       outcome;
+    int          ack_cycle;
     access = access_t'(access_table[1 + index]);
-    low = access.low;
-    high = access.high;
 
     // Wait for the slot
     @(negedge clk_cfg);
@@ -425,9 +475,9 @@ module asd_tb;
     rp_write = (access.kind == KIND_WRITE);
     rp_addr = access.address;
     rp_wdata = access.data;
-    raise_time = $realtime;
     sample_time = 0.0;
     ack_time = 0.0;
+    ack_cycle = 0;
     edges = 0;
     acknowledged = 1'b0;
     while (!acknowledged) begin
@@ -437,6 +487,7 @@ module asd_tb;
         sample_time = $realtime;
       end
       ack_time = $realtime;
+      ack_cycle = cycle;
       @(negedge clk_cfg);
       if (rp_ack === 1'b1) begin
         acknowledged = 1'b1;
@@ -454,6 +505,7 @@ module asd_tb;
         return;
       end
     end
+    ack_cycles[index] = ack_cycle;
 
     // Complete the transfer at the next edge
     @(posedge clk_cfg);
@@ -474,34 +526,88 @@ module asd_tb;
       if (data !== 32'd0) begin
         mismatch($sformatf("rp_rdata %08x for a write to %04x", data, access.address));
       end
+      if ((access.options & OPTION_CORE_RESET) != 0) begin
+        $display("cycle %0d: write of %04x %s, acknowledged %0d cycles after the release", cycle, access.address,
+                 reset_note(access, sample_time), ack_cycle - int'(access.release_cycle));
+      end
       return;
-    end
-    if ((access.options & OPTION_CORE_RESET) != 0) begin
-      held = core_reset_fall >= 0.0 && core_reset_fall < ack_time &&
-             (core_reset_rise < core_reset_fall || core_reset_rise > raise_time);
-      if (held && (core_reset_rise < core_reset_fall || ack_time < core_reset_rise)) begin
-        mismatch($sformatf("access to %04x acknowledged while rst_core_n was low", access.address));
-      end
-      if (!held) begin
-        low = access.other;
-        high = access.other;
-      end
-      outcome = held ? "held by the reset" : "acknowledged ahead of it";
-      $display("cycle %0d: read of %04x with rst_core_n falling %.1f clk_cfg cycles after rp_req was sampled, %s, gives %08x",
-               cycle, access.address, (core_reset_fall - sample_time) / CFG_PERIOD_NS, outcome, data);
     end
     if ((access.options & OPTION_FIGURE) != 0) begin
       figure_egress += longint'(data);
     end
+    if ((access.options & OPTION_CORE_RESET) != 0) begin
+      check_core_reset_read(access, data, sample_time, ack_time, ack_cycle);
+      return;
+    end
     if ((access.options & OPTION_EITHER) != 0 && data === access.other) begin
       return;
     end
-    if ($isunknown(data) || data < low || data > high) begin
-      if (low == high) begin
-        mismatch($sformatf("read of %04x gives %08x, expected %08x", access.address, data, low));
+    check_range(access, data);
+    if (access.link != 0) begin
+      check_held_write(access);
+    end
+  endtask
+
+  function automatic string reset_note(access_t access, real sample_time);
+    if (cycle <= int'(access.reset_cycle)) begin
+      return "with rst_core_n still high";
+    end
+    return $sformatf("with rst_core_n falling %.1f clk_cfg cycles after rp_req was sampled",
+                     (drive_time[int'(access.reset_cycle)] - sample_time) / CFG_PERIOD_NS);
+  endfunction
+
+  task automatic check_range(access_t access, logic [31:0] data);
+    if ($isunknown(data) || data < access.low || data > access.high) begin
+      if (access.low == access.high) begin
+        mismatch($sformatf("read of %04x gives %08x, expected %08x", access.address, data, access.low));
       end else begin
-        mismatch($sformatf("read of %04x gives %08x, expected %08x to %08x", access.address, data, low, high));
+        mismatch($sformatf("read of %04x gives %08x, expected %08x to %08x", access.address, data, access.low,
+                           access.high));
       end
+    end
+  endtask
+
+  // A read that meets a core reset returns the value from before the reset if it acted first.
+  // Otherwise it is held until HELD_CYCLES cycles after the release and returns the reset state.
+  task automatic check_core_reset_read(access_t access, logic [31:0] data, real sample_time, real ack_time,
+                                       int ack_cycle);
+    int    reset_cycle;
+    int    release_cycle;
+    bit    ahead;
+    string outcome;
+    reset_cycle = int'(access.reset_cycle);
+    release_cycle = int'(access.release_cycle);
+    ahead = ack_cycle <= reset_cycle || ack_time < drive_time[reset_cycle];
+    if (ahead || data === access.other) begin
+      outcome = ahead ? "acknowledged ahead of it" : "acted ahead of it";
+      if (data !== access.other) begin
+        mismatch($sformatf("read of %04x acknowledged ahead of the core reset gives %08x, expected %08x",
+                           access.address, data, access.other));
+      end
+    end else begin
+      outcome = $sformatf("held over it to %0d cycles after the release", ack_cycle - release_cycle);
+      if ($isunknown(data) || data < access.low || data > access.high) begin
+        mismatch($sformatf("read of %04x gives %08x, expected %08x (acted ahead of the reset) or %08x to %08x (held)",
+                           access.address, data, access.other, access.low, access.high));
+      end else if (ack_cycle <= release_cycle + HELD_CYCLES) begin
+        mismatch($sformatf("read of %04x gives the reset state but is acknowledged %0d cycles after the release",
+                           access.address, ack_cycle - release_cycle));
+      end
+    end
+    $display("cycle %0d: read of %04x %s, %s, gives %08x", cycle, access.address, reset_note(access, sample_time),
+             outcome, data);
+  endtask
+
+  // A value written after a core reset shows that the write was held over the reset, so its
+  // acknowledge must come HELD_CYCLES cycles after the release.
+  task automatic check_held_write(access_t access);
+    access_t write;
+    int      link;
+    link = int'(access.link) - 1;
+    write = access_t'(access_table[1 + link]);
+    if (ack_cycles[link] <= int'(write.release_cycle) + HELD_CYCLES) begin
+      mismatch($sformatf("write of %04x acted after the core reset but was acknowledged %0d cycles after the release",
+                         write.address, ack_cycles[link] - int'(write.release_cycle)));
     end
   endtask
 

@@ -20,12 +20,13 @@ LEAD = 16
 SLOT = ACK_CYCLES + 24
 READ_TAIL = 2
 SECRET_GUARD = 16
+HELD_CYCLES = 32
 INITIAL_RESET = 8
 
 MAX_CYCLES = 1 << 16
 MAX_HEADERS = 1 << 15
 MAX_OPS = 1024
-MAX_RECORDS = 8192
+MAX_RECORDS = 16384
 
 KIND_READ = 0
 KIND_WRITE = 1
@@ -59,6 +60,7 @@ class Op:
         self.deadline = start + span
         self.core_reset = None
         self.release = None
+        self.link = None
         self.low = None
         self.high = None
         self.before_low = None
@@ -74,6 +76,7 @@ class Case:
         self.ready = 1
         self.window = set()
         self.allow_switch = False
+        self.threshold_switches = []
         self.watched_host = None
         self.notes = []
         self.core_reset(INITIAL_RESET)
@@ -114,12 +117,17 @@ class Case:
         return op
 
     def switch_windows(self):
-        cycles = set()
+        """Return the flag return cycles that each rule or threshold write may switch."""
+        windows = []
         for op in self.ops:
-            if op.kind == KIND_WRITE and m.RULE_BASE <= op.address < m.RULE_BASE + 8 * m.RULES:
+            if op.kind != KIND_WRITE:
+                continue
+            rule = m.RULE_BASE <= op.address < m.RULE_BASE + 8 * m.RULES
+            threshold = m.THRESHOLD <= op.address < m.THRESHOLD + 4
+            if rule or threshold:
                 first = max(op.start - LEAD, 0) + m.FLAG_LATENCY
-                cycles.update(range(first, op.start + op.span + m.FLAG_LATENCY + 2))
-        return cycles
+                windows.append((op, range(first, op.start + op.span + m.FLAG_LATENCY + 2)))
+        return windows
 
     # Common register sequences
 
@@ -138,9 +146,12 @@ class Case:
         self.stage_rule(value, mask, staged, traffic)
         self.write(m.rule_control(index), m.control_word(enable, direction, klass), traffic)
 
-    def load_secret(self, row, secret, traffic=None):
-        for w in range(4):
+    def stage_secret(self, secret, traffic=None):
+        for w in self.rng.sample(range(4), 4):
             self.write(m.SECRET_STAGE + w, (secret >> (32 * w)) & m.MASK32, traffic)
+
+    def load_secret(self, row, secret, traffic=None):
+        self.stage_secret(secret, traffic)
         self.write(m.SECRET_APPLY + row, 0, traffic)
 
 
@@ -211,7 +222,7 @@ class Run:
 
 def landing(op, late):
     if op.core_reset is not None:
-        return op.release + (op.span if late else 0)
+        return op.release + HELD_CYCLES + (op.span if late else 0)
     return op.start + op.span if late else max(op.start - LEAD, 0)
 
 
@@ -228,16 +239,23 @@ def prepare(case):
                 while release < len(levels) and levels[release]:
                     release += 1
                 op.release = release
-                op.deadline = release + op.span
+                op.deadline = release + HELD_CYCLES + op.span
                 op.options |= OPTION_CORE_RESET
                 break
 
 
-def simulate(case, late):
+def simulate(case, late, acted=False):
+    """Run the model with every access acting at its earliest or at its latest cycle.
+
+    A transfer that meets a core reset is held and acts after it. With acted set, every write
+    that meets a core reset acts ahead of the reset instead, which then clears what it wrote.
+    """
     model = m.Detector()
     writes = {}
     for op in case.ops:
         if op.kind != KIND_WRITE or op.options & OPTION_CFG_RESET:
+            continue
+        if acted and op.core_reset is not None:
             continue
         writes.setdefault(landing(op, late), []).append(op)
     reads = [op for op in case.ops if op.kind == KIND_READ]
@@ -245,8 +263,9 @@ def simulate(case, late):
     for op in reads:
         values = {"main": [], "before": []}
         if op.core_reset is not None:
+            held = op.release + HELD_CYCLES
             windows.append((op, "before", max(op.start - LEAD, 0), op.core_reset, values))
-            windows.append((op, "main", op.release, op.release + op.span + READ_TAIL, values))
+            windows.append((op, "main", held, held + op.span + READ_TAIL, values))
         else:
             windows.append((op, "main", max(op.start - LEAD, 0), op.start + op.span + READ_TAIL, values))
     result = {}
@@ -263,26 +282,90 @@ def simulate(case, late):
     return Run(outputs, result, list(model.records), model)
 
 
-def check_runs(case, early, late):
-    for t, (a, b) in enumerate(zip(early.outputs, late.outputs)):
-        if a == b:
+def compare_runs(case, early, late):
+    """Check that the two runs differ only where a rule or threshold write switches.
+
+    Returns the flag returns whose flag switches, each with its flag under the new entry.
+    """
+    windows = case.switch_windows() if case.allow_switch else []
+    switching = set()
+    for _, cycles in windows:
+        switching.update(cycles)
+    flag_changes = {}
+    for t, (new, old) in enumerate(zip(early.outputs, late.outputs)):
+        if new == old:
             continue
-        same_apart_from_class = a[0] == b[0] and a[1] == b[1] and a[3:] == b[3:]
-        if not (case.allow_switch and same_apart_from_class):
-            raise SystemExit(f"{case.name}: cycle {t} depends on when a register access acts: {a} against {b}")
-    if early.records != late.records:
-        raise SystemExit(f"{case.name}: records depend on when a register access acts")
-    for op in case.ops:
+        if t not in switching:
+            raise SystemExit(f"{case.name}: cycle {t} depends on when a register access acts: {new} against {old}")
+        if new[0] != old[0] or new[3] != old[3]:
+            raise SystemExit(f"{case.name}: cycle {t} returns a flag only for one entry")
+        if new[1] != old[1]:
+            if new[2] != old[2]:
+                raise SystemExit(f"{case.name}: cycle {t} switches class and flag at once")
+            flag_changes[t] = new[1]
+        if new[4:] != old[4:] and t - 1 not in flag_changes:
+            raise SystemExit(f"{case.name}: cycle {t} offers a record that depends on when an entry applies")
+
+    # Require an empty queue behind every switched flag
+    for t in flag_changes:
+        for run in (early, late):
+            if t + 1 >= len(run.outputs) or run.outputs[t + 1][4] != run.outputs[t][1] or not case.cycles[t + 1][1]:
+                raise SystemExit(f"{case.name}: the record of the flag switched in cycle {t} meets a busy queue")
+
+    # Keep every switch one way, so that counters read later lie between the two runs
+    if len(set(flag_changes.values())) > 1:
+        raise SystemExit(f"{case.name}: threshold writes switch flags both ways")
+    return flag_changes
+
+
+def merge_records(case, early, late, flag_changes):
+    """Merge the records of both runs, marking each that only one of them sends."""
+    merged = []
+    i = j = 0
+    new, old = early.records, late.records
+    while i < len(new) or j < len(old):
+        if i < len(new) and j < len(old) and new[i] == old[j]:
+            merged.append(new[i] + (False,))
+            i += 1
+            j += 1
+            continue
+        from_new = j >= len(old) or (i < len(new) and new[i][0] <= old[j][0])
+        entry = new[i] if from_new else old[j]
+        if entry[0] - 1 not in flag_changes or entry[2]:
+            raise SystemExit(f"{case.name}: records depend on when a register access acts")
+        merged.append(entry + (True,))
+        if from_new:
+            i += 1
+        else:
+            j += 1
+    return merged
+
+
+def read_ranges(case, runs, acted_runs):
+    """Set the accepted values of every read from all runs of the case."""
+    last_write = None
+    for index, op in enumerate(case.ops):
+        if op.kind == KIND_WRITE and op.core_reset is not None:
+            last_write = index
         if op.kind != KIND_READ:
             continue
-        for part in ("main", "before"):
-            values = early.ops[id(op)][part] + late.ops[id(op)][part]
-            if not values:
-                continue
-            if part == "main":
-                op.low, op.high = min(values), max(values)
-            else:
-                op.before_low, op.before_high = min(values), max(values)
+        main = [value for run in runs for value in run.ops[id(op)]["main"]]
+        before = [value for run in runs for value in run.ops[id(op)]["before"]]
+        op.low, op.high = min(main), max(main)
+        if before:
+            op.before_low, op.before_high = min(before), max(before)
+        if not acted_runs:
+            continue
+
+        # Accept the reset value of a write that the reset wiped
+        other = {value for run in acted_runs for value in run.ops[id(op)]["main"]}
+        if other == set(main):
+            continue
+        if len(other) != 1 or op.options & (OPTION_CORE_RESET | OPTION_EITHER) or last_write is None:
+            raise SystemExit(f"{case.name}: read at {op.start} has no exact value for a write ahead of a core reset")
+        op.options |= OPTION_EITHER
+        op.alternative = other.pop()
+        op.link = last_write
 
 
 def check_secret_guards(case):
@@ -295,12 +378,40 @@ def check_secret_guards(case):
                     raise SystemExit(f"{case.name}: traffic in cycle {t} near the secret apply at {op.start}")
 
 
+def report_threshold_switches(case, model, flag_changes):
+    """Count, for each threshold write, the flags it switches and the descriptors that would show a
+    threshold mixed from the old and the new word."""
+    windows = dict((id(op), cycles) for op, cycles in case.switch_windows())
+    for op, klass, old, new in case.threshold_switches:
+        cycles = windows[id(op)]
+        switched = sum(1 for t in cycles if t in flag_changes)
+        revealing = 0
+        judged = 0
+        for t in cycles:
+            estimate = model.estimates.get(t)
+            if estimate is None or estimate[0] != klass:
+                continue
+            judged += 1
+            _, ingress, egress = estimate
+            verdict = m.judge(old, ingress, egress)
+            mixes = ((new & 0xF) | (old & ~0xF), (old & 0xF) | (new & ~0xF))
+            if verdict == m.judge(new, ingress, egress) and any(m.judge(mix, ingress, egress) != verdict
+                                                                for mix in mixes):
+                revealing += 1
+        case.notes.append(f"THRESHOLD[{klass}] {old:08x} to {new:08x} at cycle {op.start}: {judged} descriptors "
+                          f"of class {klass}, {switched} switch their flag, {revealing} would show a mixed word")
+        if not switched:
+            raise SystemExit(f"{case.name}: the threshold write at cycle {op.start} switches no flag")
+
+
 # Output files
 
-def write_case(case, early, late):
+def write_case(case, early, late, flag_changes, records):
     headers = {}
     cycle_words = []
-    switching = case.switch_windows() if case.allow_switch else set()
+    switching = set()
+    for _, cycles in (case.switch_windows() if case.allow_switch else []):
+        switching.update(cycles)
     levels = [cycle[0] for cycle in case.cycles]
     for t, (reset_low, ready, ingress, egress) in enumerate(case.cycles):
         expect = late.outputs[t]
@@ -318,6 +429,11 @@ def write_case(case, early, late):
             word |= 1 << valid_bit
             word |= index << index_shift
             word |= m.header_tag(desc) << tag_shift
+        if t in flag_changes:
+            word |= flag_changes[t] << 22
+            word |= 1 << 21
+        if t - 1 in flag_changes:
+            word |= 1 << 20
         word |= care << 19
         word |= expect[0] << 18
         word |= expect[1] << 17
@@ -345,7 +461,7 @@ def write_case(case, early, late):
         t += repeat + 1
     if len(headers) > MAX_HEADERS or len(cycle_words) > MAX_CYCLES:
         raise SystemExit(f"{case.name}: too many headers or cycles")
-    if len(case.ops) > MAX_OPS or len(late.records) > MAX_RECORDS:
+    if len(case.ops) > MAX_OPS or len(records) > MAX_RECORDS:
         raise SystemExit(f"{case.name}: too many accesses or records")
 
     op_lines = []
@@ -366,9 +482,15 @@ def write_case(case, early, late):
                 word |= op.before_low << 60
             elif op.options & OPTION_EITHER:
                 word |= op.alternative << 60
+        if op.core_reset is not None:
+            word |= op.core_reset << 40
+            word |= op.release << 20
+        if op.link is not None:
+            word |= (op.link + 1) << 8
         op_lines.append(f"{word:064x}")
 
-    record_lines = [f"{record | (int(discarded) << 176):045x}" for _, record, discarded in late.records]
+    record_lines = [f"{record | (int(discarded) << 176) | (int(conditional) << 177):045x}"
+                    for _, record, discarded, conditional in records]
     header_lines = [f"{value:064x}" for value in headers]
 
     for suffix, lines, count in (("cycles", cycle_lines, len(cycle_words)), ("headers", header_lines, len(header_lines)),
@@ -386,17 +508,31 @@ def build(case):
     check_secret_guards(case)
     early = simulate(case, late=False)
     late = simulate(case, late=True)
-    check_runs(case, early, late)
-    write_case(case, early, late)
+    flag_changes = compare_runs(case, early, late)
+    records = merge_records(case, early, late, flag_changes)
+
+    # Run the other outcome of every write that meets a core reset
+    acted = []
+    if any(op.kind == KIND_WRITE and op.core_reset is not None for op in case.ops):
+        acted = [simulate(case, late=False, acted=True), simulate(case, late=True, acted=True)]
+        for run, kept in zip(acted, (early, late)):
+            if run.outputs != kept.outputs or run.records != kept.records:
+                raise SystemExit(f"{case.name}: outputs depend on whether a write acted ahead of a core reset")
+    read_ranges(case, (early, late), acted)
+    report_threshold_switches(case, late.model, flag_changes)
+    write_case(case, early, late, flag_changes, records)
+
     outputs = late.outputs
     flags = sum(1 for o in outputs if o[0] and o[1])
     returns = sum(1 for o in outputs if o[0])
     exact = sum(1 for op in case.ops if op.kind == KIND_READ and op.low == op.high)
     total = sum(1 for op in case.ops if op.kind == KIND_READ)
-    transferred = sum(1 for _, _, discarded in late.records if not discarded)
+    transferred = sum(1 for _, _, discarded, _ in records if not discarded)
+    conditional = sum(1 for _, _, _, conditional in records if conditional)
     dropped = len(late.model.dropped_records)
     print(f"{case.name}: {case.now} cycles, {len(case.ops)} accesses, {exact} of {total} reads exact, "
-          f"{returns} flag returns, {flags} flags, {transferred} records sent, {dropped} dropped")
+          f"{returns} flag returns, {flags} flags, {transferred} records sent ({conditional} by one entry only), "
+          f"{dropped} dropped")
     for note in case.notes:
         print(f"{case.name}: {note}")
 
@@ -470,11 +606,13 @@ def epoch_steps(case, period):
 
 # Runs
 
+WORKLOAD_THRESHOLDS = (m.threshold_word(0, 2, 6), m.threshold_word(1, 3, 10))
+
+
 def case_workload():
     case = Case("workload", 101)
     secrets = [case.rng.getrandbits(128) for _ in range(m.ROWS)]
-    setup(case, epoch_period=256, secrets=list(enumerate(secrets)),
-          thresholds=[(0, m.threshold_word(0, 2, 6)), (1, m.threshold_word(1, 3, 10))],
+    setup(case, epoch_period=256, secrets=list(enumerate(secrets)), thresholds=enumerate(WORKLOAD_THRESHOLDS),
           rules=CLASS_RULES)
 
     # Clear the egress statistics for the throughput figure
@@ -487,10 +625,11 @@ def case_workload():
     clients.hosts = [host for host in hosts.hosts if host not in targets]
     clients.weights = [weight for host, weight in zip(hosts.hosts, hosts.weights) if host not in targets]
     fields = [(SYN_ACK_FIELD, SYN_FIELD), (DNS_RESPONSE_FIELD, DNS_QUERY_FIELD)]
+    mix = {"targets": 0.08}
 
     def traffic(t):
         rng = case.rng
-        if rng.random() < 0.08:
+        if rng.random() < mix["targets"]:
             host, version = rng.choice(targets)
             ingress = header(case, host, rng.choice(fields)[0], version)
         else:
@@ -513,6 +652,21 @@ def case_workload():
         case.read(address, options=OPTION_FIGURE)
     for address in [m.INGRESS_EVENTS + c for c in range(4)] + [m.INGRESS_UNMATCHED, m.FLAGS,
                                                                 m.RECORDS_SENT, m.RECORDS_DROPPED, m.EPOCH]:
+        case.read(address)
+
+    # Rewrite thresholds under full traffic, with mr_ready held at 1 so that no record waits
+    case.allow_switch = True
+    mix["targets"] = 0.4
+    case.run(60, traffic)
+    thresholds = list(WORKLOAD_THRESHOLDS)
+    for klass, new in ((0, m.threshold_word(1, 3, 40)), (1, m.threshold_word(2, 2, 48)),
+                       (0, m.threshold_word(2, 1, 110)), (1, m.threshold_word(0, 3, 18))):
+        op = case.write(m.THRESHOLD + klass, new, traffic)
+        case.threshold_switches.append((op, klass, thresholds[klass], new))
+        thresholds[klass] = new
+        case.run(20, traffic)
+    case.run(40)
+    for address in (m.THRESHOLD, m.THRESHOLD + 1, m.FLAGS, m.RECORDS_SENT, m.RECORDS_DROPPED):
         case.read(address)
     return case
 
@@ -699,7 +853,78 @@ def case_alias():
                       f"{load_epoch + 269}")
     case.run(40)
     case.read(m.EPOCH)
+
+    # Sweep the buckets of one row at a time. The other rows hold zero secrets, which sends every
+    # host to their bucket 0, so their counts stay high and the minimum is the row under test.
+    case.stage_secret(0)
+    for row in range(1, m.ROWS):
+        apply_and_settle(case, row)
+    for row in range(m.ROWS):
+        if row:
+            secrets[row] = case.rng.getrandbits(128)
+            case.stage_secret(secrets[row])
+            apply_and_settle(case, row)
+        sweep_row(case, row, secrets[row], dns_response, dns_query)
     return case
+
+
+def apply_and_settle(case, row):
+    """Apply the staged secret to a row in 16-cycle epochs and wait out its warming, whose first
+    epoch is only known to within the transfer."""
+    case.run(LEAD + SECRET_GUARD + 4)
+    case.write(m.SECRET_APPLY + row, 0)
+    case.run((m.WARM_EPOCHS + 1) * 16 + SECRET_GUARD)
+
+
+def sweep_row(case, row, secret, ingress_field, egress_field):
+    """Write every bucket of a row twice in each array, then meet each again 256 epochs later.
+
+    The second event of each direction must see the first through the macro and the age table,
+    and the late event must find every bucket expired although its stamp has come round again.
+    The epoch period must be 16.
+    """
+    hosts = latin_hosts(case.rng, [secret])
+    pump = ipv6_host(case.rng)
+
+    def event(host, field):
+        return header(case, host, field, 6)
+
+    def pumped(count):
+        for _ in range(count):
+            case.cycles.append([False, 1, event(pump, ingress_field), event(pump, egress_field)])
+
+    # Egress twice, then ingress twice, in blocks of four hosts
+    pumped(16)
+    start = case.now
+    blocks = m.BUCKETS // 4
+    for t in range(8 * blocks + 8):
+        block, offset = divmod(t, 8)
+        egress = event(hosts[4 * block + offset % 4], egress_field) if block < blocks else None
+        if t >= 8:
+            ingress = event(hosts[4 * (block - 1) + offset % 4], ingress_field)
+        else:
+            ingress = event(pump, ingress_field)
+        case.cycles.append([False, 1, ingress, egress])
+
+    # Stay away from every bucket for 256 epochs
+    stage_zero = row < m.ROWS - 1
+    if stage_zero:
+        case.stage_secret(0)
+    late = start + 256 * 16
+    if case.now > late - 16:
+        raise SystemExit(f"row {row} sweep overran its wait")
+    case.run(late - 16 - case.now)
+    pumped(16 + 8)
+
+    # Meet each host once where its second ingress event fell
+    for t in range(8 * blocks):
+        block, offset = divmod(t, 8)
+        host = hosts[4 * block + offset % 4] if offset >= 4 else pump
+        case.cycles.append([False, 1, event(host, ingress_field), event(pump, egress_field)])
+    case.run(40)
+    case.notes.append(f"row {row}: every bucket written from cycle {start} and met again from cycle {late + 8}")
+    if stage_zero:
+        apply_and_settle(case, row)
 
 
 def case_rekey():
@@ -766,8 +991,7 @@ def case_rekey():
     # Balanced traffic, then rotate row 3
     run_to_step(0)
     case.run(4 * 256, traffic)
-    for w in range(4):
-        case.write(m.SECRET_STAGE + w, (new_secret >> (32 * w)) & m.MASK32, traffic)
+    case.stage_secret(new_secret, traffic)
     quiet_apply(3)
     case.read(m.STATUS, traffic)
 
@@ -783,9 +1007,21 @@ def case_rekey():
 
     # Apply row 2 after warming ended
     third_secret = case.rng.getrandbits(128)
-    for w in range(4):
-        case.write(m.SECRET_STAGE + w, (third_secret >> (32 * w)) & m.MASK32, traffic)
+    case.stage_secret(third_secret, traffic)
     quiet_apply(2)
+    case.read(m.STATUS, traffic)
+
+    # Apply row 1 with no rule enabled while row 2 warms, which must neither warm nor refuse
+    case.run(LEAD + 4)
+    for index, rule, direction, klass in CLASS_RULES[:2]:
+        case.write(m.rule_control(index), m.control_word(False, direction, klass))
+    case.read(m.STATUS)
+    fourth_secret = case.rng.getrandbits(128)
+    case.stage_secret(fourth_secret)
+    case.write(m.SECRET_APPLY + 1, 0)
+    case.read(m.STATUS)
+    for index, rule, direction, klass in CLASS_RULES[:2]:
+        case.load_rule(index, rule[0], rule[1], direction, klass, staged)
     case.read(m.STATUS, traffic)
     case.run(1024, traffic)
     case.run(30)
@@ -854,6 +1090,7 @@ def case_records():
     return case
 
 
+AGEING_PERIOD = 512
 RULE_A = (m.make_field(PROTOCOL_TCP, SYN_ACK, 0, 0x1F90, 0), m.make_field(0xFF, 0xFF, 0, 0xFFFF, 0))
 RULE_B = (m.make_field(PROTOCOL_UDP, 0, 53, 0, 0x8180), m.make_field(0xFF, 0, 0xFFFF, 0, 0xFFFF))
 
@@ -871,8 +1108,10 @@ def case_rules():
     case = Case("rules", 707)
     case.allow_switch = True
     rewritten = 2
-    base_rules = [(0, SYN_RULE, 1, 0), (1, DNS_QUERY_RULE, 1, 1), (3, ICMP_RULE, 0, 3)]
-    staged = setup(case, rules=base_rules + [(rewritten, RULE_A, 0, 1)])
+    base_rules = [(0, SYN_RULE, 1, 0), (1, DNS_QUERY_RULE, 1, 1), (3, ICMP_RULE, 0, 3), (4, ICMP_RULE, 1, 3)]
+    secrets = [case.rng.getrandbits(128) for _ in range(m.ROWS)]
+    staged = setup(case, epoch_period=AGEING_PERIOD, secrets=list(enumerate(secrets)), thresholds=[(3, ALWAYS_FLAG)],
+                   rules=base_rules + [(rewritten, RULE_A, 0, 1)])
 
     def rule_set(live):
         rules = [m.Rule() for _ in range(m.RULES)]
@@ -934,7 +1173,63 @@ def case_rules():
             for offset in range(5):
                 case.read(m.RULE_BASE + 8 * rewritten + offset, traffic)
     case.run(40)
+
+    # Lengthen epochs 63 and 64 with a write that lands inside epoch 62
+    epoch_62 = INITIAL_RESET + m.FIRST_ACCEPT_DELAY + m.RESET_EPOCH_PERIOD + 61 * AGEING_PERIOD
+    if case.now > epoch_62:
+        raise SystemExit(f"rules: the rewrites ran past epoch 62 at cycle {case.now}")
+    case.run(epoch_62 + LEAD + 4 - case.now)
+    case.write(m.EPOCH_PERIOD, 2048)
+    epoch_64 = epoch_62 + AGEING_PERIOD + 2048
+
+    # Write every bucket of every row late in epoch 63, and read it again in epoch 64, after the
+    # step that ages every bucket once
+    hosts = latin_hosts(case.rng, secrets)
+    case.run(epoch_64 - 2 * len(hosts) - 16 - case.now)
+    for t in range(8 * len(hosts) // 4 + 8):
+        block, offset = divmod(t, 8)
+        egress = ingress = None
+        if block < len(hosts) // 4:
+            egress = header(case, hosts[4 * block + offset % 4], ICMP_FIELD, 6)
+        if t >= 8:
+            ingress = header(case, hosts[4 * (block - 1) + offset % 4], ICMP_FIELD, 6)
+        case.cycles.append([False, 1, ingress, egress])
+    case.run(epoch_64 + 8 - case.now)
+    for host in hosts:
+        case.cycles.append([False, 1, header(case, host, ICMP_FIELD, 6), None])
+    case.run(40)
     return case
+
+
+def latin_hosts(rng, secrets):
+    """Return 512 IPv6 hosts that take every bucket exactly once in every row."""
+    hashers = [m.row_hash(secret) for secret in secrets]
+    basis = []
+    pivots = [{} for _ in hashers]
+    while len(basis) < 9:
+        vector = rng.getrandbits(128)
+        reduced = []
+        for hasher, row_pivots in zip(hashers, pivots):
+            image = hasher(vector)
+            while image and image.bit_length() - 1 in row_pivots:
+                image ^= row_pivots[image.bit_length() - 1]
+            reduced.append(image)
+        if all(reduced):
+            for image, row_pivots in zip(reduced, pivots):
+                row_pivots[image.bit_length() - 1] = image
+            basis.append(vector)
+    offset = rng.getrandbits(128)
+    hosts = []
+    for j in range(m.BUCKETS):
+        host = offset
+        for bit, vector in enumerate(basis):
+            if j >> bit & 1:
+                host ^= vector
+        hosts.append(host)
+    for hasher in hashers:
+        if sorted(hasher(host) for host in hosts) != list(range(m.BUCKETS)):
+            raise SystemExit("the swept hosts do not cover every row")
+    return hosts
 
 
 def case_core_reset():
@@ -1071,6 +1366,20 @@ def case_resets():
         case.run(30, traffic)
         case.run(2 * SLOT - 30)
 
+    # Reset the core in each clk_cfg cycle of a write, then read what the write left
+    for delay in range(1, 52, 3):
+        case.clear_core_reset()
+        if delay % 9 == 1:
+            address, data = m.RULE_STAGE + delay % 4, 0x5A5A0000 + delay
+        else:
+            address, data = m.EPOCH_PERIOD, 0x200 + delay
+        case.ops.append(Op(case.now, KIND_WRITE, address, data))
+        case.run(delay, traffic)
+        case.core_reset(4)
+        case.run(30, traffic)
+        case.run(2 * SLOT - 30)
+        case.read(address)
+
     # Both resets together at their minimum lengths, then an access
     for delay in (0, 15, 40):
         case.clear_core_reset(traffic)
@@ -1141,6 +1450,44 @@ def case_registers():
     for data in (5, 0, 16, 17):
         case.write(m.EPOCH_PERIOD, data)
         case.read(m.EPOCH_PERIOD)
+
+    # Alias no listed register through a high address bit
+    for bit in range(9, 16):
+        case.write((m.RULE_STAGE + 1) | (1 << bit), 0x11111111 << (bit - 9) & m.MASK32)
+        case.read(m.EPOCH_PERIOD | (1 << bit))
+    case.read(m.RULE_STAGE + 1)
+
+    # Nest the rules so that descriptor k matches rules k to 15 alone, once for each direction
+    staged = [None] * 4
+    pattern = case.rng.getrandbits(64)
+    for direction in (0, 1):
+        unmasked = pattern if direction == 0 else ~pattern
+        value = (m.make_field(PROTOCOL_TCP) | (unmasked & 0x00FFFFFFFFFF0000)) & ((1 << 64) - 1)
+        for rule in range(m.RULES):
+            mask = m.make_field(0xFF) | ((1 << (16 - rule)) - 1)
+            klass = (rule * 3 + direction) % 4
+            case.load_rule(rule, value, mask, direction, klass, staged)
+
+        def nested(t):
+            fields = []
+            for _ in range(2):
+                k = case.rng.randrange(m.RULES + 1)
+                noise = case.rng.getrandbits(64) & 0x00FFFFFFFFFF0000
+                fields.append(m.make_field(PROTOCOL_TCP) | noise | (1 << (16 - k) if k else 0))
+            host, version = hosts.pick()
+            ingress = header(case, host, fields[0], version)
+            host, version = hosts.pick()
+            return ingress, header(case, host, fields[1], version)
+
+        case.run(300, nested)
+        case.run(30)
+        for address in range(m.INGRESS_EVENTS, m.EGRESS_UNMATCHED + 1):
+            case.read(address)
+
+        # Read every rule back
+        for rule in range(m.RULES):
+            for word in range(5 if direction == 0 else 2):
+                case.read(m.RULE_BASE + 8 * rule + word)
     return case
 
 
