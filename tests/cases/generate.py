@@ -23,7 +23,7 @@ SECRET_GUARD = 16
 HELD_CYCLES = 32
 INITIAL_RESET = 8
 
-MAX_CYCLES = 1 << 16
+MAX_CYCLES = 1 << 17
 MAX_HEADERS = 1 << 15
 MAX_OPS = 1024
 MAX_RECORDS = 16384
@@ -94,9 +94,10 @@ class Case:
             level = self.ready if ready is None else ready(self.now)
             self.cycles.append([False, level, ingress, egress])
 
-    def core_reset(self, length):
+    def core_reset(self, length, traffic=None):
         for _ in range(length):
-            self.cycles.append([True, 0, None, None])
+            ingress, egress = traffic(self.now) if traffic else (None, None)
+            self.cycles.append([True, 0, ingress, egress])
 
     def access(self, kind, address, data=0, traffic=None, options=0, reset_after=0, alternative=0, span=ACK_CYCLES,
                slot=None):
@@ -417,7 +418,7 @@ def write_case(case, early, late, flag_changes, records):
         expect = late.outputs[t]
         other = early.outputs[t]
         care = 1
-        if any(levels[s] and (s == 0 or not levels[s - 1]) for s in range(max(t - 3, 0), t)) or t < 4:
+        if t < 4 or (levels[t - 1] and (t == 1 or not levels[t - 2])):
             care = 0
         word = (0 if reset_low else 1) << 95
         word |= ready << 94
@@ -674,9 +675,11 @@ def case_workload():
 def case_bypass():
     case = Case("bypass", 202)
     secret = case.rng.getrandbits(128)
+
+    # Keep the egress rules in high slots, so that idle egress headers meet an enabled high slot too
     setup(case, epoch_period=40, secrets=[(0, secret)],
           thresholds=[(0, ALWAYS_FLAG), (1, ALWAYS_FLAG)],
-          rules=[(0, TCP_RULE, 0, 0), (1, TCP_RULE, 1, 0), (2, UDP_RULE, 0, 1), (3, UDP_RULE, 1, 1)])
+          rules=[(0, TCP_RULE, 0, 0), (10, TCP_RULE, 1, 0), (2, UDP_RULE, 0, 1), (13, UDP_RULE, 1, 1)])
 
     # Pick hosts in distinct row 0 buckets and one that shares the first host's
     secrets = [secret, 0, 0, 0]
@@ -830,6 +833,7 @@ def case_alias():
     case.write(m.EPOCH_PERIOD, 16)
     case.run(boundary - case.now)
     short_start = boundary
+    case.short_start = short_start
     first_short = load_epoch + 1
 
     def flood_traffic(t):
@@ -923,8 +927,99 @@ def sweep_row(case, row, secret, ingress_field, egress_field):
         case.cycles.append([False, 1, event(host, ingress_field), event(pump, egress_field)])
     case.run(40)
     case.notes.append(f"row {row}: every bucket written from cycle {start} and met again from cycle {late + 8}")
+    decay_probe(case, row, secret, pump, ingress_field, egress_field)
+    parked_index(case, row, secret, pump, ingress_field, egress_field)
     if stage_zero:
         apply_and_settle(case, row)
+
+
+# Buckets under the parked write indices, ingress and egress, for each row. Parking takes 256 epochs
+# for each bucket, so only these eight are tried.
+PARKED_BUCKETS = ((52, 180), (301, 117), (427, 340), (468, 236))
+
+
+def next_short_epoch(case):
+    """Return the first cycle of the next 16-cycle epoch of the alias run."""
+    return case.short_start + -(-(case.now - case.short_start) // 16) * 16
+
+
+def row_hosts(case, secret, count, taken, bucket=None):
+    """Pick IPv6 hosts in distinct buckets of one row, away from the taken buckets."""
+    hasher = m.row_hash(secret)
+    hosts = []
+    while len(hosts) < count:
+        host = ipv6_host(case.rng)
+        index = hasher(host)
+        if index in taken or (bucket is not None and index != bucket):
+            continue
+        taken.add(index)
+        hosts.append(host)
+    return hosts
+
+
+def decay_probe(case, row, secret, pump, ingress_field, egress_field):
+    """Read the egress counts of four hosts two and three epochs after they were written.
+
+    The other rows send every host to their pumped bucket 0, so the row under test gives the
+    minimum. The epoch period must be 16.
+    """
+    probes = row_hosts(case, secret, 4, {m.row_hash(secret)(pump)})
+
+    def event(host, field):
+        return header(case, host, field, 6)
+
+    def cycle(ingress, egress):
+        case.cycles.append([False, 1, event(ingress, ingress_field), event(egress, egress_field)])
+
+    # Write each probe four times in one epoch
+    boundary = next_short_epoch(case)
+    while case.now < boundary:
+        cycle(pump, pump)
+    for t in range(16):
+        cycle(pump, probes[t % 4])
+
+    # Read them in the second and the third epoch after
+    for elapsed in (2, 3):
+        while case.now < boundary + 16 * elapsed:
+            cycle(pump, pump)
+        for host in probes:
+            cycle(host, pump)
+    case.run(40)
+    case.notes.append(f"row {row}: egress counts of four hosts read 2 and 3 epochs after cycle {boundary}")
+
+
+def parked_index(case, row, secret, pump, ingress_field, egress_field):
+    """Leave both write indices of a row on one bucket each for 256 epochs, then read both buckets.
+
+    With no event in between, the write index stays on the last bucket written across every ageing
+    step, and that bucket must still expire although its stamp has come round again. The epoch
+    period must be 16.
+    """
+    taken = {m.row_hash(secret)(pump)}
+    ingress_bucket, egress_bucket = PARKED_BUCKETS[row]
+    (ingress_host,) = row_hosts(case, secret, 1, taken, ingress_bucket)
+    (egress_host,) = row_hosts(case, secret, 1, taken, egress_bucket)
+
+    def event(host, field):
+        return header(case, host, field, 6)
+
+    # Write both buckets twice in one epoch, then leave the row idle
+    written = next_short_epoch(case)
+    case.run(written - case.now)
+    for _ in range(2):
+        case.cycles.append([False, 1, event(ingress_host, ingress_field), event(egress_host, egress_field)])
+
+    # Refill the other rows' bucket 0 just ahead of the reads, 256 epochs later
+    late = written + 256 * 16
+    case.run(late - 24 - case.now)
+    for _ in range(24):
+        case.cycles.append([False, 1, event(pump, ingress_field), event(pump, egress_field)])
+    case.cycles.append([False, 1, event(ingress_host, ingress_field), event(pump, egress_field)])
+    case.cycles.append([False, 1, event(egress_host, ingress_field), event(pump, egress_field)])
+    case.run(40)
+    index = m.row_hash(secret)
+    case.notes.append(f"row {row}: write indices parked on buckets {index(ingress_host)} (ingress) and "
+                      f"{index(egress_host)} (egress) from cycle {written} to {late}")
 
 
 def case_rekey():
@@ -1263,7 +1358,7 @@ def case_core_reset():
     op = Op(case.now, KIND_READ, m.INGRESS_EVENTS)
     case.ops.append(op)
     case.run(30, traffic)
-    case.core_reset(4)
+    case.core_reset(4, traffic)
     release = case.now
     case.run(3, traffic)
     case.ready = 1
@@ -1303,7 +1398,7 @@ def case_core_reset():
     op = Op(case.now, KIND_WRITE, m.THRESHOLD + 1, NEVER_FLAG)
     case.ops.append(op)
     case.run(12, traffic)
-    case.core_reset(4)
+    case.core_reset(4, traffic)
     case.run(3, traffic)
     case.ready = 1
     case.read(m.THRESHOLD + 1, traffic)
@@ -1362,7 +1457,7 @@ def case_resets():
         op = Op(case.now, KIND_READ, m.EPOCH_PERIOD if delay % 12 else m.STATUS)
         case.ops.append(op)
         case.run(delay, traffic)
-        case.core_reset(4)
+        case.core_reset(4, traffic)
         case.run(30, traffic)
         case.run(2 * SLOT - 30)
 
@@ -1375,7 +1470,7 @@ def case_resets():
             address, data = m.EPOCH_PERIOD, 0x200 + delay
         case.ops.append(Op(case.now, KIND_WRITE, address, data))
         case.run(delay, traffic)
-        case.core_reset(4)
+        case.core_reset(4, traffic)
         case.run(30, traffic)
         case.run(2 * SLOT - 30)
         case.read(address)
@@ -1387,7 +1482,7 @@ def case_resets():
         case.ops.append(op)
         case.run(delay, traffic)
         case.cfg_reset()
-        case.core_reset(4)
+        case.core_reset(4, traffic)
         case.read(m.STATUS, traffic, span=2 * ACK_CYCLES)
     case.run(40)
     return case
@@ -1457,15 +1552,20 @@ def case_registers():
         case.read(m.EPOCH_PERIOD | (1 << bit))
     case.read(m.RULE_STAGE + 1)
 
-    # Nest the rules so that descriptor k matches rules k to 15 alone, once for each direction
+    # Nest the rules so that descriptor k matches rules k to 15 alone, twice for each direction. The
+    # second pass complements every class and every value bit that the rule's mask leaves out, so
+    # that each class bit and each unread value bit is seen at 0 and at 1.
     staged = [None] * 4
     pattern = case.rng.getrandbits(64)
-    for direction in (0, 1):
+    loose = [case.rng.getrandbits(16) for _ in range(m.RULES)]
+    for direction, flip in ((0, 0), (0, 3), (1, 0), (1, 3)):
         unmasked = pattern if direction == 0 else ~pattern
-        value = (m.make_field(PROTOCOL_TCP) | (unmasked & 0x00FFFFFFFFFF0000)) & ((1 << 64) - 1)
+        base = (m.make_field(PROTOCOL_TCP) | (unmasked & 0x00FFFFFFFFFF0000)) & ((1 << 64) - 1)
         for rule in range(m.RULES):
             mask = m.make_field(0xFF) | ((1 << (16 - rule)) - 1)
-            klass = (rule * 3 + direction) % 4
+            noise = loose[rule] ^ (0xFFFF if flip else 0)
+            value = base | (noise & ~mask & 0xFFFF)
+            klass = ((rule * 3 + direction) % 4) ^ flip
             case.load_rule(rule, value, mask, direction, klass, staged)
 
         def nested(t):
@@ -1485,8 +1585,12 @@ def case_registers():
             case.read(address)
 
         # Read every rule back
+        if flip:
+            words = (0,)
+        else:
+            words = range(5 if direction == 0 else 2)
         for rule in range(m.RULES):
-            for word in range(5 if direction == 0 else 2):
+            for word in words:
                 case.read(m.RULE_BASE + 8 * rule + word)
     return case
 
