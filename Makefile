@@ -16,7 +16,7 @@ SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 export LEVEL TOP RTL_FILES PARAMS BLACKBOXES CELL_ESTIMATE
 export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO MIN_BUFFER DONT_USE
 export TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF SS_LIBS TT_LIBS FF_LIBS SET_RC_TCL TRACKS_TCL TAP_CELL SITE
-export UTILIZATION CORE_HEIGHT CORE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_X MACRO_HALO_Y PDN_TCL M5_STRAP_PITCH M6_STRAP_PITCH SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_CLOCKS PLACE_DENSITY PLACE_ROUTABILITY ROUTING_LAYERS CLOCK_LAYERS PICTURE_RESOLUTION SETUP_MARGIN HOLD_MARGIN
+export UTILIZATION CORE_HEIGHT CORE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH PDN_TCL M5_STRAP_PITCH M6_STRAP_PITCH SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_CLOCKS PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY ROUTING_LAYERS CLOCK_LAYERS PICTURE_RESOLUTION SETUP_MARGIN
 export THREADS SDC_FUNC SDC_SHIFT
 export QT_QPA_PLATFORM := offscreen
 
@@ -79,7 +79,7 @@ $(BUILD)/2_4_pins.odb: $(BUILD)/2_4_pins.inputs
 	$(call run_stage,2_4_pins,IN_DB=$(BUILD)/2_3_macros.odb OUT_DB=$@ PIN_FILE=$(BUILD)/pins.json ROW_PIN_FILE=$(ROW_PIN_FILE) $(call python_stage,pins))
 
 $(BUILD)/2_5_taps.inputs: $(BUILD)/2_4_pins.odb flow/taps.tcl flow/setup.tcl FORCE
-	@$(call stamp,$(TAP_CELL) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(CORE_HEIGHT))
+	@$(call stamp,$(TAP_CELL) $(MACRO_HALO_X) $(MACRO_HALO_Y) $(ROW_MIN_WIDTH))
 $(BUILD)/2_5_taps.odb: $(BUILD)/2_5_taps.inputs
 	$(call run_stage,2_5_taps,IN_DB=$(BUILD)/2_4_pins.odb OUT_DB=$@ $(call openroad_stage,taps))
 
@@ -92,8 +92,8 @@ $(BUILD)/2_6_pdn.odb: $(BUILD)/2_6_pdn.inputs
 gplace: $(BUILD)/3_2_stitch.odb
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_1_gplace.inputs: $(BUILD)/2_6_pdn.odb flow/global_place.tcl flow/setup.tcl $(SDC_FUNC) FORCE
-	@$(call stamp,$(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(DONT_USE) $(SET_RC_TCL))
+$(BUILD)/3_1_gplace.inputs: $(BUILD)/2_6_pdn.odb flow/global_place.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+	@$(call stamp,$(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(PLACE_ROUTABILITY) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(DONT_USE) $(SET_RC_TCL))
 $(BUILD)/3_1_gplace.odb: $(BUILD)/3_1_gplace.inputs
 	$(call run_stage,3_1_gplace,IN_DB=$(BUILD)/2_6_pdn.odb OUT_DB=$@ $(call openroad_stage,global_place))
 
@@ -102,8 +102,8 @@ $(BUILD)/3_2_stitch.inputs: $(BUILD)/3_1_gplace.odb flow/scan_stitch.py FORCE
 $(BUILD)/3_2_stitch.odb: $(BUILD)/3_2_stitch.inputs
 	$(call run_stage,3_2_stitch,IN_DB=$(BUILD)/3_1_gplace.odb OUT_DB=$@ CHAIN_FILE=$(BUILD)/scan_chains.json $(call python_stage,scan_stitch))
 
-$(BUILD)/3_3_repair.inputs: $(BUILD)/3_2_stitch.odb flow/repair.tcl flow/setup.tcl $(SDC_FUNC) FORCE
-	@$(call stamp,$(ROUTING_LAYERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(BUILD)/3_3_repair.inputs: $(BUILD)/3_2_stitch.odb flow/repair.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+	@$(call stamp,$(ROUTING_LAYERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN))
 $(BUILD)/3_3_repair.odb: $(BUILD)/3_3_repair.inputs
 	$(call run_stage,3_3_repair,IN_DB=$(BUILD)/3_2_stitch.odb OUT_DB=$@ $(call openroad_stage,repair))
 
@@ -115,7 +115,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.inputs
 # Reports and pictures of the placed level
 report: $(BUILD)/place_report.txt
 
-$(BUILD)/place_report.inputs: $(BUILD)/3_place.odb flow/report.tcl flow/setup.tcl $(SDC_FUNC) FORCE
+$(BUILD)/place_report.inputs: $(BUILD)/3_place.odb flow/report.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
 	@$(call stamp,$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
 $(BUILD)/place_report.txt: $(BUILD)/place_report.inputs
 	$(call run_stage,3_5_report,IN_DB=$(BUILD)/3_place.odb REPORT=$@ $(call openroad_stage,report))
@@ -141,7 +141,7 @@ $(BUILD)/groute_report.txt: $(BUILD)/groute_report.inputs
 # Each timing view is written in a session with its corner alone.
 abstract: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_ss.lib $(BUILD)/$(LEVEL)_ff.lib
 
-$(BUILD)/abstract.inputs: $(BUILD)/3_place.odb flow/abstract.tcl flow/setup.tcl $(SDC_FUNC) FORCE
+$(BUILD)/abstract.inputs: $(BUILD)/3_place.odb flow/abstract.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
 	@$(call stamp,$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
 $(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.inputs
 	$(call run_stage,5_abstract_lef,IN_DB=$(BUILD)/3_place.odb VIEW=lef OUT_FILE=$@ $(call openroad_stage,abstract))
@@ -174,3 +174,5 @@ clean-level:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include verify.mk

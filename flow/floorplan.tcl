@@ -46,7 +46,8 @@ if {$width == 0} {
   puts [format "floorplan: core width %.3f um derived for %.0f%% utilization" $width [expr {$utilization * 100}]]
 } elseif {$height == 0} {
   set height [expr {$needed / ($width - 2 * $tap_area / $row_height - $tap_area * $width / 25.0 / $row_height)}]
-  set height [expr {ceil($height / 2.16) * 2.16}]
+  # Round up to an even number of rows
+  set height [expr {ceil($height / 0.54) * 0.54}]
   puts [format "floorplan: core height %.3f um derived for %.0f%% utilization" $height [expr {$utilization * 100}]]
 }
 set core_area [expr {$width * $height}]

@@ -9,7 +9,10 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Place for timing, and for routing where the level needs it
 # Each timing-driven pass resizes virtually and weights the worst nets.
-set place_options [list -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+set place_options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  lappend place_options -timing_driven
+}
 if {$::env(PLACE_ROUTABILITY)} {
   set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
   lappend place_options -routability_driven

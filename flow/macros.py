@@ -72,7 +72,7 @@ def place_partitions():
         else:
             bottom, top = row_box.yMax(), fe_box.yMin()
         odb.dbBlockage_create(block, row_box.xMin(), bottom, row_box.xMax(), top)
-        print(f"macros: channel under {name} is {(top - bottom) / dbu:.3f} um and kept free of cells")
+        print(f"macros: channel beside {name} is {(top - bottom) / dbu:.3f} um and kept free of cells")
 
 
 # Place by level

@@ -33,7 +33,7 @@ TOP_GRID = 0.432
 def snap(value, pitch, offset=0.0, up=False):
     steps = (value - offset) / pitch
     steps = math.ceil(steps - 1e-9) if up else round(steps)
-    return offset + steps * pitch
+    return round(offset + steps * pitch, 4)
 
 
 def row_columns(core, macro_width):
@@ -60,8 +60,8 @@ def top_outline(row_die, fe_die):
     fe_width, fe_height = fe_die
     width = 2 * TOP_EDGE_X + 2 * row_width + TOP_REGION_WIDTH
     height = max(width / TOP_ASPECT, 2 * row_height + fe_height + 2 * TOP_CHANNEL + 2 * TOP_MIN_EDGE_Y)
-    width = snap(width, TOP_GRID, up=True)
     height = snap(height, TOP_GRID, up=True)
+    width = snap(max(width, height * TOP_ASPECT), TOP_GRID, up=True)
     fe_x = snap((width - fe_width) / 2, TOP_GRID)
     fe_y = snap((height - fe_height) / 2, TOP_GRID)
     row_west = fe_x

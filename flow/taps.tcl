@@ -5,10 +5,75 @@ read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Cut rows around macros and insert taps
-# The halo is wider in x, where the macro pins need room for hold buffers.
+# Split rows around hard blockages and macros
+# A channel kept plain gets no row, so it holds no taps and no cells.
+# Pieces narrower than the minimum width could miss every supply strap, so they are dropped.
 set halo_x $::env(MACRO_HALO_X)
 set halo_y $::env(MACRO_HALO_Y)
+set grow_x [expr {round($halo_x * $dbu)}]
+set grow_y [expr {round($halo_y * $dbu)}]
+set min_width [expr {round($::env(ROW_MIN_WIDTH) * $dbu)}]
+set obstacles [list]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $grow_x}] [expr {[$box yMin] - $grow_y}] [expr {[$box xMax] + $grow_x}] [expr {[$box yMax] + $grow_y}]]
+  }
+}
+set split 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set cuts [list]
+  foreach obstacle $obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    if {$y0 < [$row_box yMax] && $y1 > [$row_box yMin] && $x0 < [$row_box xMax] && $x1 > [$row_box xMin]} {
+      lappend cuts [list $x0 $x1]
+    }
+  }
+  if {[llength $cuts] == 0 && [$row_box dx] >= $min_width} {
+    continue
+  }
+  set site [$row getSite]
+  set step [$row getSpacing]
+  set origin [$row_box xMin]
+  set free_start $origin
+  set segments [list]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_start cut_end
+    if {$cut_start > $free_start} {
+      lappend segments [list $free_start $cut_start]
+    }
+    set free_start [expr {max($free_start, $cut_end)}]
+  }
+  if {$free_start < [$row_box xMax]} {
+    lappend segments [list $free_start [$row_box xMax]]
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$row_box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach segment $segments {
+    lassign $segment start end
+    set first [expr {$origin + int(ceil(double($start - $origin) / $step)) * $step}]
+    set sites [expr {($end - $first) / $step}]
+    if {$sites * $step >= $min_width && $sites > 0} {
+      odb::dbRow_create $block ${name}_$index $site $first $y $orient HORIZONTAL $sites $step
+      incr index
+    }
+  }
+  incr split
+}
+puts "taps: $split rows split around blockages and macros"
+
+# Insert taps
+# The halo is wider in x, where the macro pins need room for hold buffers.
 puts "taps: halo $halo_x um beside and $halo_y um above and below each macro"
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL) \
@@ -25,12 +90,16 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+set column_bottom [$core yMax]
+foreach inst $macros {
+  set column_bottom [expr {min($column_bottom, [[$inst getBBox] yMin])}]
+}
 set strips 0
 foreach west $macros {
   foreach east $macros {
     set west_box [$west getBBox]
     set east_box [$east getBBox]
-    if {[$west_box xMax] != [$east_box xMin] || [$west_box yMin] != [$east_box yMin]} {
+    if {[$west_box xMax] != [$east_box xMin] || [$west_box yMin] != [$east_box yMin] || [$west_box yMin] != $column_bottom} {
       continue
     }
     set x0 [expr {[$west_box xMin] + round($halo_x * $dbu)}]

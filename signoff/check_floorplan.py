@@ -164,7 +164,7 @@ def check_keepouts(block, settings):
 
 def check_pins(level, block):
     die = block.getDieArea()
-    span = (die.xMin(), die.xMax())
+    span = (microns(block, die.xMin()), microns(block, die.xMax()))
     rule = SIDE_RULES[level]
     wrong = []
     count = 0
@@ -177,7 +177,7 @@ def check_pins(level, block):
             wrong.append(f"{name} (no pin)")
             continue
         sides = port_sides(block, bterm)
-        x = port_centre_x(bterm)
+        x = microns(block, port_centre_x(bterm))
         if not sides or not rule(name, sides, x, span):
             wrong.append(f"{name} ({'/'.join(sorted(sides)) or 'inside'})")
     status = "FAIL" if wrong else "PASS"

@@ -23,6 +23,7 @@ ROW_PIN_FILE  :=
 # Macro halos
 MACRO_HALO_X := 1.08
 MACRO_HALO_Y := 0.54
+ROW_MIN_WIDTH := 0
 
 # Power grid
 PDN_TCL := flow/config/pdn_partition.tcl
@@ -36,13 +37,13 @@ SCAN_CLOCKS := clk_core clk_core clk_core clk_core
 
 # Placement
 PLACE_DENSITY  := 0.62
+PLACE_TIMING_DRIVEN := 1
 PLACE_ROUTABILITY := 0
 ROUTING_LAYERS := M2-M6
 CLOCK_LAYERS   := M4-M6
 
 # Repair
 SETUP_MARGIN := 0.0
-HOLD_MARGIN  := 10
 
 # Pictures in um per pixel
 PICTURE_RESOLUTION := 0.05

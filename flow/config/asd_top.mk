@@ -32,11 +32,10 @@ PIN_INPUTS    := $(ROW_PIN_FILE) $(FE_PIN_FILE)
 # Macro halos
 MACRO_HALO_X := 0.54
 MACRO_HALO_Y := 0.54
+ROW_MIN_WIDTH := 10.8
 
 # Power grid
 PDN_TCL := flow/config/pdn_top.tcl
-M5_STRAP_PITCH := 5.4
-M6_STRAP_PITCH := 10.8
 
 # Scan
 # Chains 0 to 21 belong to the partitions.
@@ -46,20 +45,20 @@ SCAN_CLOCKS := clk_core clk_core clk_core clk_cfg
 
 # Placement
 PLACE_DENSITY  := 0.60
+PLACE_TIMING_DRIVEN := 1
 PLACE_ROUTABILITY := 0
 ROUTING_LAYERS := M2-M7
 CLOCK_LAYERS   := M4-M7
 
 # Repair
 SETUP_MARGIN := 0.0
-HOLD_MARGIN  := 10
 
 # Pictures in um per pixel
 PICTURE_RESOLUTION := 0.1
 
 # Partition views come from their own flows
 # They are made without this make's command-line settings, which belong to the top.
-$(ROW_PIN_FILE) build/asd_row/asd_row.lef build/asd_row/asd_row_ss.lib build/asd_row/asd_row_ff.lib: FORCE
+$(ROW_PIN_FILE) build/asd_row/asd_row.lef build/asd_row/asd_row_ss.lib build/asd_row/asd_row_ff.lib &: FORCE
 	MAKEFLAGS= $(MAKE) LEVEL=asd_row abstract
-$(FE_PIN_FILE) build/asd_fe/asd_fe.lef build/asd_fe/asd_fe_ss.lib build/asd_fe/asd_fe_ff.lib: FORCE
+$(FE_PIN_FILE) build/asd_fe/asd_fe.lef build/asd_fe/asd_fe_ss.lib build/asd_fe/asd_fe_ff.lib &: FORCE
 	MAKEFLAGS= $(MAKE) LEVEL=asd_fe abstract

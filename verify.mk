@@ -1,0 +1,38 @@
+# Verification and sign-off targets
+
+SIGNOFF ?= signoff
+CI_OUT := build/signoff/ci
+CI_JOBS := 3
+
+.PHONY: ci ci-function-top ci-function-row ci-function-fe ci-layout ci-early-fe ci-early-top
+
+# Everything that CI runs, in parallel
+ci:
+	$(MAKE) --no-print-directory -j 6 ci-function-top ci-function-row ci-function-fe ci-layout ci-early-fe ci-early-top
+	@echo "ci: all checks passed"
+
+# Bench and mutants of each level
+ci-function-top:
+	$(SIGNOFF) run signoff/asd_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_top -j $(CI_JOBS)
+
+ci-function-row:
+	$(SIGNOFF) run signoff/asd_row.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_row -j $(CI_JOBS)
+
+ci-function-fe:
+	$(SIGNOFF) run signoff/asd_fe.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_fe -j $(CI_JOBS)
+
+# ROW through global placement, its early checks and its floorplan targets
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(SIGNOFF) run signoff/asd_row.toml --early build/asd_row/3_2_stitch.odb --out $(CI_OUT)/early_row
+	$(OPENROAD) -python -exit signoff/check_floorplan.py asd_row build/asd_row/3_2_stitch.odb flow/config/asd_row.mk
+	sh tests/cases/check_floorplan/run.sh build/asd_row/3_2_stitch.odb
+
+# Early checks of the levels that CI does not place
+ci-early-fe:
+	$(MAKE) --no-print-directory LEVEL=asd_fe synth
+	$(SIGNOFF) run signoff/asd_fe.toml --early build/asd_fe/synth.v --out $(CI_OUT)/early_fe
+
+ci-early-top:
+	$(MAKE) --no-print-directory LEVEL=asd_top synth
+	$(SIGNOFF) run signoff/asd_top.toml --early build/asd_top/synth.v --out $(CI_OUT)/early_top
