@@ -66,14 +66,17 @@ First review
      - high
      - FE is about 20 um tall, its height set from its synthesised area at
        58%, and the FE-to-ROW channels narrow to about 8 um.
-     - FE synthesis and placement run (``runs/``)
+     - runs 00 and 04: 3,214 um2 of cells with scan flops give a core of
+       322.3 by 17.8 um (die 20.0 um), placed at 59.2%
    * - B2
      - FE's 20 um ends have too few M4 and M6 tracks for 269 pins and about
        390 horizontal wires near each end.
      - high
      - Descriptor and flag pins spill onto FE's north and south edges within
-       30 um of each end, and FE's M6 straps are sparse.
-     - FE global route with no overflow (not run yet)
+       30 um of each end, and FE's M6 straps are sparse. Not enough: the
+       rule table's 2,048 bits also run the spine (run 04). A copy of the
+       table beside each direction's classifier is being tried.
+     - run 04: still open, 42,093 tracks of overflow at 58%
    * - B3
      - Registers at 500 to 580 ps and SRAM clock pins 40 to 60 ps earlier
        spread over 140 ps against the 100 ps skew limit.

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run that decided something. WNS and TNS are setup figures at
+SS with ideal clocks, hold is at FF with ideal clocks, and area is the placed
+standard-cell area (without macros and taps). Stages not reached are marked
+with a dash.
+
+===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============
+No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  Overflow   DRC    Area (um2)
+===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============
+00   first synthesis        ee0ff53  synthesis    -         -        -          -          -      ROW 2,800,
+                                                                                                  FE 2,814,
+                                                                                                  top 1,096
+01   bench, reset outcomes  60dee8a  RTL          -         -        -          -          -      -
+02   mutants, coverage      20338df  RTL          -         -        -          -          -      -
+03   ROW placement          0b95d09  placement    +2.3      0        -10.0      -          -      3,077
+04   FE global route        0b95d09  global route +3.5      0        -11.5      42,093     -      3,385
+05   top placement          0b95d09  placement    +71.5     0        -9.9       -          -      1,262
+===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============
