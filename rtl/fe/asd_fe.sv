@@ -62,11 +62,21 @@ module asd_fe (
 
   logic         reset;
 
-  logic [63:0]  rule_value [16];
-  logic [63:0]  rule_mask [16];
-  logic [1:0]   rule_class [16];
-  logic [15:0]  rule_direction;
-  logic [15:0]  rule_enable;
+  logic [31:0]  ig_stage_word [4];
+  logic [63:0]  ig_rule_value [16];
+  logic [63:0]  ig_rule_mask [16];
+  logic [1:0]   ig_rule_class [16];
+  logic [15:0]  ig_rule_direction;
+  logic [15:0]  ig_rule_enable;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Staging words are read back from the ingress table
+  logic [31:0]  eg_stage_word [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0]  eg_rule_value [16];
+  logic [63:0]  eg_rule_mask [16];
+  logic [1:0]   eg_rule_class [16];
+  logic [15:0]  eg_rule_direction;
+  logic [15:0]  eg_rule_enable;
   logic [3:0]   threshold_shift [4];
   logic [3:0]   threshold_multiplier [4];
   logic [15:0]  threshold_offset [4];
@@ -77,13 +87,14 @@ module asd_fe (
 
   logic         ig_valid_s2;
   logic [15:0]  ig_match_s2;
+  logic [1:0]   ig_class_s2 [16];
   logic [127:0] ig_host_s2;
   logic         ig_ipv4_s2;
   logic         eg_valid_s2;
   logic [15:0]  eg_match_s2;
+  logic [1:0]   eg_class_s2 [16];
   logic [127:0] eg_host_s2;
   logic         eg_ipv4_s2;
-  logic [1:0]   class_copy_s2 [16];
   logic [7:0]   epoch_s2;
   logic [3:0]   warming_s2;
   logic [7:0]   tag_s2;
@@ -118,20 +129,54 @@ module asd_fe (
 
   assign scan_out = 6'd0;
 
-  // Rules, thresholds and readback
-  asd_fe_rule_store u_rule_store (
+  // Rule tables, one beside each classifier. Both take every write in the same
+  // cycle and always hold the same rules, so only the configuration bus crosses
+  // the middle of the spine instead of the 2,112 rule bits.
+  asd_fe_rule_table u_ig_rules (
+    .clk_core       (clk_core),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .stage_word     (ig_stage_word),
+    .rule_value     (ig_rule_value),
+    .rule_mask      (ig_rule_mask),
+    .rule_class     (ig_rule_class),
+    .rule_direction (ig_rule_direction),
+    .rule_enable    (ig_rule_enable)
+  );
+
+  asd_fe_rule_table u_eg_rules (
+    .clk_core       (clk_core),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .stage_word     (eg_stage_word),
+    .rule_value     (eg_rule_value),
+    .rule_mask      (eg_rule_mask),
+    .rule_class     (eg_rule_class),
+    .rule_direction (eg_rule_direction),
+    .rule_enable    (eg_rule_enable)
+  );
+
+  // Thresholds and readback from the ingress table
+  asd_fe_config u_config (
     .clk_core             (clk_core),
     .reset                (reset),
     .scan_en              (scan_en),
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),
     .cfg_wdata            (cfg_wdata),
+    .stage_word           (ig_stage_word),
+    .rule_value           (ig_rule_value),
+    .rule_mask            (ig_rule_mask),
+    .rule_class           (ig_rule_class),
+    .rule_direction       (ig_rule_direction),
+    .rule_enable          (ig_rule_enable),
     .cfg_rdata            (cfg_rdata),
-    .rule_value           (rule_value),
-    .rule_mask            (rule_mask),
-    .rule_class           (rule_class),
-    .rule_direction       (rule_direction),
-    .rule_enable          (rule_enable),
     .threshold_shift      (threshold_shift),
     .threshold_multiplier (threshold_multiplier),
     .threshold_offset     (threshold_offset),
@@ -149,12 +194,14 @@ module asd_fe (
     .desc_host      (ig_desc_header[255:128]),
     .desc_field     (ig_desc_header[127:64]),
     .desc_version   (ig_desc_header[55:52]),
-    .rule_value     (rule_value),
-    .rule_mask      (rule_mask),
-    .rule_direction (rule_direction),
-    .rule_enable    (rule_enable),
+    .rule_value     (ig_rule_value),
+    .rule_mask      (ig_rule_mask),
+    .rule_class     (ig_rule_class),
+    .rule_direction (ig_rule_direction),
+    .rule_enable    (ig_rule_enable),
     .valid          (ig_valid_s2),
     .match          (ig_match_s2),
+    .class_copy     (ig_class_s2),
     .host           (ig_host_s2),
     .ipv4           (ig_ipv4_s2)
   );
@@ -169,21 +216,17 @@ module asd_fe (
     .desc_host      (eg_desc_header[255:128]),
     .desc_field     (eg_desc_header[127:64]),
     .desc_version   (eg_desc_header[55:52]),
-    .rule_value     (rule_value),
-    .rule_mask      (rule_mask),
-    .rule_direction (rule_direction),
-    .rule_enable    (rule_enable),
+    .rule_value     (eg_rule_value),
+    .rule_mask      (eg_rule_mask),
+    .rule_class     (eg_rule_class),
+    .rule_direction (eg_rule_direction),
+    .rule_enable    (eg_rule_enable),
     .valid          (eg_valid_s2),
     .match          (eg_match_s2),
+    .class_copy     (eg_class_s2),
     .host           (eg_host_s2),
     .ipv4           (eg_ipv4_s2)
   );
-
-  // Copy every rule's class at the edge that registers its match bit. Class
-  // select then never pairs an old match with the class of a newly applied rule.
-  always_ff @(posedge clk_core) begin
-    class_copy_s2 <= rule_class;
-  end
 
   // Epoch, warming mask and tag alongside the descriptors
   always_ff @(posedge clk_core) begin
@@ -207,7 +250,7 @@ module asd_fe (
   // Stage 3: class select and host extract
   asd_fe_class_select u_ig_select (
     .match       (ig_match_s2),
-    .class_copy  (class_copy_s2),
+    .class_copy  (ig_class_s2),
     .host        (ig_host_s2),
     .ipv4        (ig_ipv4_s2),
     .matched     (ig_matched),
@@ -217,7 +260,7 @@ module asd_fe (
 
   asd_fe_class_select u_eg_select (
     .match       (eg_match_s2),
-    .class_copy  (class_copy_s2),
+    .class_copy  (eg_class_s2),
     .host        (eg_host_s2),
     .ipv4        (eg_ipv4_s2),
     .matched     (eg_matched),

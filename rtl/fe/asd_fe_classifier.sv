@@ -12,10 +12,12 @@ module asd_fe_classifier #(
   input  logic [3:0]   desc_version,
   input  logic [63:0]  rule_value [16],
   input  logic [63:0]  rule_mask [16],
+  input  logic [1:0]   rule_class [16],
   input  logic [15:0]  rule_direction,
   input  logic [15:0]  rule_enable,
   output logic         valid,
   output logic [15:0]  match,
+  output logic [1:0]   class_copy [16],
   output logic [127:0] host,
   output logic         ipv4
 );
@@ -59,6 +61,12 @@ module asd_fe_classifier #(
       valid <= valid_s1;
       match <= hit;
     end
+  end
+
+  // Copy every rule's class at the edge that registers its match bit. Class
+  // select then never pairs an old match with the class of a newly applied rule.
+  always_ff @(posedge clk_core) begin
+    class_copy <= rule_class;
   end
 
   // Carry the host of a valid descriptor

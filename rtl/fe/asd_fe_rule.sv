@@ -28,7 +28,9 @@ module asd_fe_rule (
     .gated_clk   (gated_clock)
   );
 
-  // Copy staging and control in one cycle
+  // Copy staging and control in one cycle. Keep the flops, because synthesis
+  // would otherwise merge them with the identical entry of the other table.
+  (* keep *)
   always_ff @(posedge gated_clock) begin
     if (reset) begin
       value <= 64'd0;
