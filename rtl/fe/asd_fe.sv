@@ -62,16 +62,16 @@ module asd_fe (
 
   logic         reset;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Staging words are read back from the egress table
   logic [31:0]  ig_stage_word [4];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]  ig_rule_value [16];
   logic [63:0]  ig_rule_mask [16];
   logic [1:0]   ig_rule_class [16];
   logic [15:0]  ig_rule_direction;
   logic [15:0]  ig_rule_enable;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Staging words are read back from the ingress table
   logic [31:0]  eg_stage_word [4];
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]  eg_rule_value [16];
   logic [63:0]  eg_rule_mask [16];
   logic [1:0]   eg_rule_class [16];
@@ -162,7 +162,8 @@ module asd_fe (
     .rule_enable    (eg_rule_enable)
   );
 
-  // Thresholds and readback from the ingress table
+  // Read the rules back from the egress table, because the west half also
+  // holds the delay line and the flag path.
   asd_fe_config u_config (
     .clk_core             (clk_core),
     .reset                (reset),
@@ -170,12 +171,12 @@ module asd_fe (
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),
     .cfg_wdata            (cfg_wdata),
-    .stage_word           (ig_stage_word),
-    .rule_value           (ig_rule_value),
-    .rule_mask            (ig_rule_mask),
-    .rule_class           (ig_rule_class),
-    .rule_direction       (ig_rule_direction),
-    .rule_enable          (ig_rule_enable),
+    .stage_word           (eg_stage_word),
+    .rule_value           (eg_rule_value),
+    .rule_mask            (eg_rule_mask),
+    .rule_class           (eg_rule_class),
+    .rule_direction       (eg_rule_direction),
+    .rule_enable          (eg_rule_enable),
     .cfg_rdata            (cfg_rdata),
     .threshold_shift      (threshold_shift),
     .threshold_multiplier (threshold_multiplier),
