@@ -355,7 +355,9 @@ module asd_fe (
   );
 
   // Stages 4 to 9: ingress events wait for the ROW estimates. The delay line
-  // starts from the key0 and event registers instead of a third copy of them.
+  // starts from the key1 and event registers instead of a third copy of them.
+  // Key1 sits under ROW1, nearer the record pins than key0, so the host does
+  // not cross the crowded west half.
   asd_fe_delay_line #(
     .DEPTH         (6),
     .VALID_WIDTH   (10),
@@ -367,7 +369,7 @@ module asd_fe (
     .valid_in         (ev_ig_valid),
     .matched_in       (ev_ig_matched),
     .valid_data_in    ({ev_ig_class, tag_s3}),
-    .matched_data_in  ({ipv4_s3, warming_s3, key0_epoch, key0_ig_host}),
+    .matched_data_in  ({ipv4_s3, warming_s3, key1_epoch, key1_ig_host}),
     .valid_out        (valid_s9),
     .matched_out      (matched_s9),
     .valid_data_out   ({class_s9, tag_s9}),
