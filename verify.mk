@@ -36,3 +36,12 @@ ci-early-fe:
 ci-early-top:
 	$(MAKE) --no-print-directory LEVEL=asd_top synth
 	$(SIGNOFF) run signoff/asd_top.toml --early build/asd_top/synth.v --out $(CI_OUT)/early_top
+
+# Project checks: no unknown control output after reset, scan shift through every chain
+.PHONY: four-state scan-shift
+
+four-state:
+	sh checks/four_state.sh
+
+scan-shift:
+	sh checks/scan_shift.sh

@@ -74,9 +74,9 @@ First review
      - high
      - Descriptor and flag pins spill onto FE's north and south edges within
        30 um of each end, and FE's M6 straps are sparse. Not enough: the
-       rule table's 2,048 bits also run the spine (run 04). A copy of the
-       table beside each direction's classifier is being tried.
-     - run 04: still open, 42,093 tracks of overflow at 58%
+       rule table's 2,048 bits also ran the spine (run 04), so FE now keeps
+       a copy of the table beside each direction's classifier.
+     - run 04 (42,093 tracks of overflow) and run 06 (no overflow at 58%)
    * - B3
      - Registers at 500 to 580 ps and SRAM clock pins 40 to 60 ps earlier
        spread over 140 ps against the 100 ps skew limit.
@@ -85,6 +85,40 @@ First review
        inside a partition, at most 15 ps between partitions.
      - flat insertion and skew at SS, TT and FF after the clock trees (not
        run yet)
+
+Architecture change after the first placement
+----------------------------------------------
+
+The second rule table of FE (finding B2) was reviewed the same way, against
+the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Readback comes from the egress copy only, so an apply that reaches
+       only the ingress copy (a fault in its write enable) would leave
+       ingress descriptors classified by an old rule while readback shows
+       the new one.
+     - medium
+     - Both copies are written from one decoded write in the same cycle.
+       The bench applies every rule in each direction and then sends traffic
+       that only that rule matches, so a fault in either copy shows at the
+       ports.
+     - ``registers``, ``rules``
+   * - A2
+     - The die grows from about 20 to 24.3 um in FE, which moves the top's
+       outline away from 320 by 200 um.
+     - low
+     - The top's outline is derived from the partitions: it widens with
+       the taller FE to stay at 1.6:1, and the channels stay at 8 um.
+     - run 06
 
 Second review
 -------------

@@ -66,6 +66,11 @@ class. A descriptor that matches no rule is unmatched: it is counted in the
 statistics, changes no bucket and, on the ingress side, returns a flag record
 with the flag at 0 and class 0.
 
+FE keeps one copy of the rule table beside each direction's classifier, so
+that the 2,048 value and mask bits never run the length of the spine. Both
+copies take every staging and control write in the same cycle, and readback
+comes from the egress copy.
+
 The match stage registers, for every rule, its match bit together with a copy
 of the rule's class. Class select in the next stage uses only these copies, so
 a rule applied between the two stages can never pair an old match with a new
@@ -377,7 +382,8 @@ die height                    200 um                    2 x 78 (ROW) + 20 (FE) +
 ROW                           about 148 x 78 um         six macro columns (50.2 um) and three
                                                         32 um channels, two macros high
                                                         (67.2 um) plus the rows above and below
-FE                            about 310 x 20 um         synthesised area at 58%
+FE                            about 322 x 24 um         synthesised area at 58%, with
+                                                        the rule table held twice
 ============================  ========================  ====================================
 
 A ROW's 12 macros stand in six columns of two. Each pair of columns faces one
@@ -391,6 +397,11 @@ the two back-to-back macro columns on M6, the only horizontal layer above the
 macros' M1 to M4 obstruction. A ROW's pins lie on its FE-facing edge under the
 channel that uses them, and FE's pins lie directly opposite, so the top's nets
 are straight M5 wires across the channel.
+
+FE's height was first planned at about 20 um. At that height the global
+route overflowed by 42,093 tracks, because both directions' compares read the
+one rule table. With a rule table beside each classifier FE routes at 58%
+with a core 22.1 um tall (runs 04 and 06).
 
 FE registers every crossing on its own side. The key register set for ROW0
 and ROW2 sits under their pins in the west half, and the set for ROW1 and ROW3

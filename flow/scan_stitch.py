@@ -59,6 +59,19 @@ if unplaced:
     raise SystemExit(f"scan_stitch: {len(unplaced)} flops are not placed")
 
 
+def remove_idle(net):
+    """Remove a net that feeds nothing, with the buffers that only drove it."""
+    while net is not None and not net.getBTerms() and all(iterm.isOutputSignal() for iterm in net.getITerms()):
+        drivers = [iterm.getInst() for iterm in net.getITerms()]
+        print(f"scan_stitch: removing idle net {net.getName()}")
+        odb.dbNet_destroy(net)
+        net = None
+        for inst in drivers:
+            if inst.getMaster().getName().startswith(("BUF", "INV")):
+                net = inst.findITerm("A").getNet()
+                odb.dbInst_destroy(inst)
+
+
 def snake(inst):
     x, y = inst.getLocation()
     column = x // band
@@ -101,8 +114,12 @@ for clock in sorted(set(chain_clocks)):
         for inst in members:
             inst.findITerm("SI").connect(previous)
             previous = output_net(inst)
+        # Drop the tie that held the port before stitching
+        # Its net keeps the port's name, and write_verilog would then give the port two drivers.
+        old_net = scan_out.getNet()
         scan_out.disconnect()
         scan_out.connect(previous)
+        remove_idle(old_net)
         record.append({"clock": clock, "scan_in": f"scan_in[{chain}]", "scan_out": f"scan_out[{chain}]",
                        "flops": [inst.getName() for inst in members]})
         print(f"scan_stitch: chain {chain} on {clock} has {len(members)} flops")
