@@ -23,9 +23,9 @@ buckets and 35,701 at 1,024, each far from 23,000.
 
 FE's height (finding B1). With its flip-flops as scan flops FE takes
 3,214 um2 of cells, so at 58% utilization over a core 322.3 um wide its core
-is 17.8 um tall, and 17.6 um without the taps. The plan's figure of about
-20 um is kept as the outline, because the first global route (run 04) showed
-that the horizontal buses need the tracks.
+is 17.8 um tall and its die 20.0 um. That FE did not route (run 04), and FE
+now holds its rule table twice, which makes its core 22.1 um tall at 58%
+(run 06).
 
 The top's own cells are below the estimate mainly because the record queue
 and statistics are plain registers with little logic around them. The locked

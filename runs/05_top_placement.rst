@@ -3,7 +3,7 @@ Top placement on the partitions' views
 
 Run: ``make place-all`` (top part) at commit 0b95d09.
 
-.. image:: pictures/asd_top_place.png
+Its picture was not kept; run 06 shows the top placed again after FE grew.
 
 The die is 333.5 by 208.2 um (1.60:1). FE runs across the full width at
 mid-height, ROW0 and ROW1 sit above it and ROW2 and ROW3 below it in MX, so

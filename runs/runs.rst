@@ -17,4 +17,6 @@ No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  
 03   ROW placement          0b95d09  placement    +2.3      0        -10.0      -          -      3,077
 04   FE global route        0b95d09  global route +3.5      0        -11.5      42,093     -      3,385
 05   top placement          0b95d09  placement    +71.5     0        -9.9       -          -      1,262
+06   FE two rule tables     7d7a4fc  global route +3.5      0        -10.0      0          -      4,165
+     top on the new FE      7d7a4fc  placement    +2.7      0        -9.9       -          -      1,269
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============
