@@ -19,4 +19,5 @@ No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  
 05   top placement          0b95d09  placement    +71.5     0        -9.9       -          -      1,262
 06   FE two rule tables     7d7a4fc  global route +3.5      0        -10.0      0          -      4,165
      top on the new FE      7d7a4fc  placement    +2.7      0        -9.9       -          -      1,269
+07   scan shift, 4-state    c2060b0  placement    -         -        -          -          -      -
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============
