@@ -91,6 +91,8 @@ Items that sign-off or the project's own checks do not pass yet are listed in
 - Clock trees, routing, GDS, abstracts from routed databases and a full
   `signoff run` at every level have not been done, so no level is signed off.
 - Hold is not repaired, and the scan enable net is not buffered.
+- FE's six scan chains hold about 1,290 flip-flops each, over the target of
+  about 1,000, since FE holds its rule table twice (run 07).
 - The project's own checks for flat timing across the levels, insertion
   delay and skew are not written yet. `make four-state` (no unknown control
   output after reset) and `make scan-shift` (a pattern through every chain of
