@@ -24,6 +24,20 @@ ROW        28/30 then 29/30        20/20                   100%, 100%
 FE         27/30 then 30/30        16/20 then 16/20        100%, 100%
 =========  ======================  ======================  ================
 
+After FE took a second rule table (run 06) a new draw left FE 7, a fault that
+applies the ingress copy of rule 6 on a read of its control word. The
+``registers`` run now applies every rule alone in each direction, sends
+traffic that only that rule matches, and reads every control word between
+sweeps. A run at commit 7a7dc0f plus these tests gave:
+
+=========  ======================  ======================  ================
+Level      Mutants (all)           Mutants (control)       Lines, branches
+=========  ======================  ======================  ================
+top        28/30                   20/20                   100%, 99.4%
+ROW        30/30                   20/20                   100%, 100%
+FE         30/30                   17/20                   100%, 100%
+=========  ======================  ======================  ================
+
 Survivors left, with the reason each cannot change an output:
 
 * top 21: an extra SRAM read while idle, whose data no output uses.

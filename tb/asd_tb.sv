@@ -2,7 +2,7 @@
 
 module asd_tb;
 
-  localparam int MAX_CYCLES = 1 << 17;
+  localparam int MAX_CYCLES = 1 << 18;
   localparam int MAX_HEADERS = 1 << 15;
   localparam int MAX_OPS = 1024;
   localparam int MAX_RECORDS = 16384;

@@ -23,7 +23,7 @@ SECRET_GUARD = 16
 HELD_CYCLES = 32
 INITIAL_RESET = 8
 
-MAX_CYCLES = 1 << 17
+MAX_CYCLES = 1 << 18
 MAX_HEADERS = 1 << 15
 MAX_OPS = 1024
 MAX_RECORDS = 16384
@@ -835,6 +835,7 @@ def case_alias():
     short_start = boundary
     case.short_start = short_start
     first_short = load_epoch + 1
+    case.first_short = first_short
 
     def flood_traffic(t):
         return header(case, flood[0], SYN_ACK_FIELD, flood[1]), header(case, flood[0], SYN_FIELD, flood[1])
@@ -929,6 +930,7 @@ def sweep_row(case, row, secret, ingress_field, egress_field):
     case.notes.append(f"row {row}: every bucket written from cycle {start} and met again from cycle {late + 8}")
     decay_probe(case, row, secret, pump, ingress_field, egress_field)
     parked_index(case, row, secret, pump, ingress_field, egress_field)
+    neighbour_ages(case, row, secret, pump, ingress_field, egress_field)
     if stage_zero:
         apply_and_settle(case, row)
 
@@ -1020,6 +1022,51 @@ def parked_index(case, row, secret, pump, ingress_field, egress_field):
     index = m.row_hash(secret)
     case.notes.append(f"row {row}: write indices parked on buckets {index(ingress_host)} (ingress) and "
                       f"{index(egress_host)} (egress) from cycle {written} to {late}")
+
+
+def neighbour_ages(case, row, secret, pump, ingress_field, egress_field):
+    """Write egress bucket 16 in one epoch, then its neighbour 17 once between every two ageing steps, and
+    read bucket 16 again 256 epochs after its write.
+
+    The writes to the neighbour clock the age group of bucket 16 without a step, so an age that
+    changes without its own write or a step keeps bucket 16 from expiring and shows its aliased
+    stamp. The epoch period must be 16.
+    """
+    index = m.row_hash(secret)
+    if index(pump) >> 4 == 1:
+        case.notes.append(f"row {row}: pump in bucket group 1, neighbour ages not tried")
+        return
+    taken = {index(pump)}
+    (target,) = row_hosts(case, secret, 1, taken, 16)
+    (neighbour,) = row_hosts(case, secret, 1, taken, 17)
+
+    def event(host, field):
+        return header(case, host, field, 6)
+
+    def epoch_start(epoch):
+        return case.short_start + (epoch - case.first_short) * 16
+
+    # Write the target early in an ageing interval
+    epoch = case.first_short + (case.now - case.short_start) // 16 + 1
+    written = epoch + (2 - epoch) % 64
+    case.run(epoch_start(written) + 4 - case.now)
+    for _ in range(8):
+        case.cycles.append([False, 1, None, event(target, egress_field)])
+
+    # Write the neighbour once in the middle of each later interval
+    for interval in range(1, 4):
+        case.run(epoch_start(written + 64 * interval + 30) - case.now)
+        case.cycles.append([False, 1, None, event(neighbour, egress_field)])
+
+    # Refill the other rows' bucket 0, then meet the target where its stamp has come round
+    late = epoch_start(written + 256) + 4
+    case.run(late - 24 - case.now)
+    for _ in range(24):
+        case.cycles.append([False, 1, event(pump, ingress_field), event(pump, egress_field)])
+    case.cycles.append([False, 1, event(target, ingress_field), event(pump, egress_field)])
+    case.run(40)
+    case.notes.append(f"row {row}: egress bucket 16 written in epoch {written}, neighbour 17 once in each "
+                      f"ageing interval, bucket 16 met in epoch {written + 256}")
 
 
 def case_rekey():
@@ -1592,7 +1639,86 @@ def case_registers():
         for rule in range(m.RULES):
             for word in words:
                 case.read(m.RULE_BASE + 8 * rule + word)
+
+    sweep_rules(case, hosts, staged)
+
+    # Reset the core with every entry loaded, then read every entry back
+    case.core_reset(4)
+    case.run(LEAD + m.FIRST_ACCEPT_DELAY)
+    for address in [m.STATUS] + [m.THRESHOLD + klass for klass in range(4)]:
+        case.read(address)
+    for rule in range(m.RULES):
+        for word in range(5):
+            case.read(m.RULE_BASE + 8 * rule + word)
     return case
+
+
+def sweep_rules(case, hosts, staged):
+    """Apply every rule in each direction and use it alone straight after its apply.
+
+    Every rule matches one destination port of its own, so a descriptor on that port meets no
+    other rule of its direction. Ingress use shows on fl_class and fl_flag, egress use on the
+    class counters. A probe then puts every RULE_CONTROL address on the register port again
+    without a write to it (a read, and a write to the unlisted address with the same low byte)
+    while the staging words hold a rule that matches nothing, and uses every rule once more.
+    """
+    ingress_ports = [2000 + rule for rule in range(m.RULES)]
+    egress_ports = [3000 + rule for rule in range(m.RULES)]
+    ingress_class = [rule % 4 for rule in range(m.RULES)]
+    egress_class = [(rule + 2) % 4 for rule in range(m.RULES)]
+    stray_port = 4000
+
+    def rule_of(port):
+        return m.make_field(PROTOCOL_UDP, 0, 0, port), m.make_field(0xFF, 0, 0, 0xFFFF)
+
+    def descriptor(port):
+        field = m.make_field(PROTOCOL_UDP, case.rng.getrandbits(8), case.rng.getrandbits(16), port,
+                             case.rng.getrandbits(16))
+        host, version = hosts.pick()
+        return header(case, host, field, version)
+
+    def burst(ingress, egress):
+        length = max(len(ingress), len(egress))
+        for t in range(length):
+            ingress_header = descriptor(ingress[t]) if t < len(ingress) else None
+            egress_header = descriptor(egress[t]) if t < len(egress) else None
+            case.cycles.append([False, 1, ingress_header, egress_header])
+        case.run(m.FLAG_LATENCY + 4)
+
+    def probe():
+        case.stage_rule(*rule_of(stray_port), staged)
+        for rule in range(m.RULES):
+            case.read(m.rule_control(rule))
+            case.write(m.rule_control(rule) & 0xFF, m.control_word(True, 1, 3))
+
+    # Clear the statistics, so that every count below is exact
+    for address in range(m.INGRESS_EVENTS, m.RECORDS_DROPPED + 1):
+        case.write(address, 0)
+
+    # Flag every matched class, so that a miss reads as flag 0
+    for klass in range(4):
+        case.write(m.THRESHOLD + klass, ALWAYS_FLAG)
+
+    # Ingress rules one by one
+    for rule in range(m.RULES):
+        case.load_rule(rule, *rule_of(ingress_ports[rule]), 0, ingress_class[rule], staged)
+        earlier = [ingress_ports[case.rng.randrange(rule + 1)] for _ in range(4)]
+        burst([ingress_ports[rule]] * 4 + earlier + [stray_port], [])
+    probe()
+    burst(ingress_ports + ingress_ports[::-1], [])
+
+    # Egress rules one by one, with ingress on the slots not yet rewritten
+    for rule in range(m.RULES):
+        case.load_rule(rule, *rule_of(egress_ports[rule]), 1, egress_class[rule], staged)
+        later = ingress_ports[rule + 1:] or [stray_port]
+        burst([case.rng.choice(later) for _ in range(3)], [egress_ports[rule]] * (2 + rule % 3))
+        case.read(m.EGRESS_EVENTS + egress_class[rule])
+    probe()
+    burst([ingress_ports[0], stray_port], egress_ports + egress_ports[::-1] + [stray_port])
+    for address in range(m.INGRESS_EVENTS, m.RECORDS_DROPPED + 1):
+        case.read(address)
+    for rule in range(m.RULES):
+        case.read(m.rule_control(rule))
 
 
 
