@@ -38,18 +38,19 @@ ROW        30/30                   20/20                   100%, 100%
 FE         30/30                   17/20                   100%, 100%
 =========  ======================  ======================  ================
 
-Survivors left, with the reason each cannot change an output:
+Survivors left in the last draw, with the reason each cannot change an
+output:
 
 * top 21: an extra SRAM read while idle, whose data no output uses.
-* top 29: the clk_cfg reset synchroniser releases one edge early. The
+* top 30: the clk_cfg reset synchroniser releases one edge early. The
   interface description gives a transfer only a maximum length.
-* ROW 12: an aged bucket holds age 3 instead of 2. Only bit 1 is read.
-* FE 91, 96, 98: a valid register that loses its reset. FE, the ROWs and the
-  top register ``core_reset`` on the same edge, so the stale event meets
-  registers that are in reset, or is judged with thresholds that never flag.
-* FE 108: the record register loads every cycle, and the queue reads it only
-  with ``rec_valid``.
+* FE 93, 98: a valid register that loses its reset. It copies a stage that
+  the same reset clears, so it holds 0 from the second reset edge on.
+* FE 102: the first delay-line matched bit resets to 1. The bubble reaches the
+  compare about 12 cycles after the release, while the thresholds still
+  never flag, and no threshold write can act that early.
 
 The only uncovered branch is the ``test_mode`` arm of the reset synchroniser,
 which the functional bench never drives. The parked-index test covers 8 of
-the 4,096 age entries, so a write-valid fault on another bucket is not tested.
+the 4,096 age entries and the neighbour-age test one slot of one egress age
+group, so such faults elsewhere are not tested.

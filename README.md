@@ -36,7 +36,7 @@ there.
 | FE global route | no overflow | none, with a rule table beside each classifier (42,093 tracks before) | 04, 06 |
 | Insertion delay, skew | 595 ps, 100 ps | not run (no clock tree yet) | |
 | Static IR drop | 1% in a partition, 2% at the top | not run | |
-| Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 29/30 and 20/20, FE 30/30 and 16/20 | 02 |
+| Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | 02 |
 | Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | 02 |
 | 1.00 ns ECO | sign-off at 1.00 ns | not started | |
 
