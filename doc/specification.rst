@@ -96,11 +96,13 @@ Only the index bits of *h* are needed, and they depend on the same product
 bits and on bits [30:16] alone, so product bits [15:9] are never built at 512
 buckets. Each of the 16 multipliers in a ROW is then a plain partial-product
 array of 165 AND terms with one exclusive-or tree for each bit, which gives
-the least depth. Karatsuba-Ofman splitting
-would save AND terms at the cost of extra exclusive-or levels in front of the
-tree (Karatsuba-Ofman multiplier over GF(3^m), section on the multiplier
-structure), and the pruning above already removes the upper half of the
-middle product bits, so the array form is kept.
+the least depth. A standard-basis multiplier of this kind has quadratic size
+and logarithmic depth, while Karatsuba's method is smaller only from about 17
+bits upward and is deeper (Complexity of computation in finite fields,
+sections 1.2 and 2.2). Its splitting adds exclusive-or levels ahead of the
+tree (Karatsuba-Ofman multiplier over GF(3^m), section 2). At 16 bits, with
+the unused middle bits already pruned, the array form is both small enough
+and the shallowest, so it is kept.
 
 Bucket word
 -----------
