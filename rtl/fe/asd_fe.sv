@@ -119,12 +119,33 @@ module asd_fe (
   logic [7:0]   epoch_s9;
   logic [127:0] host_s9;
 
+  logic         write_valid;
+  logic [7:0]   write_addr;
+  logic [31:0]  write_data;
+
   logic [13:0]  ingress_estimate [4];
   logic [13:0]  egress_estimate [4];
 
   // Register the reset on entry
   always_ff @(posedge clk_core) begin
     reset <= core_reset;
+  end
+
+  // Register configuration writes on entry
+  // The decoded writes enable clock gates, which the tree clocks well ahead of
+  // the registers, so a write straight from the pins would miss their setup.
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+    end
+    else begin
+      write_valid <= cfg_write;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    write_addr <= cfg_addr;
+    write_data <= cfg_wdata;
   end
 
   assign scan_out = 6'd0;
@@ -136,9 +157,9 @@ module asd_fe (
     .clk_core       (clk_core),
     .reset          (reset),
     .scan_en        (scan_en),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_write      (write_valid),
+    .cfg_addr       (write_addr),
+    .cfg_wdata      (write_data),
     .stage_word     (ig_stage_word),
     .rule_value     (ig_rule_value),
     .rule_mask      (ig_rule_mask),
@@ -151,9 +172,9 @@ module asd_fe (
     .clk_core       (clk_core),
     .reset          (reset),
     .scan_en        (scan_en),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_write      (write_valid),
+    .cfg_addr       (write_addr),
+    .cfg_wdata      (write_data),
     .stage_word     (eg_stage_word),
     .rule_value     (eg_rule_value),
     .rule_mask      (eg_rule_mask),
@@ -168,9 +189,10 @@ module asd_fe (
     .clk_core             (clk_core),
     .reset                (reset),
     .scan_en              (scan_en),
-    .cfg_write            (cfg_write),
-    .cfg_addr             (cfg_addr),
-    .cfg_wdata            (cfg_wdata),
+    .cfg_write            (write_valid),
+    .cfg_addr             (write_addr),
+    .cfg_wdata            (write_data),
+    .read_addr            (cfg_addr),
     .stage_word           (eg_stage_word),
     .rule_value           (eg_rule_value),
     .rule_mask            (eg_rule_mask),

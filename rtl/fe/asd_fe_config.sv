@@ -6,6 +6,7 @@ module asd_fe_config (
   input  logic        scan_en,
   input  logic        cfg_write,
   input  logic [7:0]  cfg_addr,
+  input  logic [7:0]  read_addr,
   /* verilator lint_off UNUSEDSIGNAL */
   // THRESHOLD has no field in bits [15:8]
   input  logic [31:0] cfg_wdata,
@@ -79,12 +80,12 @@ module asd_fe_config (
   // Register the read address with the rule and word decoded, to cut the depth
   // and fanout of the read select that follows
   always_ff @(posedge clk_core) begin
-    read_address <= cfg_addr;
+    read_address <= read_addr;
     for (int r = 0; r < 16; r++) begin
-      read_rule[r] <= cfg_addr[7] && (cfg_addr[6:3] == 4'(r));
+      read_rule[r] <= read_addr[7] && (read_addr[6:3] == 4'(r));
     end
     for (int k = 0; k < 5; k++) begin
-      read_field[k] <= cfg_addr[2:0] == 3'(k);
+      read_field[k] <= read_addr[2:0] == 3'(k);
     end
   end
 
