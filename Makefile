@@ -18,9 +18,10 @@ export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO MIN_BUFFER DONT_USE
 export TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF SS_LIBS TT_LIBS FF_LIBS SET_RC_TCL TRACKS_TCL TAP_CELL SITE
 export UTILIZATION CORE_HEIGHT CORE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH PDN_TCL M5_STRAP_PITCH M6_STRAP_PITCH SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_CLOCKS PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY ROUTING_LAYERS CLOCK_LAYERS PICTURE_RESOLUTION SETUP_MARGIN
 export THREADS SDC_FUNC SDC_SHIFT
+export PARTITION_LATENCY CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_SIZES SRAM_MASTERS SRAM_LEAD_PS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan place gplace route-check report picture abstract ci-flow ci-checks synth-all place-all clean-level FORCE
+.PHONY: all synth floorplan place gplace cts route final route-check report picture abstract explore ci-flow ci-checks synth-all place-all clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -39,6 +40,7 @@ endef
 
 openroad_stage = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/$(1).tcl
 python_stage = $(OPENROAD) -python -exit flow/$(1).py
+route_stage = $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/$(1).tcl
 
 # Stamp a stage's inputs by content
 # A stage reruns when a file or setting that it reads changes, never for a newer date alone.
@@ -137,18 +139,54 @@ $(BUILD)/groute_report.txt: $(BUILD)/groute_report.inputs
 	$(call run_stage,4_groute,IN_DB=$(BUILD)/3_place.odb REPORT=$@ CONGESTION_PNG=$(BUILD)/congestion.png $(call openroad_stage,global_route))
 	@cat $@
 
+# Clock tree, with repair against it
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb flow/cts.tcl flow/clock.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(filter %.latency,$(PARTITION_LATENCY)) FORCE
+	@$(call stamp,$(CTS_SETTINGS) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
+	$(call run_stage,4_cts,IN_DB=$(BUILD)/3_place.odb OUT_DB=$@ $(call openroad_stage,cts))
+
+# Routing
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_1_groute.inputs: $(BUILD)/4_cts.odb flow/route_global.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+	@$(call stamp,$(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(BUILD)/5_1_groute.odb: $(BUILD)/5_1_groute.inputs
+	$(call run_stage,5_1_groute,IN_DB=$(BUILD)/4_cts.odb OUT_DB=$@ $(call route_stage,route_global))
+
+$(BUILD)/5_route.inputs: $(BUILD)/5_1_groute.odb flow/route_detail.tcl flow/setup.tcl FORCE
+	@$(call stamp,$(ROUTING_LAYERS) $(CLOCK_LAYERS))
+$(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
+	$(call run_stage,5_2_droute,IN_DB=$(BUILD)/5_1_groute.odb OUT_DB=$@ $(call route_stage,route_detail))
+
+# Fill, netlist, parasitics and stream
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+
+$(BUILD)/final.inputs: $(BUILD)/5_route.odb flow/finish.tcl flow/setup.tcl FORCE
+	@$(call stamp,$(FILL_CELLS) $(RCX_RULES))
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(call run_stage,6_finish,IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(call openroad_stage,finish))
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(PARTITION_GDS)
+	@mkdir -p $(BUILD)/stream
+	cp $(TECH_LEF) $(BUILD)/stream/tech.lef
+	$(call run_stage,6_lyt,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/stream/klayout.lyt --lef-files $(BUILD)/stream/tech.lef $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD))
+	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(GDS_FILES) $(PARTITION_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/stream/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
 # Abstract and timing views for the top
 # Each timing view is written in a session with its corner alone.
-abstract: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_ss.lib $(BUILD)/$(LEVEL)_ff.lib
+abstract: $(BUILD)/$(LEVEL).lef $(foreach corner,SS TT FF,$(BUILD)/$(LEVEL)_$(corner).lib)
 
-$(BUILD)/abstract.inputs: $(BUILD)/3_place.odb flow/abstract.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
-	@$(call stamp,$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
+$(BUILD)/abstract.inputs: $(BUILD)/final.odb flow/abstract.tcl flow/clock.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS) FORCE
+	@$(call stamp,$(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(MACRO_LIBS))
 $(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.inputs
-	$(call run_stage,5_abstract_lef,IN_DB=$(BUILD)/3_place.odb VIEW=lef OUT_FILE=$@ $(call openroad_stage,abstract))
-$(BUILD)/$(LEVEL)_ss.lib: $(BUILD)/abstract.inputs
-	$(call run_stage,5_abstract_ss,IN_DB=$(BUILD)/3_place.odb VIEW=ss OUT_FILE=$@ $(call openroad_stage,abstract))
-$(BUILD)/$(LEVEL)_ff.lib: $(BUILD)/abstract.inputs
-	$(call run_stage,5_abstract_ff,IN_DB=$(BUILD)/3_place.odb VIEW=ff OUT_FILE=$@ $(call openroad_stage,abstract))
+	$(call run_stage,7_abstract_lef,IN_DB=$(BUILD)/final.odb VIEW=lef OUT_FILE=$@ $(call openroad_stage,abstract))
+$(BUILD)/$(LEVEL)_%.lib: $(BUILD)/abstract.inputs
+	$(call run_stage,7_abstract_$*,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef VIEW=$* MACRO_LIBS_$*="$(MACRO_LIBS)" OUT_FILE=$@ $(call openroad_stage,abstract))
 
 # Flow checks for CI
 ci-flow:
@@ -172,6 +210,10 @@ place-all:
 
 clean-level:
 	rm -rf $(BUILD)
+
+# Run a scratch script in the flow's settings
+explore:
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) $(SCRIPT)
 
 FORCE:
 

@@ -12,16 +12,24 @@ if {$view eq "lef"} {
 }
 
 # Load one corner only
-# With both corners loaded, the fast view takes the slow corner's clock-to-output.
-set corner [string toupper $view]
-foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS_${corner})] {
+# With several corners loaded, the fast view takes the slow corner's clock-to-output.
+foreach lib [concat $::env(${view}_LIBS) $::env(MACRO_LIBS_${view})] {
   read_liberty $lib
 }
 
 # Time without the clock port's driver, which write_timing_model would count into every arc
+set ::clock_tree_built 1
 set ::writing_timing_model 1
 read_constraints $::env(SDC_FUNC)
-set_wire_parasitics
-estimate_parasitics -placement
+read_spef $::env(IN_SPEF)
+set_propagated_clock [all_clocks]
 write_timing_model -library_name $::env(LEVEL)_$view $::env(OUT_FILE)
 puts "abstract: $::env(OUT_FILE) at $view"
+
+# Record the registers' mean clock arrival, which the top's tree balances against
+source flow/clock.tcl
+set arrival [mean_arrival [register_clock_pins $::env(SRAM_MASTERS)]]
+set file [open [file rootname $::env(OUT_FILE)].latency w]
+puts $file [format %.2f $arrival]
+close $file
+puts "abstract: mean register clock arrival [format %.1f $arrival] ps at $view"

@@ -11,11 +11,15 @@ CELL_ESTIMATE := 9000
 # Partition views from their own flows
 ROW_PIN_FILE := build/asd_row/pins.json
 FE_PIN_FILE  := build/asd_fe/pins.json
-PARTITION_VIEWS := build/asd_row/asd_row.lef build/asd_fe/asd_fe.lef \
-  build/asd_row/asd_row_ss.lib build/asd_fe/asd_fe_ss.lib build/asd_row/asd_row_ff.lib build/asd_fe/asd_fe_ff.lib
+ROW_VIEWS := build/asd_row/asd_row.lef $(foreach corner,SS TT FF,build/asd_row/asd_row_$(corner).lib build/asd_row/asd_row_$(corner).latency) build/asd_row/final.gds
+FE_VIEWS  := build/asd_fe/asd_fe.lef $(foreach corner,SS TT FF,build/asd_fe/asd_fe_$(corner).lib build/asd_fe/asd_fe_$(corner).latency) build/asd_fe/final.gds
+PARTITION_VIEWS := $(ROW_VIEWS) $(FE_VIEWS)
+PARTITION_GDS := build/asd_row/final.gds build/asd_fe/final.gds
+PARTITION_LATENCY := asd_row build/asd_row/asd_row_SS.latency asd_fe build/asd_fe/asd_fe_SS.latency
 MACRO_LEFS    := $(MACRO_LEFS) build/asd_row/asd_row.lef build/asd_fe/asd_fe.lef
-MACRO_LIBS_SS := build/asd_row/asd_row_ss.lib build/asd_fe/asd_fe_ss.lib
-MACRO_LIBS_FF := build/asd_row/asd_row_ff.lib build/asd_fe/asd_fe_ff.lib
+MACRO_LIBS_SS := build/asd_row/asd_row_SS.lib build/asd_fe/asd_fe_SS.lib
+MACRO_LIBS_TT := build/asd_row/asd_row_TT.lib build/asd_fe/asd_fe_TT.lib
+MACRO_LIBS_FF := build/asd_row/asd_row_FF.lib build/asd_fe/asd_fe_FF.lib
 
 # Floorplan
 # The die follows from the partitions at 1.6:1, so no utilization applies.
@@ -58,7 +62,11 @@ PICTURE_RESOLUTION := 0.1
 
 # Partition views come from their own flows
 # They are made without this make's command-line settings, which belong to the top.
-$(ROW_PIN_FILE) build/asd_row/asd_row.lef build/asd_row/asd_row_ss.lib build/asd_row/asd_row_ff.lib &: FORCE
-	MAKEFLAGS= $(MAKE) LEVEL=asd_row abstract
-$(FE_PIN_FILE) build/asd_fe/asd_fe.lef build/asd_fe/asd_fe_ss.lib build/asd_fe/asd_fe_ff.lib &: FORCE
-	MAKEFLAGS= $(MAKE) LEVEL=asd_fe abstract
+$(ROW_PIN_FILE): FORCE
+	MAKEFLAGS= $(MAKE) LEVEL=asd_row build/asd_row/2_4_pins.odb
+$(FE_PIN_FILE): FORCE
+	MAKEFLAGS= $(MAKE) LEVEL=asd_fe build/asd_fe/2_4_pins.odb
+$(ROW_VIEWS) &: FORCE
+	MAKEFLAGS= $(MAKE) LEVEL=asd_row abstract final
+$(FE_VIEWS) &: FORCE
+	MAKEFLAGS= $(MAKE) LEVEL=asd_fe abstract final

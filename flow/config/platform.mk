@@ -40,3 +40,6 @@ SYNTH_LIBS := $(call vt_libs,LVT,SS) $(call vt_libs,RVT,SS)
 SYNTH_MACRO_LIBS := $(MACRO_LIBS)
 MACRO_LIBS_SS := $(MACRO_LIBS)
 MACRO_LIBS_FF := $(MACRO_LIBS)
+
+# Cell layouts
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

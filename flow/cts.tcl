@@ -1,0 +1,77 @@
+# Clock tree and repair after it
+
+source flow/setup.tcl
+source flow/clock.tcl
+read_db $::env(IN_DB)
+read_timing_views
+read_constraints $::env(SDC_FUNC)
+set_wire_parasitics
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Take the SRAM clock pins off the register tree
+# The tree builder would put them on its macro tree, far ahead of the registers.
+set sram_pins [unhook_macro_pins $::env(SRAM_MASTERS) {rclk wclk}]
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
+
+# Take the partition clock pins off too, for a branch of their own
+set partition_pins [unhook_macro_pins [dict keys $::env(PARTITION_LATENCY)] {clk_core}]
+puts "cts: [llength $partition_pins] partition clock pins taken off the tree"
+
+# Build the register tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang the SRAMs on their own branch, ahead of the registers
+if {[llength $sram_pins] > 0} {
+  set clock_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+  hang_macro_pins $sram_pins $clock_net $::env(SRAM_LEAD_PS) $::env(CTS_ROOT_BUFFER) BUFx4_ASAP7_75t_L clk_core_sram
+}
+
+# Balance the partitions' registers against the top's own
+if {[llength $partition_pins] > 0} {
+  set latencies [dict create]
+  dict for {master file} $::env(PARTITION_LATENCY) {
+    set channel [open $file]
+    dict set latencies $master [string trim [read $channel]]
+    close $channel
+  }
+  set clock_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+  hang_partition_pins $partition_pins $clock_net $latencies $::env(CTS_ROOT_BUFFER) BUFx4_ASAP7_75t_L clk_core_partition
+}
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+
+# Time against the built tree
+# The port budgets follow the registers' mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+
+# Leave scan enable free
+# Shift paths then get hold repair, and the enable net gets buffered.
+unset_case_analysis [get_ports scan_en]
+
+puts "cts: before repair"
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair slew, capacitance and fanout, then setup and hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+detailed_placement -max_displacement {2000 400}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+puts "cts: after repair"
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,21 @@
+# Fill, netlist and parasitics
+
+source flow/setup.tcl
+read_db $::env(IN_DB)
+
+# Fill the rows
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the database, DEF and netlist before extraction, which drops the router's patches
+set out [file rootname $::env(OUT_DB)]
+write_db $::env(OUT_DB)
+write_def $out.def
+write_verilog -remove_cells $::env(FILL_CELLS) $out.v
+
+# Extract with the platform's one rule set
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out.spef
+puts "finish: $::env(OUT_DB), $out.def, $out.v, $out.spef"

@@ -1,0 +1,41 @@
+# Global route and repair on its parasitics
+
+source flow/setup.tcl
+read_db $::env(IN_DB)
+read_timing_views
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_wire_parasitics
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# Route
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file [file rootname $::env(OUT_DB)].congestion.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+puts "route_global: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on the routed estimate
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file [file rootname $::env(OUT_DB)].congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+puts "route_global: after repair"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(OUT_DB)
