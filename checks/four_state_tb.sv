@@ -29,7 +29,7 @@ module four_state_tb;
   logic [31:0]  rp_wdata = 32'h0000_0000;
   logic         rp_ack;
   logic [31:0]  rp_rdata;
-  logic [25:0]  scan_out;
+  logic [27:0]  scan_out;
 
   logic         core_checked = 1'b0;
   logic         cfg_checked = 1'b0;
@@ -61,7 +61,7 @@ module four_state_tb;
     .rst_cfg_n      (rst_cfg_n),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (26'd0),
+    .scan_in        (28'd0),
     .scan_out       (scan_out)
   );
 
@@ -93,12 +93,12 @@ module four_state_tb;
   function automatic int signal_bits(int signal);
     case (signal)
       2: return 2;
-      4: return 26;
+      4: return 28;
       default: return 1;
     endcase
   endfunction
 
-  task automatic sample(int signal, logic [25:0] value);
+  task automatic sample(int signal, logic [27:0] value);
     int bits;
     logic known;
     string text;
@@ -115,7 +115,7 @@ module four_state_tb;
       if (unknown_count[signal] == 0) begin
         text = $sformatf("%b", value);
         $display("four_state: %t: %s is %s, first unknown sample", $realtime, signal_name(signal),
-                 text.substr(26 - bits, 25));
+                 text.substr(28 - bits, 27));
       end
       unknown_count[signal]++;
     end
@@ -124,21 +124,21 @@ module four_state_tb;
   // Check the clk_core outputs in every cycle
   always @(negedge clk_core) begin
     if (core_checked) begin
-      sample(0, 26'(fl_valid));
-      sample(1, 26'(fl_flag));
-      sample(2, 26'(fl_class));
-      sample(3, 26'(mr_valid));
+      sample(0, 28'(fl_valid));
+      sample(1, 28'(fl_flag));
+      sample(2, 28'(fl_class));
+      sample(3, 28'(mr_valid));
       sample(4, scan_out);
     end
     if (cfg_checked) begin
-      sample(5, 26'(rp_ack));
+      sample(5, 28'(rp_ack));
     end
   end
 
   // Check rp_ack in every clk_cfg cycle too
   always @(negedge clk_cfg) begin
     if (cfg_checked) begin
-      sample(5, 26'(rp_ack));
+      sample(5, 28'(rp_ack));
     end
   end
 

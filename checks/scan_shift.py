@@ -11,7 +11,7 @@ EXTRA_BITS = 256
 PERIOD_NS = 10
 
 # Chains of each partition and their first numbers at the top
-PARTITIONS = {"asd_row": (4, [0, 4, 8, 12]), "asd_fe": (6, [16])}
+PARTITIONS = {"asd_row": (4, [0, 4, 8, 12]), "asd_fe": (8, [16])}
 
 
 def fail(message):

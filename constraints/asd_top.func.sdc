@@ -108,11 +108,11 @@ set_output_delay {*}$cfg_outside -min 0 $response
 
 # Scan ports
 # They carry nothing while scan_en is 0. Give them the tester's share of 30%
-# of their chain's clock, so that every endpoint stays timed. Chain 25 is the
+# of their chain's clock, so that every endpoint stays timed. Chain 27 is the
 # top's clk_cfg chain.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 25} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -122,10 +122,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max $scan_delay [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set scan_delay [expr {$cfg_period * 30 / 100.0}]
-set_input_delay {*}$cfg_outside -max $scan_delay [get_ports {scan_in[25]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[25]}]
-set_output_delay {*}$cfg_outside -max $scan_delay [get_ports {scan_out[25]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[25]}]
+set_input_delay {*}$cfg_outside -max $scan_delay [get_ports {scan_in[27]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$cfg_outside -max $scan_delay [get_ports {scan_out[27]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[27]}]
 
 # Asynchronous resets
 # Each reset port reaches only the two flops of its domain's synchroniser.

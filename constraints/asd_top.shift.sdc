@@ -43,11 +43,11 @@ set_load 10 [all_outputs]
 # Functional ports get the same budget, since their flops shift too.
 set tester_delay [expr {$shift_period * 30 / 100.0}]
 
-# clk_core: scan chains 0 to 24 and the functional ports of that domain
+# clk_core: scan chains 0 to 26 and the functional ports of that domain
 set core_outside [at_mean_arrival clk_core]
 set core_inputs [get_ports {ig_desc_* eg_desc_* mr_ready}]
 set core_outputs [get_ports {fl_* mr_valid mr_data*}]
-for {set chain 0} {$chain < 25} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -56,10 +56,10 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max $tester_delay $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# clk_cfg: scan chain 25 and the register port
+# clk_cfg: scan chain 27 and the register port
 set cfg_outside [at_mean_arrival clk_cfg]
-set cfg_inputs [get_ports {scan_in[25] rp_req rp_write rp_addr* rp_wdata*}]
-set cfg_outputs [get_ports {scan_out[25] rp_ack rp_rdata*}]
+set cfg_inputs [get_ports {scan_in[27] rp_req rp_write rp_addr* rp_wdata*}]
+set cfg_outputs [get_ports {scan_out[27] rp_ack rp_rdata*}]
 set_input_delay {*}$cfg_outside -max $tester_delay $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max $tester_delay $cfg_outputs

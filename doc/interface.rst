@@ -34,16 +34,16 @@ Port                     Width  Dir   Side    Clock     Timing (share of the per
 ``rst_cfg_n``            1      in    north             asynchronous, active low
 ``scan_en``              1      in    north             1 in shift mode
 ``test_mode``            1      in    north             1 in every test mode
-``scan_in``              26     in    north             scan chain inputs
-``scan_out``             26     out   north             scan chain outputs
+``scan_in``              28     in    north             scan chain inputs
+``scan_out``             28     out   north             scan chain outputs
 =======================  =====  ====  ======  ========  ==================================
 
 Budgets count from the mean clock arrival at the macro's own registers. In
 functional use ``scan_en`` and ``test_mode`` are 0.
 
 Scan chains 0 to 15 run through the ROWs (four each, ROW *n* on chains 4\ *n*
-to 4\ *n* + 3), chains 16 to 21 through FE, chains 22 to 24 through the top's
-own clk_core registers and chain 25 through its clk_cfg registers. Each chain
+to 4\ *n* + 3), chains 16 to 23 through FE, chains 24 to 26 through the top's
+own clk_core registers and chain 27 through its clk_cfg registers. Each chain
 holds at most 1,000 flip-flops of one clock domain. In shift mode both clocks
 run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 

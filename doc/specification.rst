@@ -314,8 +314,8 @@ Port                        Width  Dir   Function
 ``core_reset``              1      in    synchronous reset from the top
 ``scan_en``                 1      in    scan shift enable
 ``test_mode``               1      in    test mode (not read inside FE)
-``scan_in``                 6      in    scan chain inputs
-``scan_out``                6      out   scan chain outputs
+``scan_in``                 8      in    scan chain inputs
+``scan_out``                8      out   scan chain outputs
 ``ig_desc_valid``           1      in    macro port
 ``ig_desc_header``          256    in    macro port
 ``eg_desc_valid``           1      in    macro port

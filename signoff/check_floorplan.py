@@ -11,12 +11,12 @@ except ImportError:
     odb = None
 
 # Specification targets for each level
-# The top's 26 chains include the 22 that pass through the partitions, and
+# The top's 28 chains include the 24 that pass through the partitions, and
 # its flow stitches only its own four.
 TARGETS = {
     "asd_row": {"utilization": 53.0, "top_layer": "M6", "supply_layer": "M6", "chains": 4, "own_chains": 4},
-    "asd_fe": {"utilization": 58.0, "top_layer": "M6", "supply_layer": "M6", "chains": 6, "own_chains": 6},
-    "asd_top": {"utilization": None, "top_layer": "M7", "supply_layer": "M9", "chains": 26, "own_chains": 4},
+    "asd_fe": {"utilization": 58.0, "top_layer": "M6", "supply_layer": "M6", "chains": 8, "own_chains": 8},
+    "asd_top": {"utilization": None, "top_layer": "M7", "supply_layer": "M9", "chains": 28, "own_chains": 4},
 }
 
 # The core is sized from the synthesised area, and repair and taps move the

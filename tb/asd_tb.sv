@@ -92,8 +92,8 @@ module asd_tb;
   logic [31:0]  rp_rdata;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [25:0]  scan_in = '0;
-  logic [25:0]  scan_out;
+  logic [27:0]  scan_in = '0;
+  logic [27:0]  scan_out;
 
   asd_top dut (
     .clk_core       (clk_core),

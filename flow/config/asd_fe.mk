@@ -31,9 +31,9 @@ M5_STRAP_PITCH := 5.4
 M6_STRAP_PITCH := 10.8
 
 # Scan
-SCAN_CHAINS := 6
+SCAN_CHAINS := 8
 SCAN_FIRST_CHAIN := 0
-SCAN_CLOCKS := clk_core clk_core clk_core clk_core clk_core clk_core
+SCAN_CLOCKS := clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core
 
 # Placement
 PLACE_DENSITY  := 0.66

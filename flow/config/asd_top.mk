@@ -42,9 +42,9 @@ ROW_MIN_WIDTH := 10.8
 PDN_TCL := flow/config/pdn_top.tcl
 
 # Scan
-# Chains 0 to 21 belong to the partitions.
+# Chains 0 to 23 belong to the partitions.
 SCAN_CHAINS := 4
-SCAN_FIRST_CHAIN := 22
+SCAN_FIRST_CHAIN := 24
 SCAN_CLOCKS := clk_core clk_core clk_core clk_cfg
 
 # Placement

@@ -7,9 +7,9 @@ module asd_fe (
   /* verilator lint_off UNUSEDSIGNAL */
   // Scan ports are stitched after placement, and FE has no test-mode logic
   input  logic         test_mode,
-  input  logic [5:0]   scan_in,
+  input  logic [7:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [5:0]   scan_out,
+  output logic [7:0]   scan_out,
   input  logic         ig_desc_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   // Header bits [51:0] and the egress tag are not read
@@ -148,7 +148,7 @@ module asd_fe (
     write_data <= cfg_wdata;
   end
 
-  assign scan_out = 6'd0;
+  assign scan_out = 8'd0;
 
   // Rule tables, one beside each classifier. Both take every write in the same
   // cycle and always hold the same rules, so only the configuration bus crosses

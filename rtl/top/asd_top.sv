@@ -34,9 +34,9 @@ module asd_top (
     input  logic         scan_en,
     input  logic         test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [25:0]  scan_in,
+    input  logic [27:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [25:0]  scan_out
+    output logic [27:0]  scan_out
 );
 
     // Resets
@@ -231,8 +231,8 @@ module asd_top (
         .core_reset     (core_reset),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
-        .scan_in        (scan_in[21:16]),
-        .scan_out       (scan_out[21:16]),
+        .scan_in        (scan_in[23:16]),
+        .scan_out       (scan_out[23:16]),
         .ig_desc_valid  (ig_desc_valid),
         .ig_desc_header (ig_desc_header),
         .eg_desc_valid  (eg_desc_valid),
@@ -370,6 +370,6 @@ module asd_top (
     );
 
     // Tie the top's own chains until scan is stitched
-    assign scan_out[25:22] = 4'b0000;
+    assign scan_out[27:24] = 4'b0000;
 
 endmodule
