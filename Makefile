@@ -18,7 +18,7 @@ export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO MIN_BUFFER DONT_USE
 export TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF SS_LIBS TT_LIBS FF_LIBS SET_RC_TCL TRACKS_TCL TAP_CELL SITE
 export UTILIZATION CORE_HEIGHT CORE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH PDN_TCL M5_STRAP_PITCH M6_STRAP_PITCH SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_CLOCKS PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY ROUTING_LAYERS CLOCK_LAYERS PICTURE_RESOLUTION SETUP_MARGIN
 export THREADS SDC_FUNC SDC_SHIFT
-export PARTITION_LATENCY CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_SIZES SRAM_MASTERS SRAM_LEAD_PS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
+export PARTITION_LATENCY CLOCK_TARGET_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS HOLD_BUFFER_PERCENT CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_SIZES SRAM_MASTERS SRAM_LEAD_PS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all synth floorplan place gplace cts route final route-check report picture abstract explore ci-flow ci-checks synth-all place-all clean-level FORCE
@@ -40,7 +40,7 @@ endef
 
 openroad_stage = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/$(1).tcl
 python_stage = $(OPENROAD) -python -exit flow/$(1).py
-route_stage = $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/$(1).tcl
+route_stage = THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/$(1).tcl
 
 # Stamp a stage's inputs by content
 # A stage reruns when a file or setting that it reads changes, never for a newer date alone.
@@ -142,7 +142,7 @@ $(BUILD)/groute_report.txt: $(BUILD)/groute_report.inputs
 # Clock tree, with repair against it
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb flow/cts.tcl flow/clock.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(filter %.latency,$(PARTITION_LATENCY)) FORCE
+$(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb flow/cts.tcl flow/clock.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(CTS_INPUTS) FORCE
 	@$(call stamp,$(CTS_SETTINGS) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN))
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 	$(call run_stage,4_cts,IN_DB=$(BUILD)/3_place.odb OUT_DB=$@ $(call openroad_stage,cts))
@@ -151,7 +151,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 route: $(BUILD)/5_route.odb
 
 $(BUILD)/5_1_groute.inputs: $(BUILD)/4_cts.odb flow/route_global.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
-	@$(call stamp,$(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	@$(call stamp,$(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
 $(BUILD)/5_1_groute.odb: $(BUILD)/5_1_groute.inputs
 	$(call run_stage,5_1_groute,IN_DB=$(BUILD)/4_cts.odb OUT_DB=$@ $(call route_stage,route_global))
 

@@ -45,3 +45,34 @@ four-state:
 
 scan-shift:
 	sh checks/scan_shift.sh
+
+# Full sign-off from a clean checkout
+# Every level is built to GDS, then signoff and the project's own checks run on
+# all of them, and the target fails if any of them fails.
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_JOBS := 4
+
+.PHONY: signoff layout-all signoff-row signoff-fe signoff-top
+
+layout-all:
+	$(MAKE) LEVEL=asd_row final abstract
+	$(MAKE) LEVEL=asd_fe final abstract
+	$(MAKE) LEVEL=asd_top final
+
+signoff-row signoff-fe signoff-top: signoff-%: layout-all
+	$(SIGNOFF) run signoff/asd_$*.toml --out $(SIGNOFF_OUT)/asd_$* -j $(SIGNOFF_JOBS)
+
+signoff: layout-all
+	$(MAKE) -k --no-print-directory signoff-row signoff-fe signoff-top four-state scan-shift
+
+# Flat timing, clock tree and layout targets of the routed levels
+.PHONY: flat-timing clock-tree targets
+
+flat-timing:
+	$(PYTHON) checks/flat_timing.py
+
+clock-tree:
+	$(PYTHON) checks/clock_tree.py
+
+targets:
+	$(OPENROAD) -python -exit checks/targets.py

@@ -20,7 +20,9 @@ puts "cts: [llength $partition_pins] partition clock pins taken off the tree"
 # Build the register tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_OPTIONS) \
+  -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -38,8 +40,9 @@ if {[llength $partition_pins] > 0} {
     dict set latencies $master [string trim [read $channel]]
     close $channel
   }
+  source flow/clock_partitions.tcl
   set clock_net [[[ord::get_db_block] findBTerm clk_core] getNet]
-  hang_partition_pins $partition_pins $clock_net $latencies $::env(CTS_ROOT_BUFFER) BUFx4_ASAP7_75t_L clk_core_partition
+  hang_partition_pins $partition_pins $clock_net $latencies $::env(CLOCK_TARGET_PS) $::env(CTS_ROOT_BUFFER) BUFx4_ASAP7_75t_L clk_core_partition
 }
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
@@ -62,7 +65,12 @@ report_tns
 # Repair slew, capacitance and fanout, then setup and hold
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+
+# Stop hold repair at its buffer budget and go on with what is left
+# The misses then show in the report below and at sign-off.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+  puts "cts: hold repair stopped: $message"
+}
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose

@@ -25,7 +25,9 @@ report_tns
 # Repair on the routed estimate
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+  puts "route_global: hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file [file rootname $::env(OUT_DB)].congestion_repair.rpt

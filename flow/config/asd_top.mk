@@ -47,6 +47,12 @@ SCAN_CHAINS := 4
 SCAN_FIRST_CHAIN := 24
 SCAN_CLOCKS := clk_core clk_core clk_core clk_cfg
 
+# Clock tree
+# The neighbouring pipelines balance their trees to 595 ps at SS, so every
+# register mean is padded to at least 560 ps there.
+CLOCK_TARGET_PS := 560
+CTS_INPUTS := flow/clock_partitions.tcl build/asd_row/asd_row_SS.latency build/asd_fe/asd_fe_SS.latency
+
 # Placement
 PLACE_DENSITY  := 0.60
 PLACE_TIMING_DRIVEN := 1
