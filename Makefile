@@ -21,7 +21,7 @@ export THREADS SDC_FUNC SDC_SHIFT
 export PARTITION_LATENCY CLOCK_TARGET_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS HOLD_BUFFER_PERCENT CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_SIZES SRAM_MASTERS SRAM_LEAD_PS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan place gplace cts route final route-check report picture abstract explore ci-flow ci-checks synth-all place-all clean-level FORCE
+.PHONY: all synth floorplan place gplace cts route final final-report final-picture route-check report picture abstract explore ci-flow ci-checks synth-all place-all clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -123,6 +123,21 @@ $(BUILD)/place_report.txt: $(BUILD)/place_report.inputs
 	$(call run_stage,3_5_report,IN_DB=$(BUILD)/3_place.odb REPORT=$@ $(call openroad_stage,report))
 	@cat $@
 
+final-report: $(BUILD)/final_report.txt
+
+$(BUILD)/final_report.inputs: $(BUILD)/final.odb flow/report.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+	@$(call stamp,$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
+$(BUILD)/final_report.txt: $(BUILD)/final_report.inputs
+	$(call run_stage,6_report,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef REPORT=$@ $(call openroad_stage,report))
+	@cat $@
+
+final-picture: $(BUILD)/final.png
+
+$(BUILD)/final_png.inputs: $(BUILD)/final.odb flow/picture.tcl FORCE
+	@$(call stamp,$(PICTURE_RESOLUTION))
+$(BUILD)/final.png: $(BUILD)/final_png.inputs
+	$(call run_stage,6_picture,IN_DB=$(BUILD)/final.odb OUT_PNG=$@ $(call openroad_stage,picture))
+
 picture: $(BUILD)/3_place.png
 
 $(BUILD)/3_place_png.inputs: $(BUILD)/3_place.odb flow/picture.tcl FORCE
@@ -160,13 +175,19 @@ $(BUILD)/5_route.inputs: $(BUILD)/5_1_groute.odb flow/route_detail.tcl flow/setu
 $(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
 	$(call run_stage,5_2_droute,IN_DB=$(BUILD)/5_1_groute.odb OUT_DB=$@ $(call route_stage,route_detail))
 
+# Timing ECO on the routed database
+$(BUILD)/5_eco.inputs: $(BUILD)/5_route.odb flow/route_eco.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+	@$(call stamp,$(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco.inputs
+	$(call run_stage,5_3_eco,IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(call route_stage,route_eco))
+
 # Fill, netlist, parasitics and stream
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
-$(BUILD)/final.inputs: $(BUILD)/5_route.odb flow/finish.tcl flow/setup.tcl FORCE
+$(BUILD)/final.inputs: $(BUILD)/5_eco.odb flow/finish.tcl flow/setup.tcl FORCE
 	@$(call stamp,$(FILL_CELLS) $(RCX_RULES))
 $(BUILD)/final.odb: $(BUILD)/final.inputs
-	$(call run_stage,6_finish,IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(call openroad_stage,finish))
+	$(call run_stage,6_finish,IN_DB=$(BUILD)/5_eco.odb OUT_DB=$@ $(call openroad_stage,finish))
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(PARTITION_GDS)
 	@mkdir -p $(BUILD)/stream

@@ -63,7 +63,7 @@ signoff-row signoff-fe signoff-top: signoff-%: layout-all
 	$(SIGNOFF) run signoff/asd_$*.toml --out $(SIGNOFF_OUT)/asd_$* -j $(SIGNOFF_JOBS)
 
 signoff: layout-all
-	$(MAKE) -k --no-print-directory signoff-row signoff-fe signoff-top four-state scan-shift
+	$(MAKE) -k --no-print-directory signoff-row signoff-fe signoff-top four-state scan-shift flat-timing clock-tree targets
 
 # Flat timing, clock tree and layout targets of the routed levels
 .PHONY: flat-timing clock-tree targets

@@ -1,15 +1,29 @@
-# Placement report
+# Placement and final report
 
 source flow/setup.tcl
 read_db $::env(IN_DB)
 read_timing_views
+
+# Time the routed level against its tree and extracted parasitics
+set routed [expr {[info exists ::env(IN_SPEF)] && $::env(IN_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_constraints $::env(SDC_FUNC)
-set_wire_parasitics
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef -corner ss $::env(IN_SPEF)
+  read_spef -corner ff $::env(IN_SPEF)
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set report [open $::env(REPORT) w]
 
 # Count cells, taps, macros and threshold voltages
+# Fill and decap cells are left out.
+set fill [expr {[info exists ::env(FILL_CELLS)] ? $::env(FILL_CELLS) : {}}]
 set cells 0
 set slvt 0
 set cell_area 0.0
@@ -20,6 +34,8 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getName] in $fill} {
+    continue
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
     set tap_area [expr {$tap_area + $area}]
   } else {
@@ -44,11 +60,13 @@ puts $report [format "utilization %.1f%% (cells, taps and macros over the core)"
 puts $report [format "slvt       %d cells, %.1f%%" $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
 
 # Report setup at the slow corner and hold at both
-# Clocks are still ideal, so hold is a placement estimate only.
-puts $report [format "setup wns  %.1f ps at ss" [sta::worst_slack -corner ss -max]]
+# Before the tree, clocks are ideal and hold is a placement estimate only.
+set clocks [expr {$routed ? "propagated clocks, extracted" : "ideal clocks"}]
+puts $report [format "setup wns  %.1f ps at ss (%s)" [sta::worst_slack -corner ss -max] $clocks]
 puts $report [format "setup tns  %.1f ps at ss" [sta::total_negative_slack -corner ss -max]]
-puts $report [format "hold wns   %.1f ps at ff (ideal clocks)" [sta::worst_slack -corner ff -min]]
-puts $report [format "hold wns   %.1f ps at ss (ideal clocks)" [sta::worst_slack -corner ss -min]]
+puts $report [format "hold wns   %.1f ps at ff (%s)" [sta::worst_slack -corner ff -min] $clocks]
+puts $report [format "hold wns   %.1f ps at ss (%s)" [sta::worst_slack -corner ss -min] $clocks]
+puts $report [format "hold tns   %.1f ps at ff" [sta::total_negative_slack -corner ff -min]]
 close $report
 
 # Keep the worst paths in the log

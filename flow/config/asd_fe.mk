@@ -45,6 +45,12 @@ CLOCK_LAYERS   := M4-M6
 # Repair
 SETUP_MARGIN := 0.0
 
+# Routing
+# After the tree and hold repair the horizontal layers carry the strip's
+# buses and overflowed by 220 tracks at a 25% adjustment, with M3 and M5
+# under half full, so the router gets more of each track.
+ROUTING_ADJUSTMENT := 0.10
+
 # Pictures in um per pixel
 PICTURE_RESOLUTION := 0.08
 

@@ -34,7 +34,6 @@ CTS_SETTINGS     = $(PARTITION_LATENCY) $(CLOCK_TARGET_PS) $(CTS_CLUSTER_SIZE) $
 # Routing
 ROUTING_ADJUSTMENT := 0.25
 
-# Fill and extraction
+# Fill
 FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 PYTHON_EXE ?= python3

@@ -43,3 +43,6 @@ MACRO_LIBS_FF := $(MACRO_LIBS)
 
 # Cell layouts
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Extraction rules, one set for every corner
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules

@@ -48,6 +48,39 @@ else
     status=1
 fi
 
+# Flat timing with clk_core at 600 ps
+expect_failure flat_timing_tight "^FAIL  setup func SS  *flat worst -" \
+    python3 checks/flat_timing.py --sdc asd_top.func=tests/cases/checks/flat_timing_tight.sdc \
+    --modes func --corners SS --out "$scratch/flat_timing"
+
+# ROW with its register file clocks late
+expect_failure clock_tree_late_sram "^FAIL  asd_row SS SRAM lead" \
+    python3 checks/clock_tree.py --levels asd_row --sdc asd_row.func=tests/cases/checks/clock_tree_late_sram.sdc \
+    --out "$scratch/clock_tree"
+
+# Routed ROW with a signal on M7, and the top with ROW0 moved 6 um away from FE
+edit_layout() {
+    name="$1"
+    shift
+    echo "case $name: editing $1"
+    if openroad -python -exit tests/cases/checks/edit_layout.py "$@" > "$scratch/$name.edit.log" 2>&1; then
+        grep "^edit_layout" "$scratch/$name.edit.log"
+    else
+        tail -n 5 "$scratch/$name.edit.log"
+        echo "case $name: could not write the edited database"
+        status=1
+        return 1
+    fi
+}
+if edit_layout targets_row_m7 build/asd_row/final.odb "$scratch/asd_row_m7.odb" --reroute M7; then
+    expect_failure targets_row_m7 "^FAIL  asd_row layers  *wire .* on M7" \
+        openroad -python -exit checks/targets.py --db asd_row="$scratch/asd_row_m7.odb" asd_row
+fi
+if edit_layout targets_top_moved build/asd_top/final.odb "$scratch/asd_top_moved.odb" --move u_row0 6; then
+    expect_failure targets_top_moved "^FAIL  asd_top channels  *u_row0 is .* um from FE" \
+        openroad -python -exit checks/targets.py --db asd_top="$scratch/asd_top_moved.odb" asd_top
+fi
+
 if [ "$status" -eq 0 ]; then
     echo "check cases: $passed failed as expected"
 else

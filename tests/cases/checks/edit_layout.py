@@ -1,0 +1,65 @@
+# Edited copy of a routed database
+
+import argparse
+import sys
+
+import odb
+
+
+def move(block, name, distance_um):
+    inst = block.findInst(name)
+    if inst is None:
+        sys.exit(f"edit_layout: no instance {name}")
+    x, y = inst.getLocation()
+    step = round(distance_um * block.getDbUnitsPerMicron())
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(x, y + step)
+    inst.setPlacementStatus("FIRM")
+    print(f"edit_layout: moved {name} by {distance_um} um in y")
+
+
+def reroute(block, layer_name):
+    layer = block.getTech().findLayer(layer_name)
+    if layer is None:
+        sys.exit(f"edit_layout: no layer {layer_name}")
+
+    # Take the first signal net with a driver and a load
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK") or len(net.getITerms()) < 2:
+            continue
+        box = net.getITerms()[0].getBBox()
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        wire = odb.dbWire_create(net)
+        encoder = odb.dbWireEncoder()
+        encoder.begin(wire)
+        encoder.newPath(layer, "ROUTED")
+        encoder.addPoint(box.xMin(), box.yMin())
+        encoder.addPoint(box.xMin(), box.yMin() + 2 * layer.getPitch())
+        encoder.end()
+        print(f"edit_layout: net {net.getName()} rerouted on {layer_name}")
+        return
+    sys.exit("edit_layout: no signal net")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write an edited copy of a routed database.")
+    parser.add_argument("database")
+    parser.add_argument("output")
+    parser.add_argument("--move", nargs=2, metavar=("INSTANCE", "MICRONS"))
+    parser.add_argument("--reroute", metavar="LAYER")
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.database)
+    block = db.getChip().getBlock()
+    if args.move:
+        move(block, args.move[0], float(args.move[1]))
+    if args.reroute:
+        reroute(block, args.reroute)
+    odb.write_db(db, args.output)
+    print(f"edit_layout: wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()
