@@ -8,16 +8,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Rename nets that share an instance's name
-# Verilog keeps wires and cells in one name space, and the clock branch
-# buffers name their output nets after themselves.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_clock"
-  }
-}
-
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 set out [file rootname $::env(OUT_DB)]
 write_db $::env(OUT_DB)
