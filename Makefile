@@ -175,19 +175,13 @@ $(BUILD)/5_route.inputs: $(BUILD)/5_1_groute.odb flow/route_detail.tcl flow/setu
 $(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
 	$(call run_stage,5_2_droute,IN_DB=$(BUILD)/5_1_groute.odb OUT_DB=$@ $(call route_stage,route_detail))
 
-# Timing ECO on the routed database
-$(BUILD)/5_eco.inputs: $(BUILD)/5_route.odb flow/route_eco.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
-	@$(call stamp,$(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
-$(BUILD)/5_eco.odb: $(BUILD)/5_eco.inputs
-	$(call run_stage,5_3_eco,IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(call route_stage,route_eco))
-
 # Fill, netlist, parasitics and stream
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
-$(BUILD)/final.inputs: $(BUILD)/5_eco.odb flow/finish.tcl flow/setup.tcl FORCE
+$(BUILD)/final.inputs: $(BUILD)/5_route.odb flow/finish.tcl flow/setup.tcl FORCE
 	@$(call stamp,$(FILL_CELLS) $(RCX_RULES))
 $(BUILD)/final.odb: $(BUILD)/final.inputs
-	$(call run_stage,6_finish,IN_DB=$(BUILD)/5_eco.odb OUT_DB=$@ $(call openroad_stage,finish))
+	$(call run_stage,6_finish,IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(call openroad_stage,finish))
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(PARTITION_GDS)
 	@mkdir -p $(BUILD)/stream

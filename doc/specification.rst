@@ -444,6 +444,20 @@ the partitions' registers, so the project's own flat script measures insertion
 and skew at every corner. ``clk_cfg`` has its own small tree in the north
 region.
 
+The trees are built as follows. In each partition the SRAM clock pins are
+taken off the clock net before the tree builder runs, so that it balances
+the registers and clock gates alone. The SRAMs then hang on a branch of
+their own from the clock pin: a root buffer and one leaf buffer for each
+group of four SRAMs along the partition. Delay buffers go in front of that
+root until the SRAM pins arrive about 25 ps before the registers' mean, and
+the last one is sized to the closest lead. At the top, the five partition
+clock pins are taken off the same way. Each gets a leaf buffer beside it,
+fed from a trunk buffer on the centre line for each row of pins, fed from a
+root under the port. Each partition's mean register latency is read from the
+run that wrote its timing views. Delay buffers then go in front of the leaves
+and of the top's own register tree until every register mean lands on the
+latest one, and on at least 560 ps at SS.
+
 Timing budgets
 --------------
 

@@ -3,6 +3,16 @@
 source flow/setup.tcl
 read_db $::env(IN_DB)
 
+# Rename nets that share an instance's name
+# Verilog and SPEF readers keep wires and cells in one name space, and the
+# clock branch buffers name their output nets after themselves.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_clock"
+  }
+}
+
 # Fill the rows
 filler_placement $::env(FILL_CELLS)
 global_connect
