@@ -13,13 +13,13 @@ ci:
 
 # Bench and mutants of each level
 ci-function-top:
-	$(SIGNOFF) run signoff/asd_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_top -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/asd_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_top -j $(CI_JOBS)
 
 ci-function-row:
-	$(SIGNOFF) run signoff/asd_row.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_row -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/asd_row.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_row -j $(CI_JOBS)
 
 ci-function-fe:
-	$(SIGNOFF) run signoff/asd_fe.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_fe -j $(CI_JOBS)
+	$(SIGNOFF) run signoff/asd_fe.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_fe -j $(CI_JOBS)
 
 # ROW through global placement, its early checks and its floorplan targets
 ci-layout:

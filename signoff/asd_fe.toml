@@ -25,6 +25,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# Test control
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every level keeps the test_mode pin of the interface description, but a partition's reset is a plain register stage with no bypass, so no partition logic reads it"
+
 # Drivers and loads of every port
 [[timing.port]]
 name = "*"
