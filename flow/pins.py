@@ -125,11 +125,11 @@ def fe_pins():
         return [row["pins"][name]["position"] + offset for name in names]
 
     # Keys and estimates opposite each ROW's pins
-    # Ingress keys face ROW0 and ROW1 on the north edge, egress keys face ROW2 and ROW3 on the south edge.
-    for key, offset in (("key0", 0.0), ("key1", east_offset)):
-        at_positions(ports(rf"{key}_ig_"), "M5", "N", row_positions(r"key_ig_", offset))
-        at_positions(ports(rf"{key}_epoch"), "M5", "N", row_positions(r"key_epoch", offset))
-        at_positions(ports(rf"{key}_eg_"), "M5", "S", row_positions(r"key_eg_", offset))
+    # Every ROW takes both key buses from the edge that faces it, so no key net crosses FE.
+    for key, edge, offset in (("key0", "N", 0.0), ("key1", "N", east_offset), ("key2", "S", 0.0), ("key3", "S", east_offset)):
+        at_positions(ports(rf"{key}_ig_"), "M5", edge, row_positions(r"key_ig_", offset))
+        at_positions(ports(rf"{key}_epoch"), "M5", edge, row_positions(r"key_epoch", offset))
+        at_positions(ports(rf"{key}_eg_"), "M5", edge, row_positions(r"key_eg_", offset))
     for index, edge, offset in ((0, "N", 0.0), (1, "N", east_offset), (2, "S", 0.0), (3, "S", east_offset)):
         at_positions(ports(rf"est{index}_ig_count"), "M5", edge, row_positions(r"est_ig_count", offset))
         at_positions(ports(rf"est{index}_eg_count"), "M5", edge, row_positions(r"est_eg_count", offset))

@@ -12,6 +12,9 @@ puts "repair: before"
 report_worst_slack -max
 report_tns
 
+# Buffer the ports, so that no port meets logic directly
+buffer_ports
+
 # Repair slew, capacitance and fanout
 repair_design -slew_margin 10 -cap_margin 10
 

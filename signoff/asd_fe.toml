@@ -31,6 +31,38 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "every level keeps the test_mode pin of the interface description, but a partition's reset is a plain register stage with no bypass, so no partition logic reads it"
 
+# Descriptor fields that FE does not read
+[[allow]]
+what = "unread_input"
+names = [
+  "ig_desc_header[0]", "ig_desc_header[1]", "ig_desc_header[2]", "ig_desc_header[3]", "ig_desc_header[4]", "ig_desc_header[5]",
+  "ig_desc_header[6]", "ig_desc_header[7]", "ig_desc_header[8]", "ig_desc_header[9]", "ig_desc_header[10]", "ig_desc_header[11]",
+  "ig_desc_header[12]", "ig_desc_header[13]", "ig_desc_header[14]", "ig_desc_header[15]", "ig_desc_header[16]", "ig_desc_header[17]",
+  "ig_desc_header[18]", "ig_desc_header[19]", "ig_desc_header[20]", "ig_desc_header[21]", "ig_desc_header[22]", "ig_desc_header[23]",
+  "ig_desc_header[24]", "ig_desc_header[25]", "ig_desc_header[26]", "ig_desc_header[27]", "ig_desc_header[28]", "ig_desc_header[29]",
+  "ig_desc_header[30]", "ig_desc_header[31]", "ig_desc_header[32]", "ig_desc_header[33]", "ig_desc_header[34]", "ig_desc_header[35]",
+  "ig_desc_header[36]", "ig_desc_header[37]", "ig_desc_header[38]", "ig_desc_header[39]", "ig_desc_header[40]", "ig_desc_header[41]",
+  "ig_desc_header[42]", "ig_desc_header[43]", "ig_desc_header[44]", "ig_desc_header[45]", "ig_desc_header[46]", "ig_desc_header[47]",
+  "ig_desc_header[48]", "ig_desc_header[49]", "ig_desc_header[50]", "ig_desc_header[51]", "eg_desc_header[0]", "eg_desc_header[1]",
+  "eg_desc_header[2]", "eg_desc_header[3]", "eg_desc_header[4]", "eg_desc_header[5]", "eg_desc_header[6]", "eg_desc_header[7]",
+  "eg_desc_header[8]", "eg_desc_header[9]", "eg_desc_header[10]", "eg_desc_header[11]", "eg_desc_header[12]", "eg_desc_header[13]",
+  "eg_desc_header[14]", "eg_desc_header[15]", "eg_desc_header[16]", "eg_desc_header[17]", "eg_desc_header[18]", "eg_desc_header[19]",
+  "eg_desc_header[20]", "eg_desc_header[21]", "eg_desc_header[22]", "eg_desc_header[23]", "eg_desc_header[24]", "eg_desc_header[25]",
+  "eg_desc_header[26]", "eg_desc_header[27]", "eg_desc_header[28]", "eg_desc_header[29]", "eg_desc_header[30]", "eg_desc_header[31]",
+  "eg_desc_header[32]", "eg_desc_header[33]", "eg_desc_header[34]", "eg_desc_header[35]", "eg_desc_header[36]", "eg_desc_header[37]",
+  "eg_desc_header[38]", "eg_desc_header[39]", "eg_desc_header[40]", "eg_desc_header[41]", "eg_desc_header[42]", "eg_desc_header[43]",
+  "eg_desc_header[44]", "eg_desc_header[45]", "eg_desc_header[46]", "eg_desc_header[47]", "eg_desc_header[48]", "eg_desc_header[49]",
+  "eg_desc_header[50]", "eg_desc_header[51]", "eg_desc_header[56]", "eg_desc_header[57]", "eg_desc_header[58]", "eg_desc_header[59]",
+  "eg_desc_header[60]", "eg_desc_header[61]", "eg_desc_header[62]", "eg_desc_header[63]",
+]
+reason = "header bits [51:0] carry parser fields that the detector does not read, and an egress descriptor's tag [63:56] is not used because only ingress descriptors return a flag"
+
+# Reserved record bit
+[[allow]]
+what = "constant_output"
+names = ["rec_data[0]"]
+reason = "bit 0 of the mitigation record is reserved and 0 in the record layout"
+
 # Drivers and loads of every port
 [[timing.port]]
 name = "*"

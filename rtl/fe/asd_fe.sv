@@ -35,6 +35,20 @@ module asd_fe (
   output logic         key1_eg_valid,
   output logic [1:0]   key1_eg_class,
   output logic [127:0] key1_eg_host,
+  output logic [7:0]   key2_epoch,
+  output logic         key2_ig_valid,
+  output logic [1:0]   key2_ig_class,
+  output logic [127:0] key2_ig_host,
+  output logic         key2_eg_valid,
+  output logic [1:0]   key2_eg_class,
+  output logic [127:0] key2_eg_host,
+  output logic [7:0]   key3_epoch,
+  output logic         key3_ig_valid,
+  output logic [1:0]   key3_ig_class,
+  output logic [127:0] key3_ig_host,
+  output logic         key3_eg_valid,
+  output logic [1:0]   key3_eg_class,
+  output logic [127:0] key3_eg_host,
   input  logic [13:0]  est0_ig_count,
   input  logic [13:0]  est1_ig_count,
   input  logic [13:0]  est2_ig_count,
@@ -149,6 +163,24 @@ module asd_fe (
   end
 
   assign scan_out = 8'd0;
+
+  // Key copies for the rows below FE
+  // Each row takes its key bus from the FE edge that faces it, so no key
+  // net crosses FE at the top.
+  assign key2_epoch = key0_epoch;
+  assign key2_ig_valid = key0_ig_valid;
+  assign key2_ig_class = key0_ig_class;
+  assign key2_ig_host = key0_ig_host;
+  assign key2_eg_valid = key0_eg_valid;
+  assign key2_eg_class = key0_eg_class;
+  assign key2_eg_host = key0_eg_host;
+  assign key3_epoch = key1_epoch;
+  assign key3_ig_valid = key1_ig_valid;
+  assign key3_ig_class = key1_ig_class;
+  assign key3_ig_host = key1_ig_host;
+  assign key3_eg_valid = key1_eg_valid;
+  assign key3_eg_class = key1_eg_class;
+  assign key3_eg_host = key1_eg_host;
 
   // Rule tables, one beside each classifier. Both take every write in the same
   // cycle and always hold the same rules, so only the configuration bus crosses

@@ -101,6 +101,20 @@ module asd_top (
     logic         key1_eg_valid;
     logic [1:0]   key1_eg_class;
     logic [127:0] key1_eg_host;
+    logic [7:0]   key2_epoch;
+    logic         key2_ig_valid;
+    logic [1:0]   key2_ig_class;
+    logic [127:0] key2_ig_host;
+    logic         key2_eg_valid;
+    logic [1:0]   key2_eg_class;
+    logic [127:0] key2_eg_host;
+    logic [7:0]   key3_epoch;
+    logic         key3_ig_valid;
+    logic [1:0]   key3_ig_class;
+    logic [127:0] key3_ig_host;
+    logic         key3_eg_valid;
+    logic [1:0]   key3_eg_class;
+    logic [127:0] key3_eg_host;
     logic [13:0]  est_ig_count [4];
     logic [13:0]  est_eg_count [4];
 
@@ -255,6 +269,20 @@ module asd_top (
         .key1_eg_valid  (key1_eg_valid),
         .key1_eg_class  (key1_eg_class),
         .key1_eg_host   (key1_eg_host),
+        .key2_epoch     (key2_epoch),
+        .key2_ig_valid  (key2_ig_valid),
+        .key2_ig_class  (key2_ig_class),
+        .key2_ig_host   (key2_ig_host),
+        .key2_eg_valid  (key2_eg_valid),
+        .key2_eg_class  (key2_eg_class),
+        .key2_eg_host   (key2_eg_host),
+        .key3_epoch     (key3_epoch),
+        .key3_ig_valid  (key3_ig_valid),
+        .key3_ig_class  (key3_ig_class),
+        .key3_ig_host   (key3_ig_host),
+        .key3_eg_valid  (key3_eg_valid),
+        .key3_eg_class  (key3_eg_class),
+        .key3_eg_host   (key3_eg_host),
         .est0_ig_count  (est_ig_count[0]),
         .est1_ig_count  (est_ig_count[1]),
         .est2_ig_count  (est_ig_count[2]),
@@ -280,7 +308,7 @@ module asd_top (
         .rec_data       (rec_data)
     );
 
-    // Rows 0 and 2 take key set 0, rows 1 and 3 key set 1
+    // Each row takes the key set of the FE edge that faces it
     asd_row u_row0 (
         .clk_core        (clk_core),
         .core_reset      (core_reset),
@@ -332,13 +360,13 @@ module asd_top (
         .test_mode       (test_mode),
         .scan_in         (scan_in[11:8]),
         .scan_out        (scan_out[11:8]),
-        .key_epoch       (key0_epoch),
-        .key_ig_valid    (key0_ig_valid),
-        .key_ig_class    (key0_ig_class),
-        .key_ig_host     (key0_ig_host),
-        .key_eg_valid    (key0_eg_valid),
-        .key_eg_class    (key0_eg_class),
-        .key_eg_host     (key0_eg_host),
+        .key_epoch       (key2_epoch),
+        .key_ig_valid    (key2_ig_valid),
+        .key_ig_class    (key2_ig_class),
+        .key_ig_host     (key2_ig_host),
+        .key_eg_valid    (key2_eg_valid),
+        .key_eg_class    (key2_eg_class),
+        .key_eg_host     (key2_eg_host),
         .est_ig_count    (est_ig_count[2]),
         .est_eg_count    (est_eg_count[2]),
         .cfg_stage_write (cfg_stage_write),
@@ -354,13 +382,13 @@ module asd_top (
         .test_mode       (test_mode),
         .scan_in         (scan_in[15:12]),
         .scan_out        (scan_out[15:12]),
-        .key_epoch       (key1_epoch),
-        .key_ig_valid    (key1_ig_valid),
-        .key_ig_class    (key1_ig_class),
-        .key_ig_host     (key1_ig_host),
-        .key_eg_valid    (key1_eg_valid),
-        .key_eg_class    (key1_eg_class),
-        .key_eg_host     (key1_eg_host),
+        .key_epoch       (key3_epoch),
+        .key_ig_valid    (key3_ig_valid),
+        .key_ig_class    (key3_ig_class),
+        .key_ig_host     (key3_ig_host),
+        .key_eg_valid    (key3_eg_valid),
+        .key_eg_class    (key3_eg_class),
+        .key_eg_host     (key3_eg_host),
         .est_ig_count    (est_ig_count[3]),
         .est_eg_count    (est_eg_count[3]),
         .cfg_stage_write (cfg_stage_write),
