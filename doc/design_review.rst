@@ -67,7 +67,8 @@ First review
      - FE is about 20 um tall, its height set from its synthesised area at
        58%, and the FE-to-ROW channels narrow to about 8 um.
      - runs 00 and 04: 3,214 um2 of cells with scan flops give a core of
-       322.3 by 17.8 um (die 20.0 um), placed at 59.2%
+       322.3 by 17.8 um (die 20.0 um), placed at 59.2%; after the tree and
+       hold repair FE routed at 72.2% (run 08)
    * - B2
      - FE's 20 um ends have too few M4 and M6 tracks for 269 pins and about
        390 horizontal wires near each end.
@@ -76,15 +77,18 @@ First review
        30 um of each end, and FE's M6 straps are sparse. Not enough: the
        rule table's 2,048 bits also ran the spine (run 04), so FE now keeps
        a copy of the table beside each direction's classifier.
-     - run 04 (42,093 tracks of overflow) and run 06 (no overflow at 58%)
+     - run 04 (42,093 tracks of overflow), run 06 (no overflow at 58%) and
+       run 08 (FE routed with no violation at a 10% layer adjustment)
    * - B3
      - Registers at 500 to 580 ps and SRAM clock pins 40 to 60 ps earlier
        spread over 140 ps against the 100 ps skew limit.
      - medium
      - A written skew budget at SS: SRAM lead of 25 to 30 ps, at most 35 ps
        inside a partition, at most 15 ps between partitions.
-     - flat insertion and skew at SS, TT and FF after the clock trees (not
-       run yet)
+     - ``checks/clock_tree.py`` on the routed partitions (run 08): SRAM
+       lead 29.0 ps at SS, but register skew 74.1 ps in ROW and 126.6 ps in
+       FE, so the budget is not met yet. Flat figures wait for the top's
+       route.
 
 Architecture change after the first placement
 ----------------------------------------------
@@ -162,3 +166,28 @@ Second review
      - The match stage registers each rule's class together with its match
        bit, and class select reads only these copies.
      - ``rules``
+
+Layout review
+-------------
+
+The first routed pass was read against the floorplan section of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One FE key pin fed the ROW above FE and the ROW below it, so 725 top
+       nets crossed FE, which blocks M1 to M6. The top's global route
+       overflowed by 69,788 tracks on M3 and M5 over FE.
+     - high
+     - FE drives each key set on the edge that faces its ROW, from the same
+       registers (``key2_*`` and ``key3_*`` for ROW2 and ROW3).
+     - run 08; bench runs ``workload`` and ``rekey`` through all four ROWs
+

@@ -324,8 +324,9 @@ Port                        Width  Dir   Function
 ``fl_flag``                 1      out   macro port
 ``fl_class``                2      out   macro port
 ``fl_tag``                  8      out   macro port
-``key0_*``, ``key1_*``      270    out   key sets for ROW0 and ROW2 (0), ROW1 and ROW3 (1),
-                                         the ROW key ports by name (``key0_epoch`` and so on)
+``key0_*`` to ``key3_*``    270    out   key set for ROWn, named as the ROW key ports
+                                         (``key0_epoch`` and so on); sets 2 and 3 leave
+                                         the south edge from the registers of sets 0 and 1
 ``est0_ig_count`` to ``est3_ig_count``  14  in  estimates of each ROW
 ``est0_eg_count`` to ``est3_eg_count``  14  in  estimates of each ROW
 ``epoch``                   8      in    current epoch from the top
@@ -406,8 +407,12 @@ one rule table. With a rule table beside each classifier FE routes at 58%
 with a core 22.1 um tall (runs 04 and 06).
 
 FE registers every crossing on its own side. The key register set for ROW0
-and ROW2 sits under their pins in the west half, and the set for ROW1 and ROW3
-in the east half. The descriptor and flag pins take FE's west or east edge and
+and ROW2 sits between their pins in the west half, and the set for ROW1 and
+ROW3 in the east half. Each set leaves FE twice, on the north edge for the ROW
+above and on the south edge for the ROW below, so that every key net at the
+top is a straight wire across one channel. With one pin for both ROWs, 725 top
+nets crossed FE, and the top's global route overflowed by 69,788 tracks on
+the layers that FE blocks (run 08). The descriptor and flag pins take FE's west or east edge and
 spill onto its north and south edges within about 30 um of each end, because
 one 20 um edge has too few M4 and M6 tracks for 269 pins at a two-track
 spacing. FE's M6 straps are kept sparse, because its horizontal buses (about

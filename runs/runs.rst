@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run that decided something. WNS and TNS are setup figures at
-SS with ideal clocks, hold is at FF with ideal clocks, and area is the placed
-standard-cell area (without macros and taps). Stages not reached are marked
+SS and hold is at FF, with ideal clocks up to placement and with the built
+tree and extracted parasitics from run 08 on. DRC counts the router's own
+violations, and area is the standard-cell area without macros, taps and
+fill. Stages not reached are marked
 with a dash.
 
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============
@@ -20,4 +22,7 @@ No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  
 06   FE two rule tables     7d7a4fc  global route +3.5      0        -10.0      0          -      4,165
      top on the new FE      7d7a4fc  placement    +2.7      0        -9.9       -          -      1,269
 07   scan shift, 4-state    c2060b0  placement    -         -        -          -          -      -
+08   ROW first route        274f785  GDS          +1.8      0        -27.7      0          0      3,407
+     FE first route         274f785  GDS          -38.2     -57.3    -35.1      0          0      5,132
+     top first route        274f785  global route -         -        -          69,788     -      -
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============
