@@ -460,8 +460,8 @@ clock pins are taken off the same way. Each gets a leaf buffer beside it,
 fed from a trunk buffer on the centre line for each row of pins, fed from a
 root under the port. Each partition's mean register latency is read from the
 run that wrote its timing views. Delay buffers then go in front of the leaves
-and of the top's own register tree until every register mean lands on the
-latest one, and on at least 560 ps at SS.
+and of the top's own register tree until every register mean lies within
+about 12 ps of the latest first mean, or of 560 ps at SS if that is later.
 
 Timing budgets
 --------------

@@ -5,8 +5,8 @@
 # centre line for each row of pins, fed from a root at the clock port. The
 # partition's own tree adds its registers' mean latency, read from its timing
 # view's run. Delay buffers are then put in front of the leaves, and in front
-# of the top's register tree, until every register mean lands on the latest one,
-# or on `floor` if that is later.
+# of the top's register tree, until every register mean lands within 12 ps of
+# the latest first mean, or of `floor` if that is later.
 proc hang_partition_pins {unhooked source_net latencies floor buffer_cell delay_cell name} {
   set port [lindex [$source_net getBTerms] 0]
   lassign [$port getFirstPinLocation] ok port_x port_y
@@ -53,6 +53,9 @@ proc hang_partition_pins {unhooked source_net latencies floor buffer_cell delay_
     lappend masters [[[[lindex $pair 0] getInst] getMaster] getName]
   }
   set register_pins [register_clock_pins [lsort -unique $masters]]
+  # The target is set once from the first arrivals, because a delay buffer
+  # (about 25 ps) can carry a branch past it and would otherwise raise it.
+  set target ""
   for {set step 0} {$step < 60} {incr step} {
     estimate_parasitics -placement
     set arrivals [list [mean_arrival $register_pins]]
@@ -60,7 +63,9 @@ proc hang_partition_pins {unhooked source_net latencies floor buffer_cell delay_
       lassign $branch pin latency
       lappend arrivals [expr {[get_property $pin arrival_max_rise] + $latency}]
     }
-    set target [tcl::mathfunc::max $floor {*}$arrivals]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max $floor {*}$arrivals]
+    }
     puts "clock: $name step $step target [format %.1f $target] ps, register means [lmap a $arrivals {format %.1f $a}]"
     set padded 0
     if {$target - [lindex $arrivals 0] > 12.0} {

@@ -37,6 +37,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# Reserved record bit
+[[allow]]
+what = "constant_output"
+names = ["mr_data[0]"]
+reason = "bit 0 of the mitigation record is reserved and 0 in the record layout"
+
 # Drivers and loads of every port
 [[timing.port]]
 name = "*"

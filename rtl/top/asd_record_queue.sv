@@ -8,7 +8,10 @@ module asd_record_queue (
 
     // Records from FE
     input  logic         rec_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Bit 0 is reserved and always 0
     input  logic [175:0] rec_data,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Record stream
     output logic         mr_valid,
@@ -58,9 +61,10 @@ module asd_record_queue (
     assign store = accept && !take_input;
 
     // Write the entries
+    // Bit 0 of a record is reserved and always 0, so it is not stored.
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
         logic         entry_clk;
-        logic [175:0] record;
+        logic [175:1] record;
 
         asd_clock_gate u_entry_gate (
             .clk         (clk_core),
@@ -71,10 +75,10 @@ module asd_record_queue (
         );
 
         always_ff @(posedge entry_clk) begin
-            record <= rec_data;
+            record <= rec_data[175:1];
         end
 
-        assign entry[i] = record;
+        assign entry[i] = {record, 1'b0};
     end
 
     // Track the slots
@@ -121,7 +125,7 @@ module asd_record_queue (
         end else if (take_stored) begin
             mr_data <= entry[read_slot];
         end else begin
-            mr_data <= rec_data;
+            mr_data <= {rec_data[175:1], 1'b0};
         end
     end
 
