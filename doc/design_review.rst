@@ -191,3 +191,13 @@ specification.
        registers (``key2_*`` and ``key3_*`` for ROW2 and ROW3).
      - run 08; bench runs ``workload`` and ``rekey`` through all four ROWs
 
+   * - R2
+     - The top's own logic sits in the 13.8 um centre region, and its 323
+       north pins turn towards it in a 3.8 um strip above ROW0 and ROW1.
+       The top's global route still overflows there, in the centre region's
+       north half and along the west and east edges.
+     - high
+     - Open. The outline and the centre region follow from the partitions'
+       sizes, so more room for the top means a floorplan change in the
+       specification.
+     - run 09

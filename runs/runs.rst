@@ -25,4 +25,7 @@ No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  
 08   ROW first route        274f785  GDS          +1.8      0        -27.7      0          0      3,407
      FE first route         274f785  GDS          -38.2     -57.3    -35.1      0          0      5,132
      top first route        274f785  global route -         -        -          69,788     -      -
+09   ROW ports buffered     8fdcafc  GDS          -7.1      -7.1     -41.2      0          0      3,428
+     FE keys on both edges  8fdcafc  GDS          -24.6     -287.5   -5.3       0          0      5,253
+     top keys facing ROWs   64e08a4  global route -         -        -          23,055     -      -
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============
