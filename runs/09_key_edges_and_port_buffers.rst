@@ -39,7 +39,12 @@ router on the clock-tree database) fell from 46,526 to 23,055 tracks. It now
 lies in the 3.8 um strip above ROW0 and ROW1, where the 323 record,
 register-port, clock, reset and scan pins turn towards the centre, in the
 north half of the centre region, and in the columns along the west and east
-edges.
+edges. After the router's 50 extra iterations 1,054 tracks of overflow were
+left (599 on M3), against 69,788 in run 08, and the stage stopped. A second
+top run at commit 2919295, with the record queue change and a 10% layer
+adjustment as on FE, ended worse, at 3,519 tracks (2,982 on M3), over FE
+near x = 80 and 240 um, under the middle of each ROW pair. The top keeps the
+25% adjustment.
 
 .. image:: pictures/asd_top_congestion.png
 

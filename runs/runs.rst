@@ -27,5 +27,5 @@ No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  
      top first route        274f785  global route -         -        -          69,788     -      -
 09   ROW ports buffered     8fdcafc  GDS          -7.1      -7.1     -41.2      0          0      3,428
      FE keys on both edges  8fdcafc  GDS          -24.6     -287.5   -5.3       0          0      5,253
-     top keys facing ROWs   64e08a4  global route -         -        -          23,055     -      -
+     top keys facing ROWs   64e08a4  global route -         -        -          1,054      -      -
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============

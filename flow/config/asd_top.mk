@@ -63,11 +63,6 @@ CLOCK_LAYERS   := M4-M7
 # Repair
 SETUP_MARGIN := 0.0
 
-# Routing
-# At a 25% adjustment the global route ended at 1,054 tracks of overflow after
-# 50 extra iterations (run 09), most of it on M3 in the centre region.
-ROUTING_ADJUSTMENT := 0.10
-
 # Pictures in um per pixel
 PICTURE_RESOLUTION := 0.1
 

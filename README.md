@@ -105,10 +105,10 @@ its commit message.
 Every miss of `signoff` and of the project's own checks stands in
 `signoff/pending` with its figure. Beyond those, these are open:
 
-- The top does not route. Its global route overflows in the 3.8 um strip
-  above ROW0 and ROW1, where the 323 north pins turn towards the centre, in
-  the north half of the 13.8 um centre region and along the west and east
-  edges (run 09). The top's outline and centre region follow from the
+- The top does not route. Its global route ends with 1,054 tracks of
+  overflow, in the 3.8 um strip above ROW0 and ROW1, where the 323 north pins
+  turn towards the centre, in the north half of the 13.8 um centre region and
+  over FE under the middle of each ROW pair (run 09). The top's outline and centre region follow from the
   partitions, so the fix is a floorplan change: more room for the top's own
   logic and its north pins. Until then the top has no GDS and no full
   `signoff run`, and flat timing and the top's clock tree and layout target
