@@ -194,10 +194,15 @@ specification.
    * - R2
      - The top's own logic sits in the 13.8 um centre region, and its 323
        north pins turn towards it in a 3.8 um strip above ROW0 and ROW1.
-       The top's global route still overflows there, in the centre region's
-       north half and along the west and east edges.
+       The top's global route still overflows there and over FE under the
+       middle of each ROW pair, where 191 top nets still have pins on both
+       sides of FE: the configuration bus (``cfg_wdata`` and the apply and
+       stage strobes) feeds the ROW above and the ROW below from one net, with
+       its repair buffers, and the router keeps those nets on M3 and M5,
+       which FE blocks, instead of M7.
      - high
      - Open. The outline and the centre region follow from the partitions'
        sizes, so more room for the top means a floorplan change in the
-       specification.
+       specification, and the configuration bus needs a copy for each side
+       of FE, as the keys have.
      - run 09

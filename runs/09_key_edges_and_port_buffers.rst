@@ -43,8 +43,10 @@ edges. After the router's 50 extra iterations 1,054 tracks of overflow were
 left (599 on M3), against 69,788 in run 08, and the stage stopped. A second
 top run at commit 2919295, with the record queue change and a 10% layer
 adjustment as on FE, ended worse, at 3,519 tracks (2,982 on M3), over FE
-near x = 80 and 240 um, under the middle of each ROW pair. The top keeps the
-25% adjustment.
+near x = 80 and 240 um, under the middle of each ROW pair. On that placed
+top 191 nets still have pins on both sides of FE, most of them the
+configuration bus to the ROW above and the ROW below (``cfg_wdata`` and its
+repair buffers), whose pins lie there. The top keeps the 25% adjustment.
 
 .. image:: pictures/asd_top_congestion.png
 

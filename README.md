@@ -110,7 +110,8 @@ Every miss of `signoff` and of the project's own checks stands in
   turn towards the centre, in the north half of the 13.8 um centre region and
   over FE under the middle of each ROW pair (run 09). The top's outline and centre region follow from the
   partitions, so the fix is a floorplan change: more room for the top's own
-  logic and its north pins. Until then the top has no GDS and no full
+  logic and its north pins. The configuration bus still feeds the ROW above
+  and the ROW below FE from one net, and 191 top nets cross FE. Until then the top has no GDS and no full
   `signoff run`, and flat timing and the top's clock tree and layout target
   checks have not run.
 - The partitions' clock trees miss the skew budget (ROW 88.8 ps, FE 101.1 ps
