@@ -10,8 +10,9 @@ ROW_STACK_BOTTOM_GAP = 5.76
 
 # Top arrangement
 TOP_EDGE_X = 5.0
-# The region is 14 um rounded to the 0.432 um grid, so that ROW1 and its FE pins share the M5 tracks.
-TOP_REGION_WIDTH = 13.824
+# The regions are twice the plan's 14 um, since the record queue alone filled the north one (run 09),
+# and stay on the 0.432 um grid, so that ROW1 and its FE pins share the M5 tracks.
+TOP_REGION_WIDTH = 27.648
 TOP_CHANNEL = 8.0
 TOP_MIN_EDGE_Y = 4.0
 TOP_ASPECT = 1.6

@@ -8,13 +8,15 @@ BLACKBOXES  :=
 CELL_ESTIMATE := 20000
 
 # Floorplan
-# The spine spans both ROW columns and the region between them, and its height follows from the area.
+# The spine spans both ROW columns and the region between them.
+# Its height stays at the 41 double rows that routed in run 09, so the end buses keep their
+# horizontal tracks, and the wider spine starts below 58%.
 ROW_PIN_FILE  := build/asd_row/pins.json
 UTILIZATION   := 0.58
 CORE_MARGIN_X := 0.432
 CORE_MARGIN_Y := 1.08
 CORE_WIDTH     = $(shell $(PYTHON) flow/plan.py fe-core-width $(ROW_PIN_FILE) $(CORE_MARGIN_X))
-CORE_HEIGHT   :=
+CORE_HEIGHT   := 22.14
 FLOORPLAN_INPUTS := $(ROW_PIN_FILE)
 MACRO_INPUTS :=
 PIN_INPUTS := $(ROW_PIN_FILE)

@@ -63,6 +63,12 @@ CLOCK_LAYERS   := M4-M7
 # Repair
 SETUP_MARGIN := 0.0
 
+# Routing
+# The global router gets M8 with no capacity, so that it sees M7 over the partitions.
+ROUTE_GLOBAL := route_global_top
+ROUTING_LAYERS_GLOBAL := M2-M8
+ROUTING_LAYER_CLOSED := M8
+
 # Pictures in um per pixel
 PICTURE_RESOLUTION := 0.1
 

@@ -1,0 +1,63 @@
+# Global route of the top and repair on its parasitics
+
+source flow/setup.tcl
+read_db $::env(IN_DB)
+read_timing_views
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_wire_parasitics
+
+# Give the router M8 with no capacity
+# While M7 is its top layer, the global router counts M7 over a partition as
+# unreachable, because M6 is blocked below it, so every net across FE
+# overflowed (run 10). With M8 in its range M7 opens, and M8 keeps no signal.
+set_routing_layers -signal $::env(ROUTING_LAYERS_GLOBAL) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYER_CLOSED) 1.0
+
+# Route
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file [file rootname $::env(OUT_DB)].congestion.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+puts "route_global: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on the routed estimate
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+  puts "route_global: hold repair stopped: $message"
+}
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file [file rootname $::env(OUT_DB)].congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+puts "route_global: after repair"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Check that no signal reached M8
+set on_closed 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq $::env(ROUTING_LAYER_CLOSED)} {
+      incr on_closed
+      break
+    }
+  }
+}
+if {$on_closed > 0} {
+  error "route_global: $on_closed nets have guides on $::env(ROUTING_LAYER_CLOSED)"
+}
+
+write_db $::env(OUT_DB)
