@@ -68,6 +68,8 @@ SETUP_MARGIN := 0.0
 ROUTE_GLOBAL := route_global_top
 ROUTING_LAYERS_GLOBAL := M2-M8
 ROUTING_LAYER_CLOSED := M8
+# At 25% the descriptor nets overflowed by 165 tracks where they turn round FE's ends (run 10).
+ROUTING_ADJUSTMENT := 0.10
 
 # Pictures in um per pixel
 PICTURE_RESOLUTION := 0.1
