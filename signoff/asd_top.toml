@@ -86,10 +86,10 @@ reason = "test_mode bypasses the reset synchronisers, and the tester holds both 
 # Register port, four-phase handshake between clk_cfg and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regport.request", "u_regs.acknowledge"]
+from = ["request", "acknowledge"]
 reason = "request and acknowledge levels of the register port, each held until the other side answers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regport.held_write", "u_regport.held_addr", "u_regport.held_wdata", "u_regs.acknowledge_rdata"]
+from = ["held_write", "held_addr", "held_wdata", "acknowledge_rdata"]
 reason = "held stable while the synchronised request or acknowledge that qualifies them is 1"
