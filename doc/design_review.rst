@@ -201,8 +201,20 @@ specification.
        its repair buffers, and the router keeps those nets on M3 and M5,
        which FE blocks, instead of M7.
      - high
-     - Open. The outline and the centre region follow from the partitions'
-       sizes, so more room for the top means a floorplan change in the
-       specification, and the configuration bus needs a copy for each side
-       of FE, as the keys have.
-     - run 09
+     - Both regions are 28 um wide and FE grew with them, which leaves
+       6.4 um strips above and below the ROWs at 1.6:1. The nets across FE
+       stay, because the global router, not the floorplan, kept them off M7:
+       with M7 as its top layer it counts M7 over a partition as unreachable
+       (408,125 M7 resources with the partitions, 1,829,124 without). The
+       top's global route gets M8 at no capacity and fails if a guide reaches
+       it. The top then routed with no overflow at a 10% adjustment and no
+       detailed-route violation.
+     - runs 10 and 11
+   * - R3
+     - The top's register tree padding delayed only one of the two trees
+       that the tree builder leaves on the clock port net, so the gated
+       registers arrived 150 to 200 ps after the free ones, and hold repair
+       ran out of buffers at 59 ps.
+     - high
+     - Both trees hang from one buffer, which is padded.
+     - run 11

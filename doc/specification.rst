@@ -368,20 +368,22 @@ behind ``asd_sram_128x64`` and synchronisers behind ``asd_sync``.
 Floorplan
 ---------
 
-The die is 320 by 200 um (1.6:1). FE is a spine about 310 by 20 um across the
+The die is 347 by 217 um (1.6:1). FE is a spine about 337 by 24 um across the
 full width at mid-height, so that ingress descriptors enter its west end and
 egress descriptors its east end with no top-level logic in between. ROW0 and
 ROW1 sit above it, ROW2 and ROW3 below it, mirrored about the x axis so that
 every ROW's FE-facing pins face FE. The channels between FE and the ROWs are
 plain and about 8 um wide (at most 12 um). The top's own logic sits in two
-regions of about 14 by 78 um: between ROW0 and ROW1 (register port, record
+regions of about 28 by 82 um: between ROW0 and ROW1 (register port, record
 queue, north pins) and between ROW2 and ROW3 (statistics, epoch timer).
 
 ============================  ========================  ====================================
 Dimension                     Figure                    Derivation
 ============================  ========================  ====================================
-die width                     320 um                    2 x 148 (ROW) + 14 (region) + 2 x 5
-die height                    200 um                    2 x 78 (ROW) + 20 (FE) + 2 x 8 + 2 x 4
+die width                     347 um                    2 x 155 (ROW) + 28 (region) + 2 x 5,
+                                                        then 1.6 x height
+die height                    217 um                    at least 2 x 82 (ROW) + 24 (FE) + 2 x 8
+                                                        + 2 x 4, then width / 1.6
 ROW                           about 148 x 78 um         six macro columns (50.2 um) and three
                                                         32 um channels, two macros high
                                                         (67.2 um) plus the rows above and below
@@ -418,8 +420,17 @@ one 20 um edge has too few M4 and M6 tracks for 269 pins at a two-track
 spacing. FE's M6 straps are kept sparse, because its horizontal buses (about
 390 wires across a cut near each end) need M4 and M6.
 
+The regions were planned 14 um wide. In run 09 the record queue filled the
+north one and the top's global route overflowed there, so both regions are
+28 um wide (run 10). FE spans both ROW columns and the region, so it grew to
+337 um, at the 22.1 um core height that routed in run 09.
+
 Layers: partitions use M1 to M6 for signals, the top M1 to M7, and M8 and M9
-carry power only.
+carry power only. The top's global route is given M8 at no capacity. While M7
+is its top layer, the global router counts M7 over a partition as unreachable,
+because M6 is blocked below it, and every top net across FE overflowed (run
+10). The route stage fails if a guide reaches M8, and the detailed router
+stops at M7.
 
 Clocks
 ------

@@ -28,4 +28,6 @@ No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  
 09   ROW ports buffered     8fdcafc  GDS          -7.1      -7.1     -41.2      0          0      3,428
      FE keys on both edges  8fdcafc  GDS          -24.6     -287.5   -5.3       0          0      5,253
      top keys facing ROWs   64e08a4  global route -         -        -          1,054      -      -
+10   FE wider spine         38f5e0b  GDS          -41.7     -1,950.8 -25.7      0          0      5,225
+     top routed             038e070  GDS          -38.6     -182.8   -58.9      0          0      1,658
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============

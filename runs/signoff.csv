@@ -3,18 +3,18 @@ asd_fe,bench_cycles,15886
 asd_fe,bench_egress_per_cycle,1
 asd_fe,bench_flag_latency_cycles,13
 asd_fe,bench_ingress_per_cycle,1
-asd_fe,cell_area_um2,5252.63
-asd_fe,core_area_um2,7135.1
-asd_fe,die_area_um2,7852.2
+asd_fe,cell_area_um2,5225.03
+asd_fe,core_area_um2,7441.17
+asd_fe,die_area_um2,8188.13
 asd_fe,excepted_endpoints,0
 asd_fe,exceptions,2
-asd_fe,hold_slack_ns,-0.005299
+asd_fe,hold_slack_ns,-0.025707
 asd_fe,period_ns,1.04
-asd_fe,power_mw,6.46849
-asd_fe,setup_slack_ns,-0.024621
+asd_fe,power_mw,6.43354
+asd_fe,setup_slack_ns,-0.041702
 asd_fe,synth_cells,20481
 asd_fe,timed_endpoints,33956
-asd_fe,wire_length_um,291101
+asd_fe,wire_length_um,291139
 asd_row,bench_cycles,15886
 asd_row,bench_egress_per_cycle,1
 asd_row,bench_flag_latency_cycles,13
