@@ -417,7 +417,9 @@ nets crossed FE, and the top's global route overflowed by 69,788 tracks on
 the layers that FE blocks (run 08). The descriptor and flag pins take FE's west or east edge and
 spill onto its north and south edges within about 30 um of each end, because
 one 20 um edge has too few M4 and M6 tracks for 269 pins at a two-track
-spacing. FE's M6 straps are kept sparse, because its horizontal buses (about
+spacing. The top's ports for these buses follow the order of FE's pins
+along FE's outline, over 50 um of the die's west and east edges, so that no
+two of these nets cross where they turn round FE's ends (run 11). FE's M6 straps are kept sparse, because its horizontal buses (about
 390 wires across a cut near each end) need M4 and M6.
 
 The regions were planned 14 um wide. In run 09 the record queue filled the
@@ -473,6 +475,10 @@ root under the port. Each partition's mean register latency is read from the
 run that wrote its timing views. Delay buffers then go in front of the leaves
 and of the top's own register tree until every register mean lies within
 about 12 ps of the latest first mean, or of 560 ps at SS if that is later.
+The tree builder leaves two trees on the top's port net, one for the free
+registers and one for the clock gates, so both hang from one buffer, and
+that buffer is padded (run 11). The top's leaf clusters hold at most 12
+registers within 20 um, so that no leaf net spans FE.
 
 Timing budgets
 --------------
@@ -503,6 +509,8 @@ Power
 -----
 
 Partitions use M1 and M2 rails, M5 and M6 straps, and supply pins on M6. The
-top uses M7 straps over the partitions and M8 and M9 for power only. The
+top uses M7 straps over the partitions at a 5.4 um pitch, and M8 (10.8 um)
+and M9 (21.6 um) for power only. With M7 at 10.8 um and M8 at 21.6 um the
+drop to the ROWs was 7.9% (run 10). The
 static drop limit of 3% for each rail is shared as 1% inside a partition and
 2% in the top, with 1.5 mW for each SRAM macro.

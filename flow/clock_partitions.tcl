@@ -11,16 +11,26 @@ proc hang_partition_pins {unhooked source_net latencies floor buffer_cell delay_
   set port [lindex [$source_net getBTerms] 0]
   lassign [$port getFirstPinLocation] ok port_x port_y
 
-  # Head of the top's own register tree
-  set top_head ""
+  # Gather the top's own trees under one head
+  # The tree builder leaves a register tree and a clock-gate tree on the port
+  # net. Padding only one of them put the gated registers 150 to 200 ps after
+  # the free ones (run 10), so both hang from one buffer that is padded.
+  set loads {}
   foreach iterm [$source_net getITerms] {
     if {[$iterm isInputSignal]} {
-      set top_head $iterm
+      lappend loads $iterm
     }
   }
-  if {$top_head eq ""} {
+  if {[llength $loads] == 0} {
     error "hang_partition_pins: [$source_net getName] feeds no register tree"
   }
+  set registers [place_buffer $buffer_cell ${name}_registers $port_x [expr {$port_y - 7000}]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$registers findITerm Y] getNet]
+  }
+  [$registers findITerm A] connect $source_net
+  set top_head [$registers findITerm A]
 
   # Root below the port
   set root [place_buffer $buffer_cell ${name}_root $port_x [expr {$port_y - 5000}]]

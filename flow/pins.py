@@ -166,10 +166,23 @@ def fe_pins():
 
 def top_pins():
     middle = die_height / 2
+    fe = plan.read_pins(os.environ["FE_PIN_FILE"])
+    fe_width, fe_height = fe["die"]
+
+    def round_end(bterm, west):
+        pin = fe["pins"][bterm.getName()]
+        if pin["edge"] in ("W", "E"):
+            return pin["position"]
+        reach = pin["position"] if west else fe_width - pin["position"]
+        return fe_height + reach if pin["edge"] == "N" else -reach
 
     # Descriptors and flags on the end edges, centred on FE
-    spread(ports(r"ig_desc_") + ports(r"fl_"), "M4", "W", middle - 15.0, middle + 15.0)
-    spread(ports(r"eg_desc_"), "M4", "E", middle - 15.0, middle + 15.0)
+    # FE spills some of these pins onto its north and south edges, so each port
+    # takes the place of its FE pin along FE's outline and no two nets cross (run 10).
+    west = sorted(ports(r"ig_desc_") + ports(r"fl_"), key=lambda bterm: round_end(bterm, True))
+    east = sorted(ports(r"eg_desc_"), key=lambda bterm: round_end(bterm, False))
+    spread(west, "M4", "W", middle - 25.0, middle + 25.0)
+    spread(east, "M4", "E", middle - 25.0, middle + 25.0)
 
     # Records, register port, clocks, resets and test on the north edge
     # M7 passes over the ROWs, so these pins may spread beyond the region between ROW0 and ROW1.

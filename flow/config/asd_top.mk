@@ -51,6 +51,13 @@ SCAN_CLOCKS := clk_core clk_core clk_core clk_cfg
 # The neighbouring pipelines balance their trees to 595 ps at SS, so every
 # register mean is padded to at least 560 ps there.
 CLOCK_TARGET_PS := 560
+# The top's own registers lie 54 ps apart at SS (p5 to p95) once both of its trees
+# hang from one head, and hold repair reached its 15% buffer cap with 59 ps left (run 11).
+HOLD_BUFFER_PERCENT := 40
+# Leaf clusters up to 50 um across strung the stats counters' leaves over FE
+# (127 um of net, 415 ps of clock slew at TT in run 10), so the top's are smaller.
+CTS_CLUSTER_SIZE := 12
+CTS_CLUSTER_DIAMETER := 20
 CTS_INPUTS := flow/clock_partitions.tcl build/asd_row/asd_row_SS.latency build/asd_fe/asd_fe_SS.latency
 
 # Placement
