@@ -57,7 +57,7 @@ SIGNOFF_JOBS := 4
 layout-all:
 	$(MAKE) LEVEL=asd_row final abstract
 	$(MAKE) LEVEL=asd_fe final abstract
-	$(MAKE) LEVEL=asd_top final
+	$(MAKE) LEVEL=asd_top final abstract
 
 signoff-row signoff-fe signoff-top: signoff-%: layout-all
 	$(SIGNOFF) run signoff/asd_$*.toml --out $(SIGNOFF_OUT)/asd_$* -j $(SIGNOFF_JOBS)

@@ -30,4 +30,5 @@ No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  
      top keys facing ROWs   64e08a4  global route -         -        -          1,054      -      -
 10   FE wider spine         38f5e0b  GDS          -41.7     -1,950.8 -25.7      0          0      5,225
      top routed             038e070  GDS          -38.6     -182.8   -58.9      0          0      1,658
+11   top one tree head      b57f50f  GDS          -6.3      -11.0    -50.4      0          0      1,646
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============

@@ -31,3 +31,20 @@ asd_row,setup_slack_ns,-0.007095
 asd_row,synth_cells,23061
 asd_row,timed_endpoints,15122
 asd_row,wire_length_um,200869
+asd_top,bench_cycles,15886
+asd_top,bench_egress_per_cycle,1
+asd_top,bench_flag_latency_cycles,13
+asd_top,bench_ingress_per_cycle,1
+asd_top,cell_area_um2,1645.88
+asd_top,core_area_um2,74368.5
+asd_top,die_area_um2,75322.9
+asd_top,excepted_endpoints,830
+asd_top,exceptions,20
+asd_top,hold_slack_ns,-0.050396
+asd_top,max_delays_ns,11.04
+asd_top,period_ns,1.04
+asd_top,power_mw,346.307
+asd_top,setup_slack_ns,-0.006349
+asd_top,synth_cells,6887
+asd_top,timed_endpoints,13112
+asd_top,wire_length_um,232054

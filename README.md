@@ -7,7 +7,7 @@ a host whose incoming count is out of proportion to its outgoing count. It
 takes one ingress and one egress descriptor in every cycle at 962 MHz
 (1.04 ns), and is to reach 1.00 GHz by a timing ECO.
 
-![The detector placed: ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below](runs/pictures/asd_top_place.png)
+![The detector routed: ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between them](runs/pictures/asd_top_small.png)
 
 The macro holds a ROW partition (`asd_row`, placed four times, 12 SRAM macros
 each), an FE partition (`asd_fe`, placed once) and the top (`asd_top`). The
@@ -16,10 +16,10 @@ specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-The design is not signed off. Both partitions are routed to GDS and have a
-full `signoff run` in both modes, and the top is placed with its clock tree
-but does not route yet. The figures below come from the runs recorded in
-`runs/`, at the commits named there. Figures that rest on the partitions'
+The design is not signed off. Every level is routed to GDS with no router
+violation and has a full `signoff run` in both modes: ROW in run 09, FE in
+run 10 and the top in run 11. The figures below come from the runs recorded
+in `runs/`, at the commits named there. Figures that rest on the partitions'
 timing views or on the SRAMs' typical-only model are estimates.
 
 | Target | Specification | Measured | Run |
@@ -27,19 +27,20 @@ timing views or on the SRAMs' typical-only model are estimates.
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | bench `workload` |
 | Size | about 121,000 cells | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010) | 00, 06 |
-| Setup at SS, 1.04 ns | met after sign-off | ROW -7.1 ps, FE -24.6 ps (sign-off, routed); top not routed | 09 |
-| Hold at SS, TT and FF | met after sign-off | ROW -41.2 ps, FE -5.3 ps at FF (sign-off, routed) | 09 |
-| Clock pin slew at TT | at most 60 ps | ROW 137 ps, FE 173 ps | 09 |
-| Register skew in a partition | at most 35 ps | ROW 88.8 ps, FE 101.1 ps at SS | 09 |
-| SRAM clock lead | 25 to 30 ps at SS | 32.2 ps | 09 |
-| Skew between partitions | at most 15 ps | 12.5 ps at SS, on the top's placed tree (estimate) | 09 |
-| Insertion delay | at most 595 ps at every corner | register means 559.5 to 572.0 ps at SS on the top's placed tree (estimate); partitions alone at most 320 ps at SS | 09 |
-| SLVT share | at most 28% | ROW 0.2%, FE 0.7% | 09 |
-| Utilization | ROW 53%, FE 58% | ROW 55.8%, FE 73.9% after hold repair | 09 |
-| Outline | 1.6:1 | 340.4 x 212.5 um, 1.60:1 | 06 |
-| Channels | at most 12 um | 8.1 and 8.2 um | 06 |
-| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.86%; top not run | 09 |
-| Routing | no violation, no open | ROW and FE no router violation; ROW 2 open SRAM nets; top global route overflows | 09 |
+| Setup at SS, 1.04 ns | met after sign-off | ROW -7.1 ps, FE -41.7 ps, top -6.3 ps (sign-off); flat -47.8 ps at FE's east inputs | 09, 10, 11 |
+| Hold at SS, TT and FF | met after sign-off | ROW -41.2 ps, FE -25.7 ps, top -50.4 ps at FF (sign-off) | 09, 10, 11 |
+| Clock pin slew at TT | at most 60 ps | ROW 137 ps, FE 142 ps, top 374 ps | 09, 10, 11 |
+| Register skew in a partition | at most 35 ps | ROW 88.8 ps, FE 98.0 ps at SS | 11 |
+| SRAM clock lead | 25 to 30 ps at SS | 32.2 ps alone, 33.8 to 35.4 ps flat | 11 |
+| Skew between partitions | at most 15 ps | register means 507.2 to 538.7 ps flat at SS, 31.5 ps apart | 11 |
+| Insertion delay | at most 595 ps at every corner | 441.8 to 602.7 ps flat at SS (the top's own registers above 595) | 11 |
+| SLVT share | at most 28% | ROW 0.2%, FE 0.6%, top 0.1% | 11 |
+| Utilization | ROW 53%, FE 58% | ROW 55.8%, FE 70.5% after hold repair | 11 |
+| Outline | 1.6:1 | 347.3 x 216.9 um, 1.60:1 | 11 |
+| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | 11 |
+| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.86%, top 4.2% | 09, 11 |
+| Routing | no violation, no open | no router violation at any level; ROW 2 open SRAM nets | 09, 11 |
+| DRC and LVS | clean | DRC passes at every level; LVS passes on FE and the top, ROW has the 2 open nets | 09, 10, 11 |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | CI at 3209884 |
 | Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | CI at 3209884 |
 | 1.00 ns ECO | sign-off at 1.00 ns | not started | |
@@ -77,7 +78,7 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 | Command | Result |
 |---|---|
 | `make LEVEL=asd_row final abstract` | one level to GDS, a database after each stage in `build/asd_row/`, and its views for the top |
-| `make LEVEL=asd_top final` | the top to GDS, building the partitions first |
+| `make LEVEL=asd_top final abstract` | the macro to GDS with its LEF and Liberty views (SS, TT, FF), building the partitions first |
 | `make signoff` | every level to GDS, then `signoff run` at every level and the project's checks below |
 | `make LEVEL=asd_row final-report` | setup and hold of the routed level on its extracted parasitics |
 | `python3 tests/cases/generate.py` | the testbench vectors, from the reference model |
@@ -105,25 +106,27 @@ its commit message.
 Every miss of `signoff` and of the project's own checks stands in
 `signoff/pending` with its figure. Beyond those, these are open:
 
-- The top does not route. Its global route ends with 1,054 tracks of
-  overflow, in the 3.8 um strip above ROW0 and ROW1, where the 323 north pins
-  turn towards the centre, in the north half of the 13.8 um centre region and
-  over FE under the middle of each ROW pair (run 09). The top's outline and centre region follow from the
-  partitions, so the fix is a floorplan change: more room for the top's own
-  logic and its north pins. The configuration bus still feeds the ROW above
-  and the ROW below FE from one net, and 191 top nets cross FE. Until then the top has no GDS and no full
-  `signoff run`, and flat timing and the top's clock tree and layout target
-  checks have not run.
-- The partitions' clock trees miss the skew budget (ROW 88.8 ps, FE 101.1 ps
-  against 35 ps). Hold repair then grew FE from 19,942 to 31,765 cells and to
-  73.9% utilization. Leaving sink clustering off and moving late registers to
-  earlier leaves narrowed FE's spread at the tree stage but not ROW's after
-  routing (run 08).
+- The top's statistics counters are placed on both sides of FE, so their
+  gated clock leaves run up to 130 um across it. They give the top's clock
+  slew (374 ps at TT) and most of its hold misses (126 endpoints, -50.4 ps
+  at FF). The statistics and the epoch timer need a placement region of their
+  own in the south region, as the specification plans (run 11).
+- The partitions' clock trees miss the skew budget (ROW 88.8 ps, FE 98.0 ps
+  against 35 ps). Hold repair then grew FE from 19,942 to 31,388 cells and to
+  70.5% utilization, and FE's clock-gate enables miss setup because the gates'
+  clock pins arrive about 178 ps before the launching registers. Padding the
+  earlier branches of ROW's tree at each net, tried at the tree stage, widened
+  ROW's spread (p5 to p95 from 60 to 75 ps) and was dropped.
+- The top's static drop is 4.2% against 2%, with the M7 and M8 pitches already
+  halved (run 11).
 - Two ROW nets that drive SRAM write data to two banks are open at the
   second bank's pin, although the router reports no violation (run 09).
+- The global router counts M7 over a partition as unreachable while M7 is its
+  top layer. The top's global route therefore has M8 in its range at no
+  capacity, and fails if a guide reaches M8 (run 10).
 - A timing ECO stage on the routed database was tried and taken out: routing
   every net again cost ROW 74 ps of setup, and an incremental route of the
-  changed nets crashed (run 08).
-- The virtual-clock budgets of the `ig_*`, `eg_*` and `fl_*` ports wait for
-  the routed top.
+  changed nets crashed (run 08). The last hold misses wait for it.
+- The virtual-clock budgets of the `ig_*`, `eg_*` and `fl_*` ports are not
+  checked yet.
 - The 1.00 ns ECO has not started.
