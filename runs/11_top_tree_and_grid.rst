@@ -40,10 +40,10 @@ The layout targets of the routed levels, from ``checks/targets.py``:
 
     PASS  asd_top SLVT          7 of 10927 cells, 0.1% (under 28%), LVT 4044, RVT 6876
     PASS  asd_top outline       347.33 x 216.86 um, 1.602:1 (target 1.6:1)
-    PASS  asd_top channels      FE to u_row0 8.10 um, u_row1 8.10 um, u_row2 8.21 um, u_row3 8.21 um (at most 12)
-    PASS  asd_top layers        12971 routed nets on M1 to M7 (at most M7), supplies on M1, M2, M5 to M9
-    PASS  asd_row utilization   55.8% of 12291 um2 (target 53% +/- 3)
-    FAIL  asd_fe utilization    70.5% of 7441 um2 (target 58% +/- 3)
+    PASS  asd_top channels      FE to u_row0 8.10 um, u_row1 8.10 um, u_row2 8.21 um, u_row3 8.21 um (at most 12); logic regions u_row0-u_row1 27.65 um, u_row2-u_row3 27.65 um
+    PASS  asd_top layers        12971 routed nets on M1, M2, M3, M4, M5, M6, M7 (at most M7), supplies on M1, M2, M5, M6, M7, M8, M9 (at most M9)
+    PASS  asd_row utilization   55.8% of 12291 um2 (target 53% +/- 3): cells 3428, macros 3371, taps 62 um2
+    FAIL  asd_fe utilization    70.5% of 7441 um2 (target 58% +/- 3): cells 5225, macros 0, taps 21 um2
 
 Register arrivals of the top's own registers at SS on the placed tree, from
 the fifth to the 95th percentile, were 497 to 630 ps before the change and
