@@ -63,16 +63,19 @@ signoff-row signoff-fe signoff-top: signoff-%: layout-all
 	$(SIGNOFF) run signoff/asd_$*.toml --out $(SIGNOFF_OUT)/asd_$* -j $(SIGNOFF_JOBS)
 
 signoff: layout-all
-	$(MAKE) -k --no-print-directory signoff-row signoff-fe signoff-top four-state scan-shift flat-timing clock-tree targets
+	$(MAKE) -k --no-print-directory signoff-row signoff-fe signoff-top four-state scan-shift flat-timing clock-tree clock-slew targets
 
-# Flat timing, clock tree and layout targets of the routed levels
-.PHONY: flat-timing clock-tree targets
+# Flat timing, clock tree, clock slew and layout targets of the routed levels
+.PHONY: flat-timing clock-tree clock-slew targets
 
 flat-timing:
 	$(PYTHON) checks/flat_timing.py
 
 clock-tree:
 	$(PYTHON) checks/clock_tree.py
+
+clock-slew:
+	$(PYTHON) checks/clock_slew.py
 
 targets:
 	$(OPENROAD) -python -exit checks/targets.py

@@ -119,6 +119,8 @@ class Inputs:
 class Session:
     """One sta run: one design, one corner, one mode."""
 
+    before_sdc = ""
+
     def __init__(self, name, level, corner, mode, inputs, flat):
         self.name = name
         self.level = level
@@ -173,6 +175,7 @@ class Session:
             text.append(f"read_spef -path {instance} {{{path}}}" if instance else f"read_spef {{{path}}}")
         text.append(ANNOTATION_TCL)
         text.append("count_annotation")
+        text.append(self.before_sdc)
         text.append(f'puts "session: reading {sdc}"')
         text.append(f"read_sdc {{{sdc}}}")
         text.append('puts "session: constraints read"')

@@ -58,6 +58,11 @@ expect_failure clock_tree_late_sram "^FAIL  asd_row SS SRAM lead" \
     python3 checks/clock_tree.py --levels asd_row --sdc asd_row.func=tests/cases/checks/clock_tree_late_sram.sdc \
     --out "$scratch/clock_tree"
 
+# ROW with a clock path slew limit of 100 ps
+expect_failure clock_slew_clock_path "^FAIL  asd_row SS func slew .* (at most 100) .* [1-9][0-9]* of [0-9]* pins over" \
+    python3 checks/clock_slew.py --levels asd_row --corners SS --modes func \
+    --sdc asd_row.func=tests/cases/checks/clock_slew_clock_path.sdc --out "$scratch/clock_slew"
+
 # Routed ROW with a signal on M7, and the top with ROW0 moved 6 um away from FE
 edit_layout() {
     name="$1"

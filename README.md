@@ -86,6 +86,7 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 | `make scan-shift` | scan shift through every chain of the ROW, FE and top netlists |
 | `make flat-timing` | the top with the partitions' netlists and parasitics, at SS and FF in both modes, against each level alone |
 | `make clock-tree` | insertion delay, skew and SRAM lead at SS, TT and FF |
+| `make clock-slew` | slew at every pin of each clock tree, at SS, TT and FF in both modes, for each level alone and the top flat |
 | `make targets` | SLVT share, utilization, outline, channels and layers of the routed levels |
 | `sh tests/cases/checks/run.sh` | the project's checks on bad inputs, each expected to fail |
 
