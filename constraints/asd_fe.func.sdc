@@ -14,6 +14,11 @@ if {![info exists ::core_period]} {
 }
 create_clock -name clk_core -period $::core_period [get_ports clk_core]
 
+# Clock tree slew
+# Wire-limited clock pins are barely faster at TT than at SS, so the tree is
+# built to the specification's 60 ps at SS to hold every clock pin to 60 ps at TT.
+set_max_transition -clock_path 60 [get_clocks clk_core]
+
 # Setup uncertainty stays at 3% of the base period when the ECO moves to 1000 ps,
 # since the locked limit is 31.2 ps.
 set_clock_uncertainty -setup 31.2 [get_clocks clk_core]
@@ -46,15 +51,22 @@ if {![info exists ::writing_timing_model] || !$::writing_timing_model} {
 set outside [at_mean_arrival clk_core]
 set partition_delay [expr {$::core_period * 65 / 100.0}]
 
+# Every crossing between levels starts at a register, whose clock-to-output
+# at FF is over 20 ps. A level's outputs therefore change no earlier than 2%
+# of the period after its mean arrival, and its inputs take that as their
+# earliest arrival. The test mode input comes from the macro pin and keeps 0.
+set partition_hold [expr {$::core_period * 2 / 100.0}]
+
 # Estimates from the ROWs, epoch, warming, configuration, reset and test inputs from the top
 set inputs [get_ports {est* epoch* row_warming* cfg_write cfg_addr* cfg_wdata* core_reset test_mode}]
 set_input_delay {*}$outside -max $partition_delay $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $partition_hold [get_ports {est* epoch* row_warming* cfg_write cfg_addr* cfg_wdata* core_reset}]
+set_input_delay {*}$outside -min 0 [get_ports test_mode]
 
 # Keys to the ROWs, events, records and read data to the top
 set outputs [get_ports {key* ev_* rec_* rules_armed cfg_rdata*}]
 set_output_delay {*}$outside -max $partition_delay $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min [expr {-$partition_hold}] $outputs
 
 # Macro ports
 # The descriptors and the flag return run straight between FE and the

@@ -11,6 +11,12 @@ if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-6 || abs([sta::capacitance_sta_ui 1
 # clk_core from the tester
 set shift_period 10000
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
+
+# Clock tree slew
+# Wire-limited clock pins are barely faster at TT than at SS, so the tree is
+# built to the specification's 60 ps at SS to hold every clock pin to 60 ps at TT.
+set_max_transition -clock_path 60 [get_clocks clk_core]
+
 set_clock_uncertainty -setup 300 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

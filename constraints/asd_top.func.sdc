@@ -22,8 +22,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 # clk_cfg
 set cfg_period 10000
 create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
+
 set_clock_uncertainty -setup 300 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks clk_cfg]
+
+# Clock tree slew
+# Wire-limited clock pins are barely faster at TT than at SS, so the tree is
+# built to the specification's 60 ps at SS to hold every clock pin to 60 ps at TT.
+set_max_transition -clock_path 60 [get_clocks {clk_core clk_cfg}]
 
 # Neighbouring pipelines
 # Their registers sit at 595 ps of insertion at SS. At TT and FF their edge

@@ -14,6 +14,12 @@ create_clock -name clk_core -period $shift_period [get_ports clk_core]
 set_clock_uncertainty -setup 300 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 create_clock -name clk_cfg -period $shift_period [get_ports clk_cfg]
+
+# Clock tree slew
+# Wire-limited clock pins are barely faster at TT than at SS, so the tree is
+# built to the specification's 60 ps at SS to hold every clock pin to 60 ps at TT.
+set_max_transition -clock_path 60 [get_clocks {clk_core clk_cfg}]
+
 set_clock_uncertainty -setup 300 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks clk_cfg]
 

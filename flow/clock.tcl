@@ -54,9 +54,9 @@ proc unhook_macro_pins {masters pin_names} {
 }
 
 # Give unhooked macro pins their own branch
-# The macros are taken in groups of four along x, each group with a leaf
-# buffer at its pins' centre, and a root buffer drives the leaves from the
-# source net. Delay buffers are then put in front of the root until the
+# Each macro gets a leaf buffer at its pins' centre, and a root buffer drives
+# the leaves from the source net. A leaf for four macros drove 220 fF and gave
+# their clock pins 220 ps of slew at TT (run 09). Delay buffers are then put in front of the root until the
 # branch arrives `lead` ps before the registers' mean.
 proc centre {iterms} {
   set x 0
@@ -98,11 +98,8 @@ proc hang_macro_pins {unhooked source_net lead drive_cell delay_cell name} {
 
   # Leaf buffers
   set leaves {}
-  for {set first 0} {$first < [llength $order]} {incr first 4} {
-    set iterms {}
-    foreach inst_name [lrange $order $first [expr {$first + 3}]] {
-      lappend iterms {*}[dict get $by_inst $inst_name]
-    }
+  foreach inst_name $order {
+    set iterms [dict get $by_inst $inst_name]
     lassign [centre $iterms] x y
     set leaf [place_buffer $drive_cell ${name}_leaf_[llength $leaves] $x $y]
     foreach iterm $iterms {
@@ -196,4 +193,231 @@ proc delay_ahead {iterm cell name} {
   insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A] -buffer_name $name \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   return [head_pin [$iterm getNet]]
+}
+
+# Register clock pins grouped by the cell that heads their branch
+# With `level` gate, a branch is headed by the clock gate above it, or by its
+# leaf net where no gate lies above. With `level` leaf, by its leaf net.
+# Returns {{head pins} ...}, where head is the input to pad, or the pins
+# themselves where the leaf net has other loads.
+proc clock_branches {macros level} {
+  set branches [dict create]
+  foreach pin [register_clock_pins $macros] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set key $net
+    if {$level eq "gate"} {
+      set inst [[driver_iterm $net] getInst]
+      while {$inst ne ""} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          set key [$inst findITerm CLK]
+          break
+        }
+        set input [clock_input $inst]
+        if {$input eq "NULL"} {
+          break
+        }
+        set driver [driver_iterm [$input getNet]]
+        set inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+      }
+    }
+    dict lappend branches $key $pin
+  }
+  set result {}
+  dict for {key pins} $branches {
+    if {[string match *dbNet* $key]} {
+      set driver [driver_iterm $key]
+      set loads 0
+      foreach iterm [$key getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      if {$driver ne "" && $loads == [llength $pins] && [llength [$key getBTerms]] == 0} {
+        set key [clock_input [$driver getInst]]
+      } else {
+        set key $pins
+      }
+    }
+    lappend result [list $key $pins]
+  }
+  return $result
+}
+
+# Clock input of a tree cell
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Output iterm that drives a net, or "" at a port
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Put a delay buffer in front of a tree cell's clock input, or of a list of clock pins
+proc pad_ahead {head cell name} {
+  if {[string match *dbITerm* $head]} {
+    set inst [$head getInst]
+    set pins [get_pins [$inst getName]/[[$head getMTerm] getName]]
+    set iterm $head
+  } else {
+    set pins $head
+    set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+    set inst [$iterm getInst]
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  return [clock_input [[driver_iterm [$iterm getNet]] getInst]]
+}
+
+# Latest leaf mean of a branch
+# A gate's branch is padded by its latest leaf, so that no leaf passes the
+# target and the leaf pass can pad the rest.
+proc latest_leaf {pins} {
+  set leaves [dict create]
+  foreach pin $pins {
+    dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $pin
+  }
+  return [tcl::mathfunc::max {*}[lmap {net leaf} $leaves {mean_arrival $leaf}]]
+}
+
+# Pad early branches up to a target arrival
+# Each pass puts one delay buffer in front of every branch whose latest leaf
+# is more than `window` ps early. The last buffer of each padded branch is
+# then sized to the closest arrival, since one buffer moves a branch by more
+# than the window.
+proc balance_branches {branches target window cell sizes name} {
+  set heads [lmap branch $branches {lindex $branch 0}]
+  set last [lrepeat [llength $branches] ""]
+  for {set step 0} {$step < 20} {incr step} {
+    estimate_parasitics -placement
+    set padded 0
+    for {set index 0} {$index < [llength $branches]} {incr index} {
+      set gap [expr {$target - [latest_leaf [lindex $branches $index 1]]}]
+      if {$gap > $window} {
+        set head [pad_ahead [lindex $heads $index] $cell ${name}_${index}_$step]
+        lset heads $index $head
+        lset last $index [$head getInst]
+        incr padded
+      }
+    }
+    puts "clock: $name step $step padded $padded of [llength $branches] branches"
+    if {$padded == 0} {
+      break
+    }
+  }
+
+  # Size each branch's last delay buffer
+  set gaps [dict create]
+  foreach size $sizes {
+    foreach inst $last {
+      if {$inst ne ""} {
+        replace_cell [get_cells [$inst getName]] $size
+      }
+    }
+    estimate_parasitics -placement
+    for {set index 0} {$index < [llength $branches]} {incr index} {
+      dict set gaps $index $size [expr {abs($target - [latest_leaf [lindex $branches $index 1]])}]
+    }
+  }
+  for {set index 0} {$index < [llength $branches]} {incr index} {
+    set inst [lindex $last $index]
+    if {$inst eq ""} {
+      continue
+    }
+    set best [lindex [lsort -real -stride 2 -index 1 [dict get $gaps $index]] 0]
+    replace_cell [get_cells [$inst getName]] $best
+  }
+  estimate_parasitics -placement
+  set means [lmap branch $branches {latest_leaf [lindex $branch 1]}]
+  puts [format "clock: %s target %.1f ps, latest leaves %.1f to %.1f ps" $name $target \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# Print the registers' clock arrival spread at the slow corner
+proc report_register_spread {label} {
+  set arrivals {}
+  foreach pin [register_clock_pins [concat $::env(SRAM_MASTERS) [dict keys $::env(PARTITION_LATENCY)]]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  puts [format "clock: registers %s: %d, min %.1f, p5 %.1f, p50 %.1f, p95 %.1f, max %.1f ps" $label $count \
+    [lindex $arrivals 0] [lindex $arrivals [expr {int(0.05 * ($count - 1))}]] [lindex $arrivals [expr {int(0.5 * ($count - 1))}]] \
+    [lindex $arrivals [expr {int(0.95 * ($count - 1))}]] [lindex $arrivals end]]
+}
+
+# Split long leaf nets
+# The tree builder clusters sinks only on nets of 200 or more, so a gate's
+# registers hang straight from branch buffers, some 120 um of wire away
+# (run 11). Every leaf net over `span` um gets one buffer for each group of at
+# most `size` registers within `diameter` um, at the group's centre.
+proc split_leaves {macros span diameter size cell name} {
+  set nets [dict create]
+  foreach pin [register_clock_pins $macros] {
+    dict lappend nets [[sta::sta_to_db_pin $pin] getNet] [sta::sta_to_db_pin $pin]
+  }
+  set count 0
+  set split 0
+  dict for {net iterms} $nets {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      continue
+    }
+    if {[iterm_span [concat [list $driver] $iterms]] <= $span * 1000} {
+      continue
+    }
+    incr split
+    foreach group [bisect_iterms $iterms [expr {$diameter * 1000}] $size] {
+      lassign [centre $group] x y
+      set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name ${name}_$count \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      incr count
+    }
+  }
+  puts "clock: $name split $split leaf nets with $count buffers"
+}
+
+# Half perimeter of the box round some iterms, in database units
+proc iterm_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Cut iterms at the median of the longer side until each group is small enough
+proc bisect_iterms {iterms diameter size} {
+  if {[llength $iterms] <= $size && [iterm_span $iterms] <= $diameter} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+    lappend points [list $iterm $x $y]
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $sorted $half end] {lindex $point 0}]
+  return [concat [bisect_iterms $first $diameter $size] [bisect_iterms $second $diameter $size]]
 }

@@ -25,6 +25,21 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_register_spread "after the tree builder"
+
+# Balance the branches
+# The tree builder gives each clock gate's tree its own insertion delay and
+# balances them only coarsely (gate means 249 to 330 ps at SS in ROW, run 11).
+# Long leaf nets are split first. Every gate's branch is then padded up to
+# the latest leaf, and every leaf after it.
+set macros [concat $::env(SRAM_MASTERS) [dict keys $::env(PARTITION_LATENCY)]]
+split_leaves $macros $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_DIAMETER) $::env(CTS_LEAF_SIZE) $::env(CTS_LEAF_BUFFER) clk_core_split
+estimate_parasitics -placement
+set leaves [clock_branches $macros leaf]
+set target [tcl::mathfunc::max {*}[lmap branch $leaves {mean_arrival [lindex $branch 1]}]]
+balance_branches [clock_branches $macros gate] $target $::env(CTS_BALANCE_WINDOW) $::env(CTS_DELAY_CELL) $::env(CTS_DELAY_SIZES) clk_core_gate_delay
+balance_branches [clock_branches $macros leaf] $target $::env(CTS_BALANCE_WINDOW) $::env(CTS_DELAY_CELL) $::env(CTS_DELAY_SIZES) clk_core_leaf_delay
+report_register_spread "after balancing"
 
 # Hang the SRAMs on their own branch, ahead of the registers
 if {[llength $sram_pins] > 0} {

@@ -69,32 +69,32 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# Partition ports: 35% launch, 30% top wire, 35% capture
+# Partition ports: 35% launch, 30% top wire, 35% capture; held from 2% after the launching register
 [[timing.port]]
 name = "est*"
 modes = ["func"]
-input_pct = [0.0, 65.0]
+input_pct = [2.0, 65.0]
 
 [[timing.port]]
 name = "epoch"
 modes = ["func"]
-input_pct = [0.0, 65.0]
+input_pct = [2.0, 65.0]
 
 [[timing.port]]
 name = "row_warming"
 modes = ["func"]
-input_pct = [0.0, 65.0]
+input_pct = [2.0, 65.0]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_pct = [0.0, 65.0]
+input_pct = [2.0, 65.0]
 output_pct = [0.0, 65.0]
 
 [[timing.port]]
 name = "core_reset"
 modes = ["func"]
-input_pct = [0.0, 65.0]
+input_pct = [2.0, 65.0]
 
 [[timing.port]]
 name = "test_mode"

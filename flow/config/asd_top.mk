@@ -64,6 +64,11 @@ CTS_INPUTS := flow/clock_partitions.tcl build/asd_row/asd_row_SS.latency build/a
 PLACE_DENSITY  := 0.60
 PLACE_TIMING_DRIVEN := 1
 PLACE_ROUTABILITY := 0
+# The statistics counters and the epoch timer are fenced into the south logic
+# region, since the placer put a counter's bits on both sides of FE and its
+# gated clock leaves ran 130 um across it (run 11).
+GLOBAL_PLACE := global_place_top
+PLACE_SOUTH_CELLS := u_stats u_epoch
 ROUTING_LAYERS := M2-M7
 CLOCK_LAYERS   := M4-M7
 
