@@ -354,6 +354,7 @@ proc report_register_spread {label} {
   puts [format "clock: registers %s: %d, min %.1f, p5 %.1f, p50 %.1f, p95 %.1f, max %.1f ps" $label $count \
     [lindex $arrivals 0] [lindex $arrivals [expr {int(0.05 * ($count - 1))}]] [lindex $arrivals [expr {int(0.5 * ($count - 1))}]] \
     [lindex $arrivals [expr {int(0.95 * ($count - 1))}]] [lindex $arrivals end]]
+  return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
 }
 
 # Split long leaf nets

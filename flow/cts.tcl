@@ -39,7 +39,10 @@ set leaves [clock_branches $macros leaf]
 set target [tcl::mathfunc::max {*}[lmap branch $leaves {mean_arrival [lindex $branch 1]}]]
 balance_branches [clock_branches $macros gate] $target $::env(CTS_BALANCE_WINDOW) $::env(CTS_DELAY_CELL) $::env(CTS_DELAY_SIZES) clk_core_gate_delay
 balance_branches [clock_branches $macros leaf] $target $::env(CTS_BALANCE_WINDOW) $::env(CTS_DELAY_CELL) $::env(CTS_DELAY_SIZES) clk_core_leaf_delay
-report_register_spread "after balancing"
+set spread [report_register_spread "after balancing"]
+if {$spread > $::env(CTS_SPREAD_LIMIT)} {
+  error "cts: the registers spread [format %.1f $spread] ps at SS, over the $::env(CTS_SPREAD_LIMIT) ps that the level allows"
+}
 
 # Hang the SRAMs on their own branch, ahead of the registers
 if {[llength $sram_pins] > 0} {
