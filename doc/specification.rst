@@ -496,9 +496,29 @@ capturing partition (pin to setup)     35%        364 ps     350 ps
 =====================================  =========  =========  ================
 
 A partition therefore sees an input delay and an output delay of 65% of the
-period on every port. The macro ports use the budgets of the interface
-description, counted from the mean clock arrival at the macro's own
-registers.
+period on most ports. The key buses are split from their real path instead.
+A key bit leaves one FE register for the pins of all four ROWs, up to 170 um
+apart, and crosses only the 8 um channel to a register behind an input
+buffer in the ROW. With 35% FE's key outputs missed by up to 39.2 ps (run
+10), so the key buses give FE 45%, the wire 10% and the ROW 45%.
+
+=====================================  =========  =========  ================
+Key bus segment                        Share      1.04 ns    1.00 ns
+=====================================  =========  =========  ================
+FE (clock to pin)                      45%        468 ps     450 ps
+top-level wire                         10%        104 ps     100 ps
+ROW (pin to setup)                     45%        468 ps     450 ps
+=====================================  =========  =========  ================
+
+For hold, every crossing between levels starts at a register, whose clock
+to output at FF is over 20 ps. A level's outputs must therefore change no
+earlier than 2% of the period after its mean clock arrival, and its inputs
+take that as their earliest arrival. The test mode input comes straight
+from the macro pin and keeps 0. Flat timing across the hierarchy checks both
+budgets against the real paths.
+
+The macro ports use the budgets of the interface description, counted from
+the mean clock arrival at the macro's own registers.
 
 The hardest paths are the ROW read-modify-write (about 240 ps of macro delay
 with its derate, then bypass, decay, increment and saturation), the hash and
