@@ -26,7 +26,7 @@ timing views or on the SRAMs' typical-only model are estimates.
 |---|---|---|---|
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | bench `workload` |
-| Size | about 121,000 cells | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010) | 00, 06 |
+| Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | 00, 06 |
 | Setup at SS, 1.04 ns | met after sign-off | ROW -7.1 ps, FE -41.7 ps, top -6.3 ps (sign-off); flat -47.8 ps at FE's east inputs | 09, 10, 11 |
 | Hold at SS, TT and FF | met after sign-off | ROW -41.2 ps, FE -25.7 ps, top -50.4 ps at FF (sign-off) | 09, 10, 11 |
 | Clock pin slew at TT | at most 60 ps | ROW 137 ps, FE 142 ps, top 374 ps | 09, 10, 11 |
