@@ -464,11 +464,37 @@ region.
 
 The trees are built as follows. In each partition the SRAM clock pins are
 taken off the clock net before the tree builder runs, so that it balances
-the registers and clock gates alone. The SRAMs then hang on a branch of
-their own from the clock pin: a root buffer and one leaf buffer for each
-group of four SRAMs along the partition. Delay buffers go in front of that
-root until the SRAM pins arrive about 25 ps before the registers' mean, and
-the last one is sized to the closest lead. At the top, the five partition
+the registers and clock gates alone. The tree builder gives each clock
+gate's tree its own insertion delay and balances them only coarsely: in run
+11 the gate branches of a ROW arrived from 249 to 330 ps at SS, and its
+registers spread over 111 ps on the placed tree. The flow therefore
+finishes the tree itself, in three steps:
+
+#. Every leaf net that spans more than 40 um is split, with one BUFx4 for
+   each group of at most 12 registers within 20 um, at the group's centre.
+   The tree builder clusters sinks only on nets of 200 or more, so a gate's
+   registers otherwise hang straight from branch buffers up to 120 um away.
+#. Every clock gate's branch, and every leaf with no gate above it, is
+   padded with BUFx2 delay cells until its latest leaf is within 8 ps of
+   the latest leaf of the level. The last delay cell of each branch is sized
+   to the closest arrival.
+#. Every leaf is then padded the same way.
+
+The tree stage fails if the level's registers still spread over 35 ps at
+SS on the placed tree. ROW's tree is built without the tree builder's gate
+insertion delay, which leaves its latest gate branch 42 ps earlier. The
+SRAMs then hang on a branch of their own from the clock pin: a root buffer
+and one leaf buffer for each SRAM, since a leaf for four drove 220 fF and
+gave their clock pins 220 ps of slew at TT (run 09). Delay buffers go in
+front of that root until the SRAM pins arrive about 25 ps before the
+registers' mean, and the last one is sized to the closest lead.
+
+Every SDC limits clock path slew to 60 ps. Wire-limited clock pins are
+barely faster at TT than at SS, so the tree is built to 60 ps at SS to keep
+every clock pin at or under the 60 ps that sign-off allows at TT. Neither
+the tree builder nor the timer applies that limit to a propagated clock,
+so ``make clock-slew`` measures it on the final layout at every corner and
+mode. At the top, the five partition
 clock pins are taken off the same way. Each gets a leaf buffer beside it,
 fed from a trunk buffer on the centre line for each row of pins, fed from a
 root under the port. Each partition's mean register latency is read from the
