@@ -78,7 +78,33 @@ def snake(inst):
     return (column, y if column % 2 == 0 else -y, x)
 
 
-flops.sort(key=snake)
+def clock_gate(inst):
+    """The clock gate whose output clocks a flop, or None for a free flop."""
+    net = inst.findITerm("CLK").getNet()
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
+    if drivers and drivers[0].getInst().getMaster().getName().startswith("ICG"):
+        return drivers[0].getInst().getName()
+    return None
+
+
+# Keep the flops of one clock gate together, in a snake inside the gate's group
+# Neighbours in a chain then share the clock tree down to their gate, so the
+# 5% derate of the tree below the root no longer falls on each shift path.
+# Stitched by location alone, FE's shift paths took 3,045 hold buffers.
+groups = {}
+for inst in flops:
+    groups.setdefault(clock_gate(inst), []).append(inst)
+for members in groups.values():
+    members.sort(key=snake)
+
+
+def group_key(item):
+    """A gate's group follows the snake at its middle flop."""
+    members = item[1]
+    return snake(members[len(members) // 2])
+
+
+flops = [inst for _, members in sorted(groups.items(), key=group_key) for inst in members]
 
 # Share each clock's flops among its own chains
 # A chain never mixes clocks, so no lockup latch is needed.
