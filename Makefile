@@ -16,7 +16,7 @@ SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 export LEVEL TOP RTL_FILES PARAMS BLACKBOXES CELL_ESTIMATE
 export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO MIN_BUFFER DONT_USE
 export TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF SS_LIBS TT_LIBS FF_LIBS SET_RC_TCL TRACKS_TCL TAP_CELL SITE
-export UTILIZATION CORE_HEIGHT CORE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH PDN_TCL M5_STRAP_PITCH M6_STRAP_PITCH SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_CLOCKS PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY ROUTING_LAYERS CLOCK_LAYERS PICTURE_RESOLUTION SETUP_MARGIN
+export UTILIZATION CORE_HEIGHT CORE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH PDN_TCL M5_STRAP_PITCH M6_STRAP_PITCH SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_CLOCKS PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY ROUTING_LAYERS CLOCK_LAYERS PICTURE_RESOLUTION PICTURE_SMALL_WIDTH SETUP_MARGIN
 export PLACE_SOUTH_CELLS
 export THREADS SDC_FUNC SDC_SHIFT ROUTING_LAYERS_GLOBAL ROUTING_LAYER_CLOSED
 export PARTITION_LATENCY CLOCK_TARGET_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS HOLD_BUFFER_PERCENT CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_SIZES CTS_DELAY_CELL CTS_BALANCE_WINDOW CTS_SPREAD_LIMIT CTS_LEAF_SPAN CTS_LEAF_DIAMETER CTS_LEAF_SIZE CTS_LEAF_BUFFER SRAM_MASTERS SRAM_LEAD_PS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
@@ -132,19 +132,26 @@ $(BUILD)/final_report.txt: $(BUILD)/final_report.inputs
 	$(call run_stage,6_report,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef REPORT=$@ $(call openroad_stage,report))
 	@cat $@
 
-final-picture: $(BUILD)/final.png
+# Pictures run the GUI offscreen
+# The routed level also gets a clock picture, and the top a small one for the README.
+picture_stage = $(OPENROAD) -gui -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl
+PICTURE_SETTINGS = $(PICTURE_RESOLUTION) $(PICTURE_SMALL_WIDTH) $(PLACE_SOUTH_CELLS) $(SS_LIBS)
+FINAL_PICTURES := $(BUILD)/final.png $(BUILD)/final_clock.png $(if $(PICTURE_SMALL_WIDTH),$(BUILD)/final_small.png)
 
-$(BUILD)/final_png.inputs: $(BUILD)/final.odb flow/picture.tcl FORCE
-	@$(call stamp,$(PICTURE_RESOLUTION))
-$(BUILD)/final.png: $(BUILD)/final_png.inputs
-	$(call run_stage,6_picture,IN_DB=$(BUILD)/final.odb OUT_PNG=$@ $(call openroad_stage,picture))
+final-picture: $(FINAL_PICTURES)
+
+$(BUILD)/final_png.inputs: $(BUILD)/final.odb flow/picture.tcl flow/setup.tcl FORCE
+	@$(call stamp,$(PICTURE_SETTINGS))
+$(FINAL_PICTURES) &: $(BUILD)/final_png.inputs
+	$(call run_stage,6_picture,IN_DB=$(BUILD)/final.odb OUT_PNG=$(BUILD)/final.png CLOCK_PNG=$(BUILD)/final_clock.png \
+	  SMALL_PNG=$(if $(PICTURE_SMALL_WIDTH),$(BUILD)/final_small.png) $(picture_stage))
 
 picture: $(BUILD)/3_place.png
 
-$(BUILD)/3_place_png.inputs: $(BUILD)/3_place.odb flow/picture.tcl FORCE
-	@$(call stamp,$(PICTURE_RESOLUTION))
+$(BUILD)/3_place_png.inputs: $(BUILD)/3_place.odb flow/picture.tcl flow/setup.tcl FORCE
+	@$(call stamp,$(PICTURE_SETTINGS))
 $(BUILD)/3_place.png: $(BUILD)/3_place_png.inputs
-	$(call run_stage,3_6_picture,IN_DB=$(BUILD)/3_place.odb OUT_PNG=$@ $(call openroad_stage,picture))
+	$(call run_stage,3_6_picture,IN_DB=$(BUILD)/3_place.odb OUT_PNG=$@ CLOCK_PNG= SMALL_PNG= $(picture_stage))
 
 # Global route of the placed level, for congestion
 route-check: $(BUILD)/groute_report.txt

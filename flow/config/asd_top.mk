@@ -85,6 +85,8 @@ ROUTING_ADJUSTMENT := 0.10
 
 # Pictures in um per pixel
 PICTURE_RESOLUTION := 0.1
+# The README picture in pixels across
+PICTURE_SMALL_WIDTH := 900
 
 # Partition views come from their own flows
 # They are made without this make's command-line settings, which belong to the top.

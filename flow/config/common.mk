@@ -52,3 +52,6 @@ ROUTING_LAYER_CLOSED :=
 # Fill
 FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 PYTHON_EXE ?= python3
+
+# Pictures
+PICTURE_SMALL_WIDTH :=
