@@ -81,6 +81,7 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 | `make LEVEL=asd_top final abstract` | the macro to GDS with its LEF and Liberty views (SS, TT, FF), building the partitions first |
 | `make signoff` | every level to GDS, then `signoff run` at every level and the project's checks below |
 | `make LEVEL=asd_row final-report` | setup and hold of the routed level on its extracted parasitics |
+| `make LEVEL=asd_top final-picture` | pictures of the routed level without its supply grid: cells and routing (`final.png`), the clock tree (`final_clock.png`) and, for the top, the README picture (`final_small.png`) |
 | `python3 tests/cases/generate.py` | the testbench vectors, from the reference model |
 | `make four-state` | four-state Icarus run of the RTL from unknown registers after both resets |
 | `make scan-shift` | scan shift through every chain of the ROW, FE and top netlists |
