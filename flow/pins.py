@@ -1,5 +1,6 @@
 """Pin placement."""
 
+import csv
 import os
 import re
 import sys
@@ -164,34 +165,61 @@ def fe_pins():
            "M5", "S", middle_start, middle_end)
 
 
-def top_pins():
-    middle = die_height / 2
-    fe = plan.read_pins(os.environ["FE_PIN_FILE"])
-    fe_width, fe_height = fe["die"]
+def read_order(path):
+    """Ports of each edge in the order of the pin order file, with the edge's layer."""
+    with open(path) as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    edges = {}
+    for row in rows:
+        edges.setdefault(row["edge"], []).append(row)
+    order = {}
+    for edge, on_edge in edges.items():
+        layers = sorted({row["layer"] for row in on_edge})
+        if len(layers) != 1:
+            raise SystemExit(f"pins: edge {edge} of {path} has layers {', '.join(layers)}, not one")
+        on_edge.sort(key=lambda row: int(row["order"]))
+        if [int(row["order"]) for row in on_edge] != list(range(1, len(on_edge) + 1)):
+            raise SystemExit(f"pins: the order of edge {edge} in {path} does not run from 1 to {len(on_edge)}")
+        bterms = []
+        for row in on_edge:
+            bterm = block.findBTerm(row["pin"])
+            if bterm is None:
+                raise SystemExit(f"pins: {row['pin']} in {path} is not a port of {level}")
+            bterms.append(bterm)
+        order[edge] = (bterms, layers[0])
+    return order
 
-    def round_end(bterm, west):
-        pin = fe["pins"][bterm.getName()]
-        if pin["edge"] in ("W", "E"):
-            return pin["position"]
-        reach = pin["position"] if west else fe_width - pin["position"]
-        return fe_height + reach if pin["edge"] == "N" else -reach
+
+def top_pins():
+    # Take the frozen pin order
+    # The chip team receives the same file, so the edges, layers and order come from it alone.
+    path = os.environ["PIN_ORDER"]
+    order = read_order(path)
+    if sorted(order) != ["E", "N", "W"]:
+        raise SystemExit(f"pins: {path} has edges {', '.join(sorted(order))}, the top has pins on E, N and W")
+    middle = die_height / 2
 
     # Descriptors and flags on the end edges, centred on FE
-    # FE spills some of these pins onto its north and south edges, so each port
-    # takes the place of its FE pin along FE's outline and no two nets cross (run 10).
-    west = sorted(ports(r"ig_desc_") + ports(r"fl_"), key=lambda bterm: round_end(bterm, True))
-    east = sorted(ports(r"eg_desc_"), key=lambda bterm: round_end(bterm, False))
-    spread(west, "M4", "W", middle - 25.0, middle + 25.0)
-    spread(east, "M4", "E", middle - 25.0, middle + 25.0)
+    # Their order follows FE's pins round FE's ends, where FE spills some of them onto
+    # its north and south edges, so that no two of these nets cross (run 11).
+    for edge in ("W", "E"):
+        bterms, layer = order[edge]
+        spread(bterms, layer, edge, middle - 25.0, middle + 25.0)
 
-    # Records, register port, clocks, resets and test on the north edge
+    # Records, register port, clocks, resets and test on the north edge, clk_core at the centre
     # M7 passes over the ROWs, so these pins may spread beyond the region between ROW0 and ROW1.
-    centre = plan.snap(die_width / 2, plan.M7_PITCH, plan.M7_OFFSET)
-    make_pin(ports(r"clk_core$")[0], "M7", "N", centre)
-    west = ports(r"mr_") + ports(r"rst_core_n") + ports(r"scan_en") + ports(r"test_mode")
-    east = ports(r"rp_") + ports(r"clk_cfg") + ports(r"rst_cfg_n") + ports(r"scan_in") + ports(r"scan_out")
-    spread(west, "M7", "N", centre - 0.5 - len(west) * 2 * plan.M7_PITCH * 1.1, centre - 0.5)
-    spread(east, "M7", "N", centre + 0.5, centre + 0.5 + len(east) * 2 * plan.M7_PITCH * 1.1)
+    bterms, layer = order["N"]
+    names = [bterm.getName() for bterm in bterms]
+    if "clk_core" not in names:
+        raise SystemExit(f"pins: {path} puts clk_core on no north position")
+    pitch, offset = track(layer)
+    centre = plan.snap(die_width / 2, pitch, offset)
+    clock = names.index("clk_core")
+    west = bterms[:clock]
+    east = bterms[clock + 1:]
+    make_pin(bterms[clock], layer, "N", centre)
+    spread(west, layer, "N", centre - 0.5 - len(west) * 2 * pitch * 1.1, centre - 0.5)
+    spread(east, layer, "N", centre + 0.5, centre + 0.5 + len(east) * 2 * pitch * 1.1)
 
 
 # Place by level

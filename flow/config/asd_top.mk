@@ -31,7 +31,9 @@ CORE_WIDTH     = $(word 1,$(TOP_CORE))
 CORE_HEIGHT    = $(word 2,$(TOP_CORE))
 FLOORPLAN_INPUTS := $(PARTITION_VIEWS) $(ROW_PIN_FILE) $(FE_PIN_FILE)
 MACRO_INPUTS  :=
-PIN_INPUTS    := $(ROW_PIN_FILE) $(FE_PIN_FILE)
+# The pins keep the order that the chip team receives, frozen from run 11.
+PIN_ORDER     := constraints/asd_top.pins.csv
+PIN_INPUTS    := $(PIN_ORDER)
 
 # Macro halos
 MACRO_HALO_X := 0.54
