@@ -194,15 +194,17 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(PARTITION_GDS)
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # Abstract and timing views for the top
-# Each timing view is written in a session with its corner alone.
+# Each timing view is written in a session with its corner alone, with the
+# macros' views of that corner.
+VIEW_MACRO_LIBS = $(sort $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF))
 abstract: $(BUILD)/$(LEVEL).lef $(foreach corner,SS TT FF,$(BUILD)/$(LEVEL)_$(corner).lib)
 
-$(BUILD)/abstract.inputs: $(BUILD)/final.odb flow/abstract.tcl flow/clock.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS) FORCE
-	@$(call stamp,$(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(MACRO_LIBS))
+$(BUILD)/abstract.inputs: $(BUILD)/final.odb flow/abstract.tcl flow/clock.tcl flow/setup.tcl $(SDC_FUNC) $(VIEW_MACRO_LIBS) FORCE
+	@$(call stamp,$(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(VIEW_MACRO_LIBS))
 $(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.inputs
 	$(call run_stage,7_abstract_lef,IN_DB=$(BUILD)/final.odb VIEW=lef OUT_FILE=$@ $(call openroad_stage,abstract))
 $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/abstract.inputs
-	$(call run_stage,7_abstract_$*,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef VIEW=$* MACRO_LIBS_$*="$(MACRO_LIBS)" OUT_FILE=$@ $(call openroad_stage,abstract))
+	$(call run_stage,7_abstract_$*,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef VIEW=$* MACRO_LIBS_$*="$(MACRO_LIBS_$*)" OUT_FILE=$@ $(call openroad_stage,abstract))
 
 # Flow checks for CI
 ci-flow:
@@ -234,3 +236,4 @@ explore:
 FORCE:
 
 include verify.mk
+include flow/handoff.mk

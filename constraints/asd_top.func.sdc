@@ -69,8 +69,14 @@ set_case_analysis 0 [get_ports test_mode]
 # Drive and load
 # Inputs come from a BUFx4 in the neighbouring pipeline, and every output
 # drives about 40 um of wire and one input pin.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 10 [all_outputs]
+
+# write_timing_model counts an input's driver into every arc of the macro's
+# views, where the chip's own driver belongs, so the flow sets
+# writing_timing_model to 1 for that step.
+if {![info exists ::writing_timing_model] || !$::writing_timing_model} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
 
 # clk_core: west edge, ingress descriptor in at 45% and flag return out at 50%
 set core_outside [at_mean_arrival clk_core]

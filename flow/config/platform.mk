@@ -39,6 +39,7 @@ SITE        := asap7sc7p5t
 SYNTH_LIBS := $(call vt_libs,LVT,SS) $(call vt_libs,RVT,SS)
 SYNTH_MACRO_LIBS := $(MACRO_LIBS)
 MACRO_LIBS_SS := $(MACRO_LIBS)
+MACRO_LIBS_TT := $(MACRO_LIBS)
 MACRO_LIBS_FF := $(MACRO_LIBS)
 
 # Cell layouts
