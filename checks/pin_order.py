@@ -14,6 +14,10 @@ TOLERANCE_UM = 0.0005
 results = []
 
 
+def pins_text(count):
+    return f"{count} pin{'' if count == 1 else 's'}"
+
+
 def verdict(status, item, text):
     results.append(status)
     print(f"{status:4}  {item:8}  {text}", flush=True)
@@ -111,7 +115,7 @@ def read_lef(path):
             raise Unreadable(f"text after END LIBRARY at {where}")
     if macro is None or size is None:
         raise Unreadable(f"{path} holds no macro with a size")
-    if state not in ("top", "done"):
+    if state != "done":
         raise Unreadable(f"{path} ends inside a {state} block")
     return macro, size, pins
 
@@ -179,24 +183,24 @@ def compare_edge(edge, places, rows):
         return
     faults = []
     if in_lef - in_file:
-        faults.append(f"{len(in_lef - in_file)} pins here that the file puts elsewhere, first {sorted(in_lef - in_file)[0]}")
+        faults.append(f"{pins_text(len(in_lef - in_file))} here that the file puts elsewhere, first {sorted(in_lef - in_file)[0]}")
     if in_file - in_lef:
-        faults.append(f"{len(in_file - in_lef)} pins of the file missing here, first {sorted(in_file - in_lef)[0]}")
+        faults.append(f"{pins_text(len(in_file - in_lef))} of the file missing here, first {sorted(in_file - in_lef)[0]}")
     both = sorted(in_lef & in_file, key=lambda name: places[name]["order"])
     layer = [name for name in both if places[name]["layer"] != rows[name]["layer"]]
     if layer:
-        faults.append(f"{len(layer)} pins on another layer, first {layer[0]} on {places[layer[0]]['layer']} (file {rows[layer[0]]['layer']})")
+        faults.append(f"{pins_text(len(layer))} on another layer, first {layer[0]} on {places[layer[0]]['layer']} (file {rows[layer[0]]['layer']})")
     direction = [name for name in both if places[name]["direction"] != rows[name]["direction"]]
     if direction:
-        faults.append(f"{len(direction)} pins of another direction, first {direction[0]}")
+        faults.append(f"{pins_text(len(direction))} of another direction, first {direction[0]}")
     order = [name for name in both if places[name]["order"] != rows[name]["order"]]
     if order:
-        faults.append(f"{len(order)} pins out of order, first {order[0]} at {places[order[0]]['order']} (file {rows[order[0]]['order']})")
+        faults.append(f"{pins_text(len(order))} out of order, first {order[0]} at {places[order[0]]['order']} (file {rows[order[0]]['order']})")
     if faults:
         verdict("FAIL", f"edge {edge}", "; ".join(faults))
         return
     layers = sorted({places[name]["layer"] for name in both})
-    verdict("PASS", f"edge {edge}", f"{len(both)} pins on {', '.join(layers)} in the file's order, {both[0]} to {both[-1]}")
+    verdict("PASS", f"edge {edge}", f"{pins_text(len(both))} on {', '.join(layers)} in the file's order, {both[0]} to {both[-1]}")
 
 
 def main():
@@ -221,9 +225,9 @@ def main():
     if faults or missing or extra:
         text = faults[:2]
         if missing:
-            text.append(f"{len(missing)} pins of the file not in the LEF, first {missing[0]}")
+            text.append(f"{pins_text(len(missing))} of the file not in the LEF, first {missing[0]}")
         if extra:
-            text.append(f"{len(extra)} LEF pins not in the file, first {extra[0]}")
+            text.append(f"{pins_text(len(extra))} of the LEF not in the file, first {extra[0]}")
         verdict("FAIL", "pins", "; ".join(text))
     else:
         verdict("PASS", "pins", f"{macro} {size[0]:.3f} x {size[1]:.3f} um, {len(places)} signal pins in both, "

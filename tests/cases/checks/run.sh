@@ -1,5 +1,5 @@
 #!/bin/sh
-# Failing cases of the four-state and scan shift checks
+# Failing cases of the project's checks
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -84,6 +84,30 @@ fi
 if edit_layout targets_top_moved build/asd_top/final.odb "$scratch/asd_top_moved.odb" --move u_row0 6; then
     expect_failure targets_top_moved "^FAIL  asd_top channels  *u_row0 is .* um from FE" \
         openroad -python -exit checks/targets.py --db asd_top="$scratch/asd_top_moved.odb" asd_top
+fi
+
+# Hand-off LEF with two descriptor pins swapped, and the register port's acknowledge on M6
+lef=build/handoff/base/asd_top.lef
+edit_lef() {
+    name="$1"
+    shift
+    echo "case $name: editing $lef"
+    if python3 tests/cases/checks/edit_lef.py "$lef" "$scratch/$name.lef" "$@" > "$scratch/$name.edit.log" 2>&1; then
+        grep "^edit_lef" "$scratch/$name.edit.log"
+    else
+        tail -n 5 "$scratch/$name.edit.log"
+        echo "case $name: could not write the edited LEF"
+        status=1
+        return 1
+    fi
+}
+if edit_lef pin_order_swapped --swap "ig_desc_header[100]" "ig_desc_header[101]"; then
+    expect_failure pin_order_swapped "^FAIL  edge W .* 2 pins out of order, first ig_desc_header\[101\]" \
+        python3 checks/pin_order.py "$scratch/pin_order_swapped.lef" constraints/asd_top.pins.csv
+fi
+if edit_lef pin_order_layer --layer rp_ack M6; then
+    expect_failure pin_order_layer "^FAIL  edge N .* 1 pin on another layer, first rp_ack on M6" \
+        python3 checks/pin_order.py "$scratch/pin_order_layer.lef" constraints/asd_top.pins.csv
 fi
 
 if [ "$status" -eq 0 ]; then
