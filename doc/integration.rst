@@ -1,0 +1,299 @@
+COLOMBO-ASD integration
+=======================
+
+The detector is delivered as one hard macro, ``asd_top``, which you place
+beside an ingress and egress pipeline pair. It holds four ROW partitions,
+one FE partition and the top's own logic, and it runs on ``clk_core`` at
+1.04 ns in the base revision and at 1.00 ns in the ECO revision. This guide
+gives what you need to place the macro, connect its supplies, clock and
+ports, and time it in your chip. What the ports do is given in the interface
+description, and how the macro is built inside in the specification.
+
+The design is not signed off yet (README, Status), so the views are written
+from the best routed databases.
+
+Outline and orientation
+-----------------------
+
+The macro is a rectangle of 347.328 by 216.864 um (width to height 1.60:1),
+with its origin at the lower left corner (LEF ``SIZE`` of the base views
+written from run 11). The views describe it in R0, and every edge named in
+this guide and in the pin order file refers to that orientation. In R0 the
+west edge faces the ingress pipeline, the east edge the egress pipeline and
+the north edge the policy engine and the register port's master
+(interface description, section Ports). The south edge has no pins.
+
+The LEF obstructs every layer from M1 to M9 over the macro, from 0.863 um
+above the south edge to the north edge, so you route to the pins only from
+outside the outline. The macro uses M1 to M7 for signals and M8 and M9 for
+its supplies (specification, section Floorplan).
+
+Pins
+----
+
+Every signal pin is a single rectangle on an edge, 0.192 um deep into the
+macro.
+
+=====  =====  ====  =====================================  ==============================================
+Edge   Layer  Pins  Span along the edge (base, run 11)     Ports
+=====  =====  ====  =====================================  ==============================================
+west   M4     269   y = 89.148 to 127.740 um                ``ig_desc_*``, ``fl_*``
+east   M4     257   y = 83.868 to 133.020 um                ``eg_desc_*``
+north  M7     323   x = 148.880 to 193.040 um               ``mr_*``, ``rp_*``, clocks, resets and test
+=====  =====  ====  =====================================  ==============================================
+
+The west and east pins lie within 25 um of the die's mid-height, in the order
+in which the buses leave FE round its ends, so that no two of these nets cross
+inside the macro (specification, section Floorplan). On the north edge
+``clk_core`` sits at the centre (x = 173.648 um). The records, ``rst_core_n``,
+``scan_en`` and ``test_mode`` lie west of it, and the register port,
+``clk_cfg``, ``rst_cfg_n`` and the scan chain ports east of it.
+
+The pin order file ``constraints/asd_top.pins.csv`` lists every signal pin
+with its direction, edge, layer and order along the edge. Order counts from 1,
+west to east on the north edge and south to north on the west and east edges.
+It is the input from which the flow places the macro's pins, so the layout
+follows it, and ``make handoff`` fails if the LEF that it writes disagrees
+with it (``checks/pin_order.py``). Both revisions are held to the same file.
+
+Power
+-----
+
+The supply pins are the macro's M9 straps: 16 for ``VDD`` and 16 for ``VSS``,
+each 1.6 um wide and running from y = 1.071 to 215.739 um. The straps of
+each net repeat every 21.6 um, the first ``VSS`` strap at x = 5.632 um and
+the first ``VDD`` strap at x = 7.632 um (base views of run 11). Under them
+the top's grid runs M8 straps at a 10.8 um pitch and M7 straps at 5.4 um,
+which reach the partitions' M6 supply pins (specification, section Power).
+
+Because M9 is obstructed over the macro, your grid must join the straps from
+above, through V9. Sign-off feeds a block over its pins on their highest
+layer, so the macro's drop figures assume that every strap is held at the
+supply along its whole length. Feed each strap along its length, not only at
+its ends.
+
+The drop limit of 3% on each rail belongs to the macro and starts at these
+straps. It is shared as 1% inside a partition and 2% in the top, with 1.5 mW
+assumed for each of the 48 SRAM macros (specification, section Power). The
+drop in your grid up to the straps is not part of it. Sign-off of run 11
+gives the macro 346.3 mW at TT in the sustained workload, with the
+partitions' power taken from their own sign-off runs.
+
+Clocks
+------
+
+``clk_core`` enters at the centre of the north edge on M7. The insertion delay
+from this pin to every register and SRAM clock pin inside the macro is held
+to at most 595 ps at every corner, with all these sinks within 100 ps of each
+other (specification, section Clocks). The sinks are kept near the upper end
+of that window, because your pipelines on both sides balance their own trees
+to 595 ps at SS. The constraints model your pipelines' registers at 595 ps at
+SS, 428 ps at TT and 329 ps at FF, since an eight-stage BUFx12f chain takes
+0.72 and 0.55 of its SS delay at TT and FF (``constraints/asd_top.func.sdc``).
+
+The timing views carry the insertion on each clock pin as clock tree path
+arcs. For a rising edge they read:
+
+======  ==========================  ==========================
+Corner  ``clk_core`` min, max (ps)  ``clk_cfg`` min, max (ps)
+======  ==========================  ==========================
+SS      424.8, 599.1                94.2, 117.4
+TT      333.1, 459.9                70.8, 87.5
+FF      280.8, 401.2                57.6, 70.6
+======  ==========================  ==========================
+
+These are the base views written from run 11 by ``make handoff``, without
+derates. The top's own registers lie above 595 ps at SS in run 11, which is
+one of the open items below.
+
+``clk_cfg`` runs at 10 ns, asynchronous to ``clk_core``, and has its own small
+tree in the north region (specification, section Clocks). In shift mode both
+clock pins are driven at 10 ns.
+
+Interfaces
+----------
+
+Every budget is a share of its clock's period, counted from the mean clock
+arrival at the macro's own registers (interface description, section Ports).
+An input must arrive by its share, and an output is valid by its share.
+Inputs may change from the mean clock arrival on, and outputs change no
+earlier than it (input and output delays of 0 for hold in
+``constraints/asd_top.func.sdc``).
+
+=====================  =====================================================  ======  ========  ================  =======  =======
+Interface              Ports                                                  Edge    Clock     Budget            1.04 ns  1.00 ns
+=====================  =====================================================  ======  ========  ================  =======  =======
+Ingress descriptor     ``ig_desc_valid``, ``ig_desc_header[255:0]`` in        west    clk_core  arrives by 45%    468 ps   450 ps
+Flag return            ``fl_valid``, ``fl_flag``, ``fl_class[1:0]``,          west    clk_core  valid by 50%      520 ps   500 ps
+                       ``fl_tag[7:0]`` out
+Egress descriptor      ``eg_desc_valid``, ``eg_desc_header[255:0]`` in        east    clk_core  arrives by 45%    468 ps   450 ps
+Mitigation records     ``mr_valid``, ``mr_data[175:0]`` out, ``mr_ready`` in  north   clk_core  40% each way      416 ps   400 ps
+Register port          ``rp_req``, ``rp_write``, ``rp_addr[15:0]``,           north   clk_cfg   40% each way      4 ns     4 ns
+                       ``rp_wdata[31:0]`` in, ``rp_ack``, ``rp_rdata[31:0]``
+                       out
+=====================  =====================================================  ======  ========  ================  =======  =======
+
+The descriptor and flag ports are also timed against your pipelines' own
+edge, as a virtual clock ``clk_pipe`` at the insertion given under Clocks,
+with the same shares. Between these pins and FE's registers the top adds only
+a port buffer on each net (run 11 netlist). The descriptor pins present up to
+30.4 fF each at SS in the base views of run 11, and ``test_mode`` presents
+66.4 fF.
+
+The constraints assume a BUFx4 driving every input and 10 fF on every output.
+Bit 0 of ``mr_data`` is reserved and always 0, and header bits [51:0] are not
+read (specification, sections Estimates and flag, and Descriptor).
+
+Register port
+-------------
+
+The register port is the macro's only interface on ``clk_cfg``, on the north
+edge east of ``clk_core``. It is a request and acknowledge handshake: you hold
+``rp_req`` at 1 with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable until
+``rp_ack`` is 1 for one cycle. A transfer takes at most 8 ``clk_cfg`` cycles
+outside a core reset, and the port can be busy for up to 4 more before it
+samples the next request (interface description, section Register port).
+
+Every register sits in the ``clk_core`` domain. The request level and the
+held words cross to ``clk_core`` through a synchroniser, and the acknowledge
+and read data come back the same way. Inside the macro these crossings are
+bounded to one ``clk_core`` period and have no hold check, so you do not
+time any path between the two clocks.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each reaches only the two
+flip-flops of its domain's synchroniser, and its release is synchronised
+inside the macro, so the constraints bound the assertion to one period of
+that domain and check no removal.
+
+================  ========  =========================  ==================================================
+Reset             Clock     Minimum length             First accepted transfer after it rises
+================  ========  =========================  ==================================================
+``rst_core_n``    clk_core  4 ``clk_core`` cycles      a descriptor in the cycle that ends at edge *R* + 3
+``rst_cfg_n``     clk_cfg   2 ``clk_cfg`` cycles       ``rp_req`` sampled at edge *Q* + 2
+================  ========  =========================  ==================================================
+
+Edge *R* is the first rising edge of ``clk_core`` at least 50 ps after
+``rst_core_n`` rises, and edge *Q* the first rising edge of ``clk_cfg`` at
+least 200 ps after ``rst_cfg_n`` rises. A reset of one domain alone, and what
+it does to a transfer in progress, is described in the interface description,
+section Resets.
+
+Test
+----
+
+The macro has 28 scan chains with their own ports on the north edge.
+
+=============  ==================================================  ===========
+Chains         Where                                               Clock
+=============  ==================================================  ===========
+0 to 15        the ROWs, ROW *n* on chains 4\ *n* to 4\ *n* + 3    clk_core
+16 to 23       FE                                                  clk_core
+24 to 26       the top's own registers                             clk_core
+27             the top's own registers                             clk_cfg
+=============  ==================================================  ===========
+
+Each chain holds at most 1,000 flip-flops of one clock domain (interface
+description, section Ports). In shift mode you drive both clocks at 10 ns
+with ``scan_en`` and ``test_mode`` at 1, and the constraints give the tester
+30% of the period on every pin (``constraints/asd_top.shift.sdc``). The scan
+flip-flops shift through their inverted output, so a chain with an odd number
+of flip-flops inverts the pattern (``flow/scan_stitch.py``).
+
+In functional use ``scan_en`` and ``test_mode`` must be held at 0. The
+timing views have no arcs on either pin, because the constraints hold both at
+0. With ``test_mode`` at 1 each reset bypasses its synchroniser.
+
+Timing views
+------------
+
+The Liberty views are written for SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+FF (0.77 V, 0 C), each in an OpenSTA session with only that corner loaded, so
+that no view takes another corner's delays. Each is timed through the
+partitions' own views of the same corner and revision.
+
+* The views leave out the input drivers and the output loads of the
+  constraints, so your drivers and loads time into the pins. Outputs have
+  delay tables over load.
+* They carry no derate. Sign-off times the macro with 5% on cells and nets,
+  and 10% on the SRAMs. Apply your own derates to the arcs.
+* The register file ``fakeregfile_128x64`` has a typical view only, which
+  serves every corner. Every figure that passes through an SRAM (the ROW's
+  read-modify-write, and with it the views at SS and FF) is an estimate.
+* ``VDD`` and ``VSS`` appear in the views as pins without arcs.
+
+The netlist holds the ROW, FE and top modules in one file and includes the
+tap cells, which have no timing view. For a flat analysis you read the top's
+SPEF and each partition's SPEF on its instances (``u_row0`` to ``u_row3``,
+``u_fe``). ASAP7 has one extraction rule set for every corner, so each SPEF
+serves SS, TT and FF alike.
+
+The SDC files of the hand-off are the committed constraints as OpenSTA reads
+them on the routed database, at the revision's period. The committed files
+take each port budget from the sign-off command's own helper, so the written
+files name instead the register clock pin nearest the mean arrival at SS.
+The commented sources are ``constraints/asd_top.func.sdc`` and
+``constraints/asd_top.shift.sdc``.
+
+Revisions
+---------
+
+Two revisions are delivered. The base runs ``clk_core`` at 1.04 ns (962 MHz)
+and the ECO revision at 1.00 ns. The ECO keeps the RTL, the outline, the
+pins and the partitions' placement of the base, so you place the macro the
+same way for both. The setup uncertainty stays at 31.2 ps in both
+(``constraints/asd_top.func.sdc``).
+
+You build each revision's views with make:
+
+=====================  ==============================================================
+Command                Result
+=====================  ==============================================================
+``make handoff``       the base revision in ``build/handoff/base/``, after bringing
+                       every level up to date
+``make handoff-eco``   the ECO revision in ``build/handoff/eco/``, from the ECO's
+                       routed databases as they are
+=====================  ==============================================================
+
+The base is read from ``build/asd_top``, ``build/asd_row`` and
+``build/asd_fe``, and the ECO revision from the ``eco`` folder under each. The
+folders are make variables (``HANDOFF_TOP_base``, ``HANDOFF_ROW_base``,
+``HANDOFF_FE_base`` and the same with ``_eco``), so you can point a revision
+at other routed databases, for example
+``make handoff-eco HANDOFF_TOP_eco=build/eco2/asd_top``. Each folder must
+hold ``final.odb``, ``final.spef`` and ``final.v``, and the top's also
+``final.gds`` with the partitions streamed in.
+
+Each revision's folder holds:
+
+======================================  =============================================================
+File                                    Contents
+======================================  =============================================================
+``asd_top.gds``                         layout of the macro with the partitions
+``asd_top.lef``                         abstract with pins and obstructions
+``asd_top_SS.lib``, ``_TT``, ``_FF``    timing views
+``asd_top.v``                           netlist of the top and both partitions
+``asd_top.spef``                        parasitics of the top's nets
+``asd_row.spef``, ``asd_fe.spef``       parasitics of each partition, for its instances
+``asd_top.func.sdc``, ``.shift.sdc``    constraints of both modes
+``asd_top.pins.csv``                    pin order
+``manifest.txt``                        revision, period, source folders and a SHA-256 of each file
+======================================  =============================================================
+
+The stages are stamped by the content of their inputs, like the rest of the
+flow, and their logs and wall times go to ``build/handoff/logs/``. On the
+routed databases of run 11 the base took 137 s at four threads, of which the
+partitions' views took 90 s, and a second ``make handoff`` with nothing
+changed took 4 s.
+
+What is open
+------------
+
+Every miss of sign-off and of the project's own checks is listed, with its
+figure, in ``signoff/pending``, and the README lists the remaining open items
+(README, Open items). Those that bear on integration are the clock insertion
+of the top's own registers, the top's static drop and the unfinished 1.00 ns
+ECO. The hand-off holds no separate description of the scan chains' order
+and length, which you trace in the netlist.

@@ -12,7 +12,8 @@ takes one ingress and one egress descriptor in every cycle at 962 MHz
 The macro holds a ROW partition (`asd_row`, placed four times, 12 SRAM macros
 each), an FE partition (`asd_fe`, placed once) and the top (`asd_top`). The
 specification is in `doc/specification.rst`, the ports and registers in
-`doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
+`doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and
+what the chip team needs to place and time the macro in `doc/integration.rst`.
 
 ## Status
 
@@ -79,6 +80,8 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 |---|---|
 | `make LEVEL=asd_row final abstract` | one level to GDS, a database after each stage in `build/asd_row/`, and its views for the top |
 | `make LEVEL=asd_top final abstract` | the macro to GDS with its LEF and Liberty views (SS, TT, FF), building the partitions first |
+| `make handoff` | the base revision's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) in `build/handoff/base/`, checked against the pin order |
+| `make handoff-eco` | the same for the 1.00 ns revision in `build/handoff/eco/`, from the ECO's databases |
 | `make signoff` | every level to GDS, then `signoff run` at every level and the project's checks below |
 | `make LEVEL=asd_row final-report` | setup and hold of the routed level on its extracted parasitics |
 | `python3 tests/cases/generate.py` | the testbench vectors, from the reference model |
