@@ -48,8 +48,6 @@ handoff_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flo
 # Views of one revision
 # $(1) revision
 define handoff_revision
-HANDOFF_OUT_$(1) := $(HANDOFF)/$(1)
-HANDOFF_WORK_$(1) := $(HANDOFF)/work/$(1)
 HANDOFF_VIEWS_$(1) := $$(addprefix $(HANDOFF)/$(1)/,asd_top.gds asd_top.lef $$(foreach corner,$(HANDOFF_CORNERS),asd_top_$$(corner).lib) \
   asd_top.v asd_top.spef asd_row.spef asd_fe.spef asd_top.func.sdc asd_top.shift.sdc asd_top.pins.csv)
 
