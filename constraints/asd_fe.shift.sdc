@@ -45,5 +45,10 @@ set tester_delay [expr {$shift_period * 30 / 100.0}]
 set inputs [get_ports {scan_in* ig_desc_* eg_desc_* est* epoch* row_warming* cfg_write cfg_addr* cfg_wdata* core_reset test_mode}]
 set_input_delay {*}$outside -max $tester_delay $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# Inputs from another level's flops keep the functional hold budget
+# Those flops shift too, so their clock to output at FF, over 20 ps, comes
+# first, as in functional mode.
+set_input_delay {*}$outside -min 20.8 [get_ports {est* epoch* row_warming* cfg_write cfg_addr* cfg_wdata* core_reset}]
 set_output_delay {*}$outside -max $tester_delay [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

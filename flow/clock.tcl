@@ -292,11 +292,11 @@ proc latest_leaf {pins} {
 # is more than `window` ps early. The last buffer of each padded branch is
 # then sized to the closest arrival, since one buffer moves a branch by more
 # than the window.
-proc balance_branches {branches target window cell sizes name} {
+proc balance_branches {branches target window cell sizes name {refresh {estimate_parasitics -placement}}} {
   set heads [lmap branch $branches {lindex $branch 0}]
   set last [lrepeat [llength $branches] ""]
   for {set step 0} {$step < 20} {incr step} {
-    estimate_parasitics -placement
+    {*}$refresh
     set padded 0
     for {set index 0} {$index < [llength $branches]} {incr index} {
       set gap [expr {$target - [latest_leaf [lindex $branches $index 1]]}]
@@ -321,7 +321,7 @@ proc balance_branches {branches target window cell sizes name} {
         replace_cell [get_cells [$inst getName]] $size
       }
     }
-    estimate_parasitics -placement
+    {*}$refresh
     for {set index 0} {$index < [llength $branches]} {incr index} {
       dict set gaps $index $size [expr {abs($target - [latest_leaf [lindex $branches $index 1]])}]
     }
@@ -334,7 +334,7 @@ proc balance_branches {branches target window cell sizes name} {
     set best [lindex [lsort -real -stride 2 -index 1 [dict get $gaps $index]] 0]
     replace_cell [get_cells [$inst getName]] $best
   }
-  estimate_parasitics -placement
+  {*}$refresh
   set means [lmap branch $branches {latest_leaf [lindex $branch 1]}]
   puts [format "clock: %s target %.1f ps, latest leaves %.1f to %.1f ps" $name $target \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]

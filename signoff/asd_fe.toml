@@ -144,6 +144,32 @@ modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+# Inputs from another level in shift: held from the launching flop, as in func
+[[timing.port]]
+name = "est*"
+modes = ["shift"]
+input_ns = [0.0208, 3.0]
+
+[[timing.port]]
+name = "epoch"
+modes = ["shift"]
+input_ns = [0.0208, 3.0]
+
+[[timing.port]]
+name = "row_warming"
+modes = ["shift"]
+input_ns = [0.0208, 3.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0208, 3.0]
+
+[[timing.port]]
+name = "core_reset"
+modes = ["shift"]
+input_ns = [0.0208, 3.0]
+
 # Tester budget in shift
 [[timing.port]]
 name = "*"

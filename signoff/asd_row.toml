@@ -69,6 +69,22 @@ modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+# Inputs from another level in shift: held from the launching flop, as in func
+[[timing.port]]
+name = "key_*"
+modes = ["shift"]
+input_ns = [0.0208, 3.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0208, 3.0]
+
+[[timing.port]]
+name = "core_reset"
+modes = ["shift"]
+input_ns = [0.0208, 3.0]
+
 # Tester budget in shift
 [[timing.port]]
 name = "*"
