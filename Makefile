@@ -18,10 +18,11 @@ export CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO MIN_BUFFER DONT_USE
 export TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF SS_LIBS TT_LIBS FF_LIBS SET_RC_TCL TRACKS_TCL TAP_CELL SITE
 export UTILIZATION CORE_HEIGHT CORE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH PDN_TCL M5_STRAP_PITCH M6_STRAP_PITCH SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_CLOCKS PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY ROUTING_LAYERS CLOCK_LAYERS PICTURE_RESOLUTION SETUP_MARGIN
 export THREADS SDC_FUNC SDC_SHIFT ROUTING_LAYERS_GLOBAL ROUTING_LAYER_CLOSED
+export ECO_PERIOD_PS ECO_REPAIRS
 export PARTITION_LATENCY CLOCK_TARGET_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS HOLD_BUFFER_PERCENT CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_SIZES SRAM_MASTERS SRAM_LEAD_PS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan place gplace cts route final final-report final-picture route-check report picture abstract explore ci-flow ci-checks synth-all place-all clean-level FORCE
+.PHONY: all synth floorplan place gplace cts route final final-report final-picture route-check report picture abstract eco explore ci-flow ci-checks synth-all place-all clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -190,6 +191,35 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(PARTITION_GDS)
 	  --output $(BUILD)/stream/klayout.lyt --lef-files $(BUILD)/stream/tech.lef $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD))
 	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
 	  -rd in_files="$(GDS_FILES) $(PARTITION_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/stream/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# Timing ECO on the routed level
+# One round from the level's final database and parasitics into $(ECO), then
+# fill, parasitics and stream as in the finish stage. The level's own files stay as they are.
+ECO := $(BUILD)/$(ECO_NAME)
+
+eco: $(ECO)/final.odb $(ECO)/final.gds
+
+$(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+$(ECO)/eco.inputs: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+	@$(call stamp,$(ECO_PERIOD_PS) $(ECO_REPAIRS) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(FILL_CELLS) $(RCX_RULES))
+$(ECO)/5_eco.odb: $(ECO)/eco.inputs
+	$(call run_stage,$(ECO_NAME)_1_route,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef OUT_DB=$@ REPORT=$(ECO)/eco_report.txt $(call openroad_stage,eco))
+	@cat $(ECO)/eco_report.txt
+
+$(ECO)/final.inputs: $(ECO)/5_eco.odb flow/finish.tcl flow/setup.tcl FORCE
+	@$(call stamp,$(FILL_CELLS) $(RCX_RULES))
+$(ECO)/final.odb: $(ECO)/final.inputs
+	$(call run_stage,$(ECO_NAME)_2_finish,IN_DB=$(ECO)/5_eco.odb OUT_DB=$@ $(call openroad_stage,finish))
+
+$(ECO)/final.gds: $(ECO)/final.odb $(PARTITION_GDS)
+	@mkdir -p $(ECO)/stream
+	cp $(TECH_LEF) $(ECO)/stream/tech.lef
+	$(call run_stage,$(ECO_NAME)_3_lyt,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO)/stream/klayout.lyt --lef-files $(ECO)/stream/tech.lef $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(ECO))
+	$(call run_stage,$(ECO_NAME)_3_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO)/final.def \
+	  -rd in_files="$(GDS_FILES) $(PARTITION_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO)/stream/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # Abstract and timing views for the top

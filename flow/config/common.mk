@@ -40,3 +40,10 @@ ROUTING_LAYER_CLOSED :=
 # Fill
 FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 PYTHON_EXE ?= python3
+
+# Timing ECO
+# One round on the routed level at this period. Repairs: vt (threshold swaps
+# in place, for setup), setup (vt first, then sizing, then buffers) and hold.
+ECO_NAME := eco
+ECO_PERIOD_PS := 1040
+ECO_REPAIRS := hold

@@ -1,0 +1,282 @@
+# Timing ECO on a routed level
+
+source flow/setup.tcl
+read_db $::env(IN_DB)
+read_timing_views
+set block [ord::get_db_block]
+set out [file rootname $::env(OUT_DB)]
+set report [open $::env(REPORT) w]
+set started [clock seconds]
+
+# Record one line of timing, in the log and the report
+proc record_timing {stage} {
+  set line [format "%-46s setup %7.1f ps (%d failing, tns %.1f) at ss, hold %7.1f ps at ff (%d failing), %7.1f ps at ss" \
+    $stage [sta::worst_slack -corner ss -max] [failing_endpoints max ss] [sta::total_negative_slack -corner ss -max] \
+    [sta::worst_slack -corner ff -min] [failing_endpoints min ff] [sta::worst_slack -corner ss -min]]
+  record $line
+}
+
+proc record {text} {
+  set line [format "%4d s  %s" [expr {[clock seconds] - $::started}] $text]
+  puts "eco: $line"
+  puts $::report $line
+  flush $::report
+}
+
+proc failing_endpoints {side corner} {
+  set count 0
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -slack_max -1e-3] {
+    incr count
+  }
+  return $count
+}
+
+# Time at the ECO's period against the built tree
+# The parasitics are read ahead of the constraints, because the port budgets
+# count from the register nearest the mean clock arrival, and that register is
+# chosen when the constraints are read. Read the other way round, the choice
+# moved ROW's input paths by 10 ps against sign-off.
+proc read_timing {spef} {
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  set ::core_period $::env(ECO_PERIOD_PS)
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+}
+read_timing $::env(IN_SPEF)
+set_wire_parasitics
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+record "level $::env(LEVEL), period $::core_period ps, repairs $::env(ECO_REPAIRS), from $::env(IN_DB)"
+record_timing "before (extracted, as read)"
+
+# Note every cell's place and master, and every net's pins
+# Fill is left out, since it is taken out and placed again.
+set fill $::env(FILL_CELLS)
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill} {
+    continue
+  }
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repair with scan enable free, as the flow does
+unset_case_analysis [get_ports scan_en]
+set repairs $::env(ECO_REPAIRS)
+foreach repair $repairs {
+  if {$repair ni {vt setup hold}} {
+    error "eco: unknown repair $repair in ECO_REPAIRS (vt, setup or hold)"
+  }
+}
+
+# Swap thresholds in place first
+# An LVT or RVT cell and its SLVT twin share the footprint and pins, so the
+# swap needs no placement and no new wire.
+if {"vt" in $repairs || "setup" in $repairs} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
+    -repair_tns 100 -max_passes 10000
+}
+
+# Size in place, then buffer, only where setup still fails
+if {"setup" in $repairs} {
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
+      -repair_tns 100 -max_passes 10000
+  }
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+  }
+}
+
+# Stop hold repair at its buffer budget, as the flow does
+if {"hold" in $repairs} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    record "hold repair stopped: $message"
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+record_timing "after the edits (as read, new nets estimated)"
+
+# Legalise the new and resized cells only
+# Every other cell is locked for the step and set back to PLACED after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Compare the masters' pins, to find swaps that keep every pin in place
+proc same_pins {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set twin [$new findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach {term} [list $mterm $twin] {
+      set boxes {}
+      foreach mpin [$term getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend shapes [lsort $boxes]
+    }
+    if {[lindex $shapes 0] ne [lindex $shapes 1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Count the changes and find the nets to route again
+set added 0
+set swapped 0
+set resized 0
+set moved 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] in $fill} {
+    continue
+  }
+  if {![dict exists $before $name]} {
+    incr added
+    set touched 1
+  } else {
+    lassign [dict get $before $name] master location orient
+    set touched [expr {$location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
+    if {$touched} {
+      incr moved
+    }
+    if {$master ne [$inst getMaster]} {
+      if {[same_pins $master [$inst getMaster]]} {
+        incr swapped
+      } else {
+        incr resized
+        set touched 1
+      }
+    }
+  }
+  if {$touched} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+record "cells: $added added, $removed removed, $swapped swapped in place, $resized resized, $moved moved"
+
+# Unroute the changed nets
+# The router keeps a net's old wire otherwise, and it no longer reaches the pins.
+proc unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+dict for {name net} $changed {
+  unroute $net
+}
+record "nets: [dict size $changed] routed again"
+global_route -end_incremental -congestion_report_file $out.congestion.rpt
+global_connect
+
+# Route the changed nets in detail
+# On a routed level the router can stop with DRT-1231 at a pin of a net that
+# was not changed. That net is unrouted too, and the router runs again.
+file delete -force $out.drc.rpt
+set attempts 0
+while {[dict size $changed] > 0 && [catch {detailed_route -output_drc $out.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  incr attempts
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  if {$attempts > 5 || [llength $pins] == 0} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: detailed route failed at $pin, which names no instance: $message"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    record "DRT-1231 at $pin, net [$net getName] routed again"
+    unroute $net
+  }
+}
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+set violations 0
+if {[file exists $out.drc.rpt]} {
+  set channel [open $out.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+record "router: $violations violations, $attempts reruns after DRT-1231"
+
+# Check antennas on the new wires
+# The ASAP7 rules hold no antenna data, so this is expected to find nothing.
+record "antennas: [check_antennas] violating nets"
+
+write_db $::env(OUT_DB)
+
+# Time on fresh parasitics, with the finish stage's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out.spef
+read_timing $out.spef
+record_timing "after routing (extracted afresh)"
+close $report
