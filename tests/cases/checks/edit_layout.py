@@ -42,12 +42,25 @@ def reroute(block, layer_name):
     sys.exit("edit_layout: no signal net")
 
 
+def mirror(block, percent):
+    flips = {"R0": "MY", "MY": "R0", "MX": "R180", "R180": "MX"}
+    cells = [inst for inst in block.getInsts()
+             if inst.getMaster().getType() == "CORE" and inst.getPlacementStatus() == "PLACED"]
+    step = max(1, round(100.0 / percent))
+    count = 0
+    for inst in cells[::step]:
+        inst.setOrient(flips[inst.getOrient()])
+        count += 1
+    print(f"edit_layout: mirrored {count} of {len(cells)} cells in place")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write an edited copy of a routed database.")
     parser.add_argument("database")
     parser.add_argument("output")
     parser.add_argument("--move", nargs=2, metavar=("INSTANCE", "MICRONS"))
     parser.add_argument("--reroute", metavar="LAYER")
+    parser.add_argument("--mirror", type=float, metavar="PERCENT")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -57,6 +70,8 @@ def main():
         move(block, args.move[0], float(args.move[1]))
     if args.reroute:
         reroute(block, args.reroute)
+    if args.mirror:
+        mirror(block, args.mirror)
     odb.write_db(db, args.output)
     print(f"edit_layout: wrote {args.output}")
 

@@ -81,6 +81,12 @@ if edit_layout targets_top_moved build/asd_top/final.odb "$scratch/asd_top_moved
         openroad -python -exit checks/targets.py --db asd_top="$scratch/asd_top_moved.odb" asd_top
 fi
 
+# Routed ROW with 5% of its cells mirrored in place, against the ECO limit of 4%
+if edit_layout eco_count_mirrored build/asd_row/final.odb "$scratch/asd_row_mirrored.odb" --mirror 5; then
+    expect_failure eco_count_mirrored "^FAIL  changed  *0 added and [0-9]* moved" \
+        openroad -python -exit checks/eco_count.py build/asd_row/final.odb "$scratch/asd_row_mirrored.odb"
+fi
+
 if [ "$status" -eq 0 ]; then
     echo "check cases: $passed failed as expected"
 else
