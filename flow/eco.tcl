@@ -79,10 +79,6 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
-
-# Repair with scan enable free, as the flow does
-unset_case_analysis [get_ports scan_en]
 set repairs $::env(ECO_REPAIRS)
 foreach repair $repairs {
   if {$repair ni {vt setup hold}} {
@@ -90,13 +86,99 @@ foreach repair $repairs {
   }
 }
 
+# SLVT twin of a cell's master, if the flow may use it
+proc slvt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R)$} $name _ASAP7_75t_SL twin]} {
+    return NULL
+  }
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $twin]} {
+      return NULL
+    }
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+# Cells on an endpoint's worst setup path that can swap, longest stage first
+# Each comes with its output pin on the path.
+proc swap_candidates {path_end tried} {
+  set stages {}
+  set pins [[$path_end path] pins]
+  for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+    set pin [lindex $pins $index]
+    if {[sta::pin_direction $pin] ne "output" || [get_property $pin is_clock]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst getName] in $tried || [slvt_twin $inst] eq "NULL"} {
+      continue
+    }
+    set delay [expr {[get_property $pin arrival_max_rise] - [get_property [lindex $pins [expr {$index + 1}]] arrival_max_rise]}]
+    lappend stages [list $delay $inst $pin]
+  }
+  return [lmap stage [lsort -real -decreasing -index 0 $stages] {lrange $stage 1 2}]
+}
+
+# Swap thresholds by slack, one cell at a time
+# A swap stays if it raises the endpoint's setup slack and leaves hold at the
+# cell's output at least at the hold margin or where it was.
+proc swap_thresholds {margin} {
+  set swapped 0
+  set tried {}
+  set exhausted {}
+  while {1} {
+    set path_end ""
+    foreach candidate [find_timing_paths -path_delay max -corner ss -group_path_count 10000 -slack_max [expr {$margin - 1e-3}]] {
+      if {[get_full_name [$candidate pin]] ni $exhausted} {
+        set path_end $candidate
+        break
+      }
+    }
+    if {$path_end eq ""} {
+      break
+    }
+    set endpoint [$path_end pin]
+    set cells [swap_candidates $path_end $tried]
+    if {![llength $cells]} {
+      lappend exhausted [get_full_name $endpoint]
+      continue
+    }
+    lassign [lindex $cells 0] inst output
+    lappend tried [$inst getName]
+    set master [$inst getMaster]
+    set setup_before [get_property $endpoint slack_max]
+    set hold_before [get_property $output slack_min]
+    $inst swapMaster [slvt_twin $inst]
+    set setup_after [get_property $endpoint slack_max]
+    set hold_after [get_property $output slack_min]
+    if {$setup_after > $setup_before + 0.1 && $hold_after >= min($hold_before, $::env(HOLD_MARGIN))} {
+      incr swapped
+    } else {
+      $inst swapMaster $master
+    }
+  }
+
+  # Time again from scratch
+  # After swaps by odb the timer's worst slack kept a stale -370 ps at 1.00 ns
+  # on ROW while every path met, so the next report would be wrong.
+  sta::arrivals_invalid
+  record "threshold swaps: $swapped cells to SLVT, [llength $tried] tried, [llength $exhausted] endpoints left with no swap to make"
+}
+
 # Swap thresholds in place first
 # An LVT or RVT cell and its SLVT twin share the footprint and pins, so the
-# swap needs no placement and no new wire.
+# swap needs no placement and no new wire. The swaps are made here, by odb,
+# because the resizer's own swap on a routed database crashes outside an
+# incremental global route, and the incremental route unroutes every net of a swapped cell.
 if {"vt" in $repairs || "setup" in $repairs} {
-  repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
-    -repair_tns 100 -max_passes 10000
+  swap_thresholds $::env(SETUP_MARGIN)
+  record_timing "after threshold swaps (as read)"
 }
+
+# Repair with scan enable free, as the flow does
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
 
 # Size in place, then buffer, only where setup still fails
 if {"setup" in $repairs} {
@@ -105,7 +187,7 @@ if {"setup" in $repairs} {
       -repair_tns 100 -max_passes 10000
   }
   if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10000
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap -skip_crit_vt_swap -repair_tns 100 -max_passes 10000
   }
 }
 
@@ -230,16 +312,25 @@ proc unroute {net} {
 dict for {name net} $changed {
   unroute $net
 }
-record "nets: [dict size $changed] routed again"
 global_route -end_incremental -congestion_report_file $out.congestion.rpt
 global_connect
+
+# Count every net left without a wire
+# The incremental global route also unroutes nets that it saw change.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+record "nets: [dict size $changed] with changed or moved pins, $unrouted without a wire to route"
 
 # Route the changed nets in detail
 # On a routed level the router can stop with DRT-1231 at a pin of a net that
 # was not changed. That net is unrouted too, and the router runs again.
 file delete -force $out.drc.rpt
 set attempts 0
-while {[dict size $changed] > 0 && [catch {detailed_route -output_drc $out.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+while {$unrouted > 0 && [catch {detailed_route -output_drc $out.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   incr attempts
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
   if {$attempts > 5 || [llength $pins] == 0} {
