@@ -101,13 +101,14 @@ proc slvt_twin {inst} {
 }
 
 # Cells on an endpoint's worst setup path that can swap, longest stage first
-# Each comes with its output pin on the path.
+# Each comes with its output pin on the path. Clock buffers are left alone,
+# since a faster leaf moves the tree's skew and the SRAM lead.
 proc swap_candidates {path_end tried} {
   set stages {}
   set pins [[$path_end path] pins]
   for {set index 0} {$index < [llength $pins] - 1} {incr index} {
     set pin [lindex $pins $index]
-    if {[sta::pin_direction $pin] ne "output" || [get_property $pin is_clock]} {
+    if {[sta::pin_direction $pin] ne "output" || [sta::is_clock $pin]} {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
