@@ -31,4 +31,6 @@ No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  
 10   FE wider spine         38f5e0b  GDS          -41.7     -1,950.8 -25.7      0          0      5,225
      top routed             038e070  GDS          -38.6     -182.8   -58.9      0          0      1,658
 11   top one tree head      b57f50f  GDS          -6.3      -11.0    -50.4      0          0      1,646
+12   ROW hold ECO, 1.04 ns  7940684  ECO to GDS   -7.1      -7.1     +6.8       -          0      3,437
+     ROW ECO at 1.00 ns     7940684  ECO to GDS   +3.2      0        +6.8       -          0      3,437
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============

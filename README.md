@@ -43,7 +43,7 @@ timing views or on the SRAMs' typical-only model are estimates.
 | DRC and LVS | clean | DRC passes at every level; LVS passes on FE and the top, ROW has the 2 open nets | 09, 10, 11 |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | CI at 3209884 |
 | Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | CI at 3209884 |
-| 1.00 ns ECO | sign-off at 1.00 ns | not started | |
+| 1.00 ns ECO | sign-off at 1.00 ns | ROW alone: setup +3.2 ps, hold +6.8 ps at FF (sign-off slack check on the ECO database) | 12 |
 
 ## Tools
 
@@ -87,12 +87,30 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 | `make flat-timing` | the top with the partitions' netlists and parasitics, at SS and FF in both modes, against each level alone |
 | `make clock-tree` | insertion delay, skew and SRAM lead at SS, TT and FF |
 | `make targets` | SLVT share, utilization, outline, channels and layers of the routed levels |
+| `make LEVEL=asd_row eco` | one timing ECO round on the routed level, to GDS in `build/asd_row/eco/` |
+| `openroad -python -exit checks/eco_count.py BASE.odb ECO.odb` | cells that an ECO added, removed, swapped and moved, at most 4% added and moved |
 | `sh tests/cases/checks/run.sh` | the project's checks on bad inputs, each expected to fail |
 
 `build/` can be a link to a scratch disk. Every result is rebuilt from the
 committed files, and a stage runs again only when the content of its inputs
 changes. Runs repeat exactly at the committed thread counts (four, eight for
 routing).
+
+The ECO stage reads the level's `final.odb` and `final.spef` and leaves them
+as they are. It times at `ECO_PERIOD_PS` (the constraints' `core_period`),
+and `ECO_REPAIRS` names its repairs: `vt` swaps LVT and RVT cells to SLVT in
+place, `setup` swaps first and then sizes and buffers, and `hold` buffers.
+Only new and resized cells are placed, and only the nets whose pins changed
+are routed again. `ECO_NAME` names the output folder, so that a round at
+1.00 ns can sit beside the base one:
+
+```
+make LEVEL=asd_row eco ECO_NAME=eco_1000 ECO_PERIOD_PS=1000 ECO_REPAIRS="setup hold"
+```
+
+Its report, `eco_report.txt`, gives setup and hold before the round, after
+the edits and on fresh parasitics after routing, with the cells and nets it
+changed.
 
 ## RTL freeze
 
@@ -124,9 +142,11 @@ Every miss of `signoff` and of the project's own checks stands in
 - The global router counts M7 over a partition as unreachable while M7 is its
   top layer. The top's global route therefore has M8 in its range at no
   capacity, and fails if a guide reaches M8 (run 10).
-- A timing ECO stage on the routed database was tried and taken out: routing
-  every net again cost ROW 74 ps of setup, and an incremental route of the
-  changed nets crashed (run 08). The last hold misses wait for it.
+- One ECO round closes ROW's slack at 1.04 ns (threshold swaps and hold) and
+  at 1.00 ns (run 12), but `signoff/asd_row.toml` and the top still read
+  ROW's base layout, and FE and the top have had no ECO round.
+- The flow's final report reads the constraints before the parasitics, so its
+  port budgets count from another reference register than sign-off's, and
+  ROW's input paths read 10 ps better there than at sign-off (run 12).
 - The virtual-clock budgets of the `ig_*`, `eg_*` and `fl_*` ports are not
   checked yet.
-- The 1.00 ns ECO has not started.
