@@ -55,3 +55,10 @@ PYTHON_EXE ?= python3
 
 # Pictures
 PICTURE_SMALL_WIDTH :=
+
+# Timing ECO
+# One round on the routed level at this period. Repairs: vt (threshold swaps
+# in place, for setup), setup (vt first, then sizing, then buffers) and hold.
+ECO_NAME := eco
+ECO_PERIOD_PS := 1040
+ECO_REPAIRS := hold

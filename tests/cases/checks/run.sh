@@ -110,6 +110,12 @@ if edit_lef pin_order_layer --layer rp_ack M6; then
         python3 checks/pin_order.py "$scratch/pin_order_layer.lef" constraints/asd_top.pins.csv
 fi
 
+# Routed ROW with 5% of its cells mirrored in place, against the ECO limit of 4%
+if edit_layout eco_count_mirrored build/asd_row/final.odb "$scratch/asd_row_mirrored.odb" --mirror 5; then
+    expect_failure eco_count_mirrored "^FAIL  changed  *0 added and [0-9]* moved" \
+        openroad -python -exit checks/eco_count.py build/asd_row/final.odb "$scratch/asd_row_mirrored.odb"
+fi
+
 if [ "$status" -eq 0 ]; then
     echo "check cases: $passed failed as expected"
 else
