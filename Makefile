@@ -19,7 +19,7 @@ export TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF SS_LIBS TT_LIBS F
 export UTILIZATION CORE_HEIGHT CORE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH PDN_TCL M5_STRAP_PITCH M6_STRAP_PITCH SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_CLOCKS PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY ROUTING_LAYERS CLOCK_LAYERS PICTURE_RESOLUTION PICTURE_SMALL_WIDTH SETUP_MARGIN
 export PLACE_SOUTH_CELLS
 export THREADS SDC_FUNC SDC_SHIFT ROUTING_LAYERS_GLOBAL ROUTING_LAYER_CLOSED
-export ECO_PERIOD_PS ECO_REPAIRS
+export ECO_PERIOD_PS ECO_REPAIRS CLOSE_REPAIRS
 export PARTITION_LATENCY CLOCK_TARGET_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS HOLD_BUFFER_PERCENT CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_SIZES CTS_DELAY_CELL CTS_BALANCE_WINDOW CTS_SPREAD_LIMIT CTS_LEAF_SPAN CTS_LEAF_DIAMETER CTS_LEAF_SIZE CTS_LEAF_BUFFER SRAM_MASTERS SRAM_LEAD_PS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
 export QT_QPA_PLATFORM := offscreen
 
@@ -184,13 +184,30 @@ $(BUILD)/5_route.inputs: $(BUILD)/5_1_groute.odb flow/route_detail.tcl flow/setu
 $(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
 	$(call run_stage,5_2_droute,IN_DB=$(BUILD)/5_1_groute.odb OUT_DB=$@ $(call route_stage,route_detail))
 
+# Closing ECO at the level's own period
+# The routed level is filled and extracted, and one ECO round repairs what
+# the extracted parasitics still show. Its report is close_report.txt.
+ECO_SETTINGS = $(ROUTING_LAYERS)$(if $(ROUTING_LAYERS_GLOBAL), $(ROUTING_LAYERS_GLOBAL) $(ROUTING_LAYER_CLOSED)) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(FILL_CELLS) $(RCX_RULES)
+
+$(BUILD)/5_3_fill.inputs: $(BUILD)/5_route.odb flow/finish.tcl flow/setup.tcl FORCE
+	@$(call stamp,$(FILL_CELLS) $(RCX_RULES))
+$(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.inputs
+	$(call run_stage,5_3_fill,IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(call openroad_stage,finish))
+
+$(BUILD)/5_4_close.inputs: $(BUILD)/5_3_fill.odb flow/eco.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+	@$(call stamp,$(CLOCK_PERIOD_PS) $(CLOSE_REPAIRS) $(ECO_SETTINGS))
+$(BUILD)/5_4_close.odb: $(BUILD)/5_4_close.inputs
+	$(call run_stage,5_4_close,IN_DB=$(BUILD)/5_3_fill.odb IN_SPEF=$(BUILD)/5_3_fill.spef OUT_DB=$@ REPORT=$(BUILD)/close_report.txt \
+	  ECO_PERIOD_PS=$(CLOCK_PERIOD_PS) ECO_REPAIRS="$(CLOSE_REPAIRS)" $(call openroad_stage,eco))
+	@cat $(BUILD)/close_report.txt
+
 # Fill, netlist, parasitics and stream
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
-$(BUILD)/final.inputs: $(BUILD)/5_route.odb flow/finish.tcl flow/setup.tcl FORCE
+$(BUILD)/final.inputs: $(BUILD)/5_4_close.odb flow/finish.tcl flow/setup.tcl FORCE
 	@$(call stamp,$(FILL_CELLS) $(RCX_RULES))
 $(BUILD)/final.odb: $(BUILD)/final.inputs
-	$(call run_stage,6_finish,IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(call openroad_stage,finish))
+	$(call run_stage,6_finish,IN_DB=$(BUILD)/5_4_close.odb OUT_DB=$@ $(call openroad_stage,finish))
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(PARTITION_GDS)
 	@mkdir -p $(BUILD)/stream
@@ -211,7 +228,7 @@ eco: $(ECO)/final.odb $(ECO)/final.gds
 $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 $(ECO)/eco.inputs: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
-	@$(call stamp,$(ECO_PERIOD_PS) $(ECO_REPAIRS) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(FILL_CELLS) $(RCX_RULES))
+	@$(call stamp,$(ECO_PERIOD_PS) $(ECO_REPAIRS) $(ECO_SETTINGS))
 $(ECO)/5_eco.odb: $(ECO)/eco.inputs
 	$(call run_stage,$(ECO_NAME)_1_route,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef OUT_DB=$@ REPORT=$(ECO)/eco_report.txt $(call openroad_stage,eco))
 	@cat $(ECO)/eco_report.txt

@@ -46,8 +46,16 @@ proc read_timing {spef} {
 }
 read_timing $::env(IN_SPEF)
 set_wire_parasitics
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+
+# Give the top's global router M8 with no capacity, as its global route stage does
+if {$::env(ROUTING_LAYERS_GLOBAL) ne ""} {
+  set_routing_layers -signal $::env(ROUTING_LAYERS_GLOBAL) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+  set_global_routing_layer_adjustment $::env(ROUTING_LAYER_CLOSED) 1.0
+} else {
+  set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+  set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+}
 record "level $::env(LEVEL), period $::core_period ps, repairs $::env(ECO_REPAIRS), from $::env(IN_DB)"
 record_timing "before (extracted, as read)"
 
@@ -81,8 +89,8 @@ foreach net [$block getNets] {
 remove_fillers
 set repairs $::env(ECO_REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {vt setup hold}} {
-    error "eco: unknown repair $repair in ECO_REPAIRS (vt, setup or hold)"
+  if {$repair ni {design vt setup hold}} {
+    error "eco: unknown repair $repair in ECO_REPAIRS (design, vt, setup or hold)"
   }
 }
 
@@ -180,6 +188,11 @@ if {"vt" in $repairs || "setup" in $repairs} {
 # Repair with scan enable free, as the flow does
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
+
+# Repair slew, capacitance and fanout on the extracted parasitics
+if {"design" in $repairs} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Size in place, then buffer, only where setup still fails
 if {"setup" in $repairs} {
@@ -330,6 +343,7 @@ record "nets: [dict size $changed] with changed or moved pins, $unrouted without
 # On a routed level the router can stop with DRT-1231 at a pin of a net that
 # was not changed. That net is unrouted too, and the router runs again.
 file delete -force $out.drc.rpt
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set attempts 0
 while {$unrouted > 0 && [catch {detailed_route -output_drc $out.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   incr attempts

@@ -57,8 +57,11 @@ PYTHON_EXE ?= python3
 PICTURE_SMALL_WIDTH :=
 
 # Timing ECO
-# One round on the routed level at this period. Repairs: vt (threshold swaps
-# in place, for setup), setup (vt first, then sizing, then buffers) and hold.
+# One round on the routed level. Repairs: design (slew, capacitance and
+# fanout), vt (threshold swaps in place, for setup), setup (vt first, then
+# sizing, then buffers) and hold. The closing round runs at the level's own
+# period before the final stage; make eco runs the 1.00 ns revision.
+CLOSE_REPAIRS := design setup hold
 ECO_NAME := eco
-ECO_PERIOD_PS := 1040
-ECO_REPAIRS := hold
+ECO_PERIOD_PS := 1000
+ECO_REPAIRS := setup hold
