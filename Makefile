@@ -23,7 +23,7 @@ export ECO_PERIOD_PS ECO_REPAIRS CLOSE_REPAIRS
 export PARTITION_LATENCY CLOCK_TARGET_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS HOLD_BUFFER_PERCENT CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_SIZES CTS_DELAY_CELL CTS_BALANCE_WINDOW CTS_SPREAD_LIMIT CTS_LEAF_SPAN CTS_LEAF_DIAMETER CTS_LEAF_SIZE CTS_LEAF_BUFFER SRAM_MASTERS SRAM_LEAD_PS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan place gplace cts route final final-report final-picture route-check report picture abstract eco explore ci-flow ci-checks synth-all place-all clean-level FORCE
+.PHONY: all synth floorplan place gplace cts route final final-report final-picture route-check report picture abstract eco eco-abstract explore ci-flow ci-checks synth-all place-all clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -227,10 +227,16 @@ eco: $(ECO)/final.odb $(ECO)/final.gds
 
 $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
-$(ECO)/eco.inputs: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
-	@$(call stamp,$(ECO_PERIOD_PS) $(ECO_REPAIRS) $(ECO_SETTINGS))
+# A top's ECO round is timed and streamed with its partitions' ECO views.
+ECO_LIBS_SS = $(or $(ECO_MACRO_LIBS_SS),$(MACRO_LIBS_SS))
+ECO_LIBS_FF = $(or $(ECO_MACRO_LIBS_FF),$(MACRO_LIBS_FF))
+ECO_GDS = $(or $(ECO_PARTITION_GDS),$(PARTITION_GDS))
+
+$(ECO)/eco.inputs: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/setup.tcl $(SDC_FUNC) $(ECO_LIBS_SS) $(ECO_LIBS_FF) FORCE
+	@$(call stamp,$(ECO_PERIOD_PS) $(ECO_REPAIRS) $(ECO_SETTINGS) $(ECO_LIBS_SS) $(ECO_LIBS_FF))
 $(ECO)/5_eco.odb: $(ECO)/eco.inputs
-	$(call run_stage,$(ECO_NAME)_1_route,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef OUT_DB=$@ REPORT=$(ECO)/eco_report.txt $(call openroad_stage,eco))
+	$(call run_stage,$(ECO_NAME)_1_route,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef OUT_DB=$@ REPORT=$(ECO)/eco_report.txt \
+	  MACRO_LIBS_SS="$(ECO_LIBS_SS)" MACRO_LIBS_FF="$(ECO_LIBS_FF)" $(call openroad_stage,eco))
 	@cat $(ECO)/eco_report.txt
 
 $(ECO)/final.inputs: $(ECO)/5_eco.odb flow/finish.tcl flow/setup.tcl FORCE
@@ -238,13 +244,13 @@ $(ECO)/final.inputs: $(ECO)/5_eco.odb flow/finish.tcl flow/setup.tcl FORCE
 $(ECO)/final.odb: $(ECO)/final.inputs
 	$(call run_stage,$(ECO_NAME)_2_finish,IN_DB=$(ECO)/5_eco.odb OUT_DB=$@ $(call openroad_stage,finish))
 
-$(ECO)/final.gds: $(ECO)/final.odb $(PARTITION_GDS)
+$(ECO)/final.gds: $(ECO)/final.odb $(ECO_GDS)
 	@mkdir -p $(ECO)/stream
 	cp $(TECH_LEF) $(ECO)/stream/tech.lef
 	$(call run_stage,$(ECO_NAME)_3_lyt,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO)/stream/klayout.lyt --lef-files $(ECO)/stream/tech.lef $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(ECO))
 	$(call run_stage,$(ECO_NAME)_3_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO)/final.def \
-	  -rd in_files="$(GDS_FILES) $(PARTITION_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO)/stream/klayout.lyt \
+	  -rd in_files="$(GDS_FILES) $(ECO_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO)/stream/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # Abstract and timing views for the top
@@ -259,6 +265,17 @@ $(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.inputs
 	$(call run_stage,7_abstract_lef,IN_DB=$(BUILD)/final.odb VIEW=lef OUT_FILE=$@ $(call openroad_stage,abstract))
 $(BUILD)/$(LEVEL)_%.lib: $(BUILD)/abstract.inputs
 	$(call run_stage,7_abstract_$*,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef VIEW=$* MACRO_LIBS_$*="$(MACRO_LIBS_$*)" OUT_FILE=$@ $(call openroad_stage,abstract))
+
+# Views of the ECO revision, for the top's ECO round and the hand-off
+eco-abstract: $(ECO)/$(LEVEL).lef $(foreach corner,SS TT FF,$(ECO)/$(LEVEL)_$(corner).lib)
+
+$(ECO)/abstract.inputs: $(ECO)/final.odb flow/abstract.tcl flow/clock.tcl flow/setup.tcl $(SDC_FUNC) $(VIEW_MACRO_LIBS) FORCE
+	@$(call stamp,$(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(VIEW_MACRO_LIBS) $(ECO_PERIOD_PS))
+$(ECO)/$(LEVEL).lef: $(ECO)/abstract.inputs
+	$(call run_stage,$(ECO_NAME)_4_abstract_lef,IN_DB=$(ECO)/final.odb VIEW=lef OUT_FILE=$@ $(call openroad_stage,abstract))
+$(ECO)/$(LEVEL)_%.lib: $(ECO)/abstract.inputs
+	$(call run_stage,$(ECO_NAME)_4_abstract_$*,IN_DB=$(ECO)/final.odb IN_SPEF=$(ECO)/final.spef VIEW=$* CORE_PERIOD=$(ECO_PERIOD_PS) \
+	  MACRO_LIBS_$*="$(MACRO_LIBS_$*)" OUT_FILE=$@ $(call openroad_stage,abstract))
 
 # Flow checks for CI
 ci-flow:

@@ -100,3 +100,15 @@ $(ROW_VIEWS) &: FORCE
 	MAKEFLAGS= $(MAKE) LEVEL=asd_row abstract final
 $(FE_VIEWS) &: FORCE
 	MAKEFLAGS= $(MAKE) LEVEL=asd_fe abstract final
+
+# The ECO revision's partitions
+# The top's ECO round is timed and streamed with them; their outlines and pins are frozen, so the base LEFs serve.
+ECO_ROW_VIEWS := $(foreach corner,SS TT FF,build/asd_row/$(ECO_NAME)/asd_row_$(corner).lib) build/asd_row/$(ECO_NAME)/final.gds
+ECO_FE_VIEWS  := $(foreach corner,SS TT FF,build/asd_fe/$(ECO_NAME)/asd_fe_$(corner).lib) build/asd_fe/$(ECO_NAME)/final.gds
+ECO_MACRO_LIBS_SS := build/asd_row/$(ECO_NAME)/asd_row_SS.lib build/asd_fe/$(ECO_NAME)/asd_fe_SS.lib
+ECO_MACRO_LIBS_FF := build/asd_row/$(ECO_NAME)/asd_row_FF.lib build/asd_fe/$(ECO_NAME)/asd_fe_FF.lib
+ECO_PARTITION_GDS := build/asd_row/$(ECO_NAME)/final.gds build/asd_fe/$(ECO_NAME)/final.gds
+$(ECO_ROW_VIEWS) &: FORCE
+	MAKEFLAGS= $(MAKE) LEVEL=asd_row ECO_NAME=$(ECO_NAME) ECO_PERIOD_PS=$(ECO_PERIOD_PS) eco eco-abstract
+$(ECO_FE_VIEWS) &: FORCE
+	MAKEFLAGS= $(MAKE) LEVEL=asd_fe ECO_NAME=$(ECO_NAME) ECO_PERIOD_PS=$(ECO_PERIOD_PS) eco eco-abstract

@@ -65,3 +65,6 @@ CLOSE_REPAIRS := design setup hold
 ECO_NAME := eco
 ECO_PERIOD_PS := 1000
 ECO_REPAIRS := setup hold
+ECO_MACRO_LIBS_SS :=
+ECO_MACRO_LIBS_FF :=
+ECO_PARTITION_GDS :=
