@@ -17,26 +17,6 @@ global_route -congestion_iterations 50 -verbose \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# Balance the branches again on the global route
-# Routed, FE's gate branches arrived 7 to 36 ps later than the placed tree's
-# estimate had them, the most on the egress side, and its registers spread
-# 54 ps (run 12). The padding is therefore done again against the global route.
-# The placer is set up first, since a delay buffer is legalised as it is put in.
-source flow/clock.tcl
-set macros $::env(SRAM_MASTERS)
-report_register_spread "on the global route"
-global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
-set refresh {estimate_parasitics -global_routing}
-set leaves [clock_branches $macros leaf]
-set target [tcl::mathfunc::max {*}[lmap branch $leaves {mean_arrival [lindex $branch 1]}]]
-balance_branches [clock_branches $macros gate] $target $::env(CTS_BALANCE_WINDOW) $::env(CTS_DELAY_CELL) $::env(CTS_DELAY_SIZES) clk_core_gate_route $refresh
-balance_branches [clock_branches $macros leaf] $target $::env(CTS_BALANCE_WINDOW) $::env(CTS_DELAY_CELL) $::env(CTS_DELAY_SIZES) clk_core_leaf_route $refresh
-detailed_placement -max_displacement {2000 400}
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_register_spread "balanced on the global route"
-
 puts "route_global: before repair"
 report_worst_slack -max
 report_worst_slack -min
