@@ -509,8 +509,22 @@ Power
 -----
 
 Partitions use M1 and M2 rails, M5 and M6 straps, and supply pins on M6. The
-top uses M7 straps over the partitions at a 5.4 um pitch, and M8 (10.8 um)
-and M9 (21.6 um) for power only. With M7 at 10.8 um and M8 at 21.6 um the
-drop to the ROWs was 7.9% (run 10). The
 static drop limit of 3% for each rail is shared as 1% inside a partition and
 2% in the top, with 1.5 mW for each SRAM macro.
+
+The top uses M7 straps at a 5.4 um pitch, and M8 and M9 straps 1.6 um wide,
+also at 5.4 um, for power only. The M9 straps are the macro's supply pins, and
+the chip can join any of them. Over a partition the M7 straps are laid from the
+partition's own origin, so that a VSS and VDD pair straddles the middle of its
+M6 pins, and every crossing of an M7 strap with an M6 pin has 28 cuts.
+
+The pair is placed there because sign-off's drop analysis draws a partition's
+whole current (84.4 mW, about 121 mA, for a ROW) at the middle of each of its
+supply pins rather than through the partition's own grid. In run 11 the
+nearest M7 strap stood 1.6 um from that point, and the drop of 29.4 mV (4.2%)
+was made up of about 10 mV along the M6 pin, 5 mV in the 6-cut M6 to M7 vias,
+4 mV along M7 and 11 mV along M8 to the M9 straps 21.6 um apart. On run 11's
+routed database with this grid put in its place, the same analysis reads
+1.12% on VDD and 1.02% on VSS. These are estimates until a routed top confirms
+them. They stay under 2% (1.7% on VDD) if the chip joins the M9 pins only where
+its own straps cross them every 43 um.
