@@ -89,8 +89,8 @@ foreach net [$block getNets] {
 remove_fillers
 set repairs $::env(ECO_REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {design vt setup hold}} {
-    error "eco: unknown repair $repair in ECO_REPAIRS (design, vt, setup or hold)"
+  if {$repair ni {clock design vt setup hold}} {
+    error "eco: unknown repair $repair in ECO_REPAIRS (clock, design, vt, setup or hold)"
   }
 }
 
@@ -173,6 +173,18 @@ proc swap_thresholds {margin} {
   # on ROW while every path met, so the next report would be wrong.
   sta::arrivals_invalid
   record "threshold swaps: $swapped cells to SLVT, [llength $tried] tried, [llength $exhausted] endpoints left with no swap to make"
+}
+
+# Pad early clock branches first
+# Routed, FE's gate branches arrived 7 to 36 ps later than the placed tree's
+# estimate had them, and its registers spread 54 ps (run 13). Setup and hold
+# are then repaired against the padded tree.
+if {"clock" in $repairs} {
+  source flow/clock.tcl
+  source flow/clock_close.tcl
+  pad_to_window $::env(SRAM_MASTERS) $::env(CLOSE_CLOCK_WINDOW) $::env(CTS_DELAY_CELL) clk_core_close_delay
+  sta::arrivals_invalid
+  record_timing "after clock padding (as read, new nets unextracted)"
 }
 
 # Swap thresholds in place first

@@ -62,6 +62,11 @@ CTS_CLUSTER_SIZE := 12
 CTS_CLUSTER_DIAMETER := 20
 CTS_INPUTS := flow/clock_partitions.tcl build/asd_row/asd_row_SS.latency build/asd_fe/asd_fe_SS.latency
 
+# Closing ECO
+# The top's own registers are padded against the partitions' means by the
+# tree stage, so the closing round leaves the tree alone.
+CLOSE_REPAIRS := design setup hold
+
 # Placement
 PLACE_DENSITY  := 0.60
 PLACE_TIMING_DRIVEN := 1

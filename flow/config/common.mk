@@ -61,7 +61,9 @@ PICTURE_SMALL_WIDTH :=
 # fanout), vt (threshold swaps in place, for setup), setup (vt first, then
 # sizing, then buffers) and hold. The closing round runs at the level's own
 # period before the final stage; make eco runs the 1.00 ns revision.
-CLOSE_REPAIRS := design setup hold
+CLOSE_REPAIRS := clock design setup hold
+# The closing round pads clock branches until the registers lie within this window at SS
+CLOSE_CLOCK_WINDOW := 25
 ECO_NAME := eco
 ECO_PERIOD_PS := 1000
 ECO_REPAIRS := setup hold
