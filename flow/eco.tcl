@@ -175,18 +175,6 @@ proc swap_thresholds {margin} {
   record "threshold swaps: $swapped cells to SLVT, [llength $tried] tried, [llength $exhausted] endpoints left with no swap to make"
 }
 
-# Pad early clock branches first
-# Routed, FE's gate branches arrived 7 to 36 ps later than the placed tree's
-# estimate had them, and its registers spread 54 ps (run 13). Setup and hold
-# are then repaired against the padded tree.
-if {"clock" in $repairs} {
-  source flow/clock.tcl
-  source flow/clock_close.tcl
-  pad_to_window $::env(SRAM_MASTERS) $::env(CLOSE_CLOCK_WINDOW) $::env(CTS_DELAY_CELL) clk_core_close_delay
-  sta::arrivals_invalid
-  record_timing "after clock padding (as read, new nets unextracted)"
-}
-
 # Swap thresholds in place first
 # An LVT or RVT cell and its SLVT twin share the footprint and pins, so the
 # swap needs no placement and no new wire. The swaps are made here, by odb,
@@ -200,6 +188,19 @@ if {"vt" in $repairs || "setup" in $repairs} {
 # Repair with scan enable free, as the flow does
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
+
+# Pad early clock branches
+# Routed, FE's gate branches arrived 7 to 36 ps later than the placed tree's
+# estimate had them, and its registers spread 54 ps (run 13). Setup and hold
+# are then repaired against the padded tree. The new cells change nets, so
+# they are made inside the incremental route.
+if {"clock" in $repairs} {
+  source flow/clock.tcl
+  source flow/clock_close.tcl
+  pad_to_window $::env(SRAM_MASTERS) $::env(CLOSE_CLOCK_WINDOW) $::env(CTS_DELAY_CELL) clk_core_close_delay
+  sta::arrivals_invalid
+  record_timing "after clock padding (as read, new nets unextracted)"
+}
 
 # Repair slew, capacitance and fanout on the extracted parasitics
 if {"design" in $repairs} {
