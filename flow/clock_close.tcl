@@ -23,7 +23,8 @@ proc pad_in_database {head cell name} {
 # Pad early gate branches on extracted parasitics until the registers lie within a window
 # Each branch whose earliest register lies more than `window` ps before the
 # latest register of the level gets as many delay cells as close the gap,
-# as long as its own latest register stays within half a cell of the level's.
+# as long as its own latest register stays before the level's. Half a cell
+# over it took FE's latest register 13 ps later on the routed result.
 # One cell's delay is read off the tree's own delay cells.
 proc pad_to_window {macros window cell name} {
   set branches [clock_branches $macros gate]
@@ -56,7 +57,7 @@ proc pad_to_window {macros window cell name} {
       continue
     }
     set count [expr {int(ceil(($floor - $first) / $step))}]
-    set count [expr {min($count, int(floor(($latest - $last) / $step + 0.5)))}]
+    set count [expr {min($count, int(floor(($latest - $last) / $step)))}]
     set head [lindex $branches $index 0]
     for {set number 0} {$number < $count} {incr number} {
       set head [pad_in_database $head $cell ${name}_${index}_$number]
