@@ -120,7 +120,7 @@ proc swap_candidates {path_end tried} {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[$inst getName] in $tried || [slvt_twin $inst] eq "NULL"} {
+    if {$inst eq "NULL" || [$inst getName] in $tried || [slvt_twin $inst] eq "NULL"} {
       continue
     }
     set delay [expr {[get_property $pin arrival_max_rise] - [get_property [lindex $pins [expr {$index + 1}]] arrival_max_rise]}]
