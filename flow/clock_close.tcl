@@ -2,7 +2,8 @@
 
 # Put a delay buffer in front of a tree cell's clock input, or of a list of clock pins, by odb
 # The buffer stands beside its first load until the next legalisation, which
-# suits an ECO round, where only new cells are placed.
+# suits an ECO round, where only new cells are placed. Its net takes a name of
+# its own, since a SPEF reader mistakes a net named after an instance.
 proc pad_in_database {head cell name} {
   if {[string match *dbITerm* $head]} {
     set iterms [list $head]
@@ -12,6 +13,7 @@ proc pad_in_database {head cell name} {
   set net [[lindex $iterms 0] getNet]
   lassign [[[lindex $iterms 0] getInst] getLocation] x y
   set buffer [place_buffer $cell $name $x $y]
+  [[$buffer findITerm Y] getNet] rename ${name}_clock
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect [[$buffer findITerm Y] getNet]
