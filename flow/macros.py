@@ -29,6 +29,20 @@ def place(inst, x, y, orient):
     print(f"macros: {inst.getName()} at ({x:.3f}, {y:.3f}) {orient}")
 
 
+def pin_offset(master):
+    """x of the master's signal pins from its west edge in um."""
+    centres = set()
+    for mterm in master.getMTerms():
+        if mterm.getSigType() != "SIGNAL":
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                centres.add((box.xMin() + box.xMax()) // 2)
+    if len(centres) != 1:
+        raise SystemExit(f"macros: {master.getName()} has its signal pins in {len(centres)} columns, 1 expected")
+    return centres.pop() / dbu
+
+
 def place_row_arrays():
     core = block.getCoreArea()
     core_um = [core.xMin() / dbu, core.yMin() / dbu, core.xMax() / dbu, core.yMax() / dbu]
@@ -37,7 +51,12 @@ def place_row_arrays():
         raise SystemExit("macros: no fakeregfile_128x64 in the ROW")
     width = macros[0].getMaster().getWidth() / dbu
     height = macros[0].getMaster().getHeight() / dbu
-    columns, channels = plan.row_columns(core_um, width)
+    columns, _ = plan.row_columns(core_um, width)
+
+    # Keep every pin off the global route tile edges
+    # A pin on a tile edge sits on a worker edge of the detailed router, which then lost
+    # the far MY end of two write-data nets to such pins without a violation (runs 09 and 11).
+    columns = plan.pins_off_gcell_edges(columns, width, pin_offset(macros[0].getMaster()))
 
     # Stack two banks in each column, pins on M4 tracks
     bottom = plan.snap(core_um[1] + plan.ROW_STACK_BOTTOM_GAP, plan.M4_PITCH)
@@ -48,7 +67,7 @@ def place_row_arrays():
         for bank, inst in enumerate(banks):
             x, orient = columns[2 * channel + bank // 2]
             place(inst, x, bottom + (bank % 2) * height, orient)
-        west, east = channels[channel]
+        west, east = columns[2 * channel][0] + width, columns[2 * channel + 1][0]
         print(f"macros: channel {channel + 1} of {array} from {west:.3f} to {east:.3f} um ({east - west:.2f} um)")
     placed = sum(1 for inst in macros if inst.getPlacementStatus() == "FIRM")
     if placed != len(macros):

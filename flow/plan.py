@@ -30,6 +30,10 @@ M7_PITCH = 0.064
 M7_OFFSET = 0.016
 TOP_GRID = 0.432
 
+# Global route tiles from the die origin (GCELLGRID STEP 570 in the detailed route log)
+ROUTE_GCELL = 0.57
+GCELL_PIN_CLEARANCE = 0.036
+
 
 def snap(value, pitch, offset=0.0, up=False):
     steps = (value - offset) / pitch
@@ -53,6 +57,39 @@ def row_columns(core, macro_width):
         channels.append((round(west + macro_width, 3), round(east, 3)))
         west = east + macro_width
     return columns, channels
+
+
+def gcell_clearance(x):
+    """Distance in um from x to the nearest global route tile edge."""
+    offset = x % ROUTE_GCELL
+    return min(offset, ROUTE_GCELL - offset)
+
+
+def pins_off_gcell_edges(columns, macro_width, pin_offset):
+    """Columns stepped by whole sites until every macro pin keeps clear of the global route tile edges.
+
+    A back-to-back R0 and MY pair moves together, and the two outer columns move only inwards.
+    pin_offset is the x of the pins from the macro's west edge, unmirrored.
+    """
+
+    def pin_x(x, orient):
+        return x + (macro_width - pin_offset if orient == "MY" else pin_offset)
+
+    last = len(columns) - 1
+    groups = [([0], range(0, 20))]
+    groups += [([index, index + 1], (0, -1, 1, -2, 2, -3, 3)) for index in range(1, last, 2)]
+    groups.append(([last], range(0, -20, -1)))
+    moved = list(columns)
+    for members, steps in groups:
+        for step in steps:
+            shifted = [(round(columns[index][0] + step * SITE_WIDTH, 3), columns[index][1]) for index in members]
+            if all(gcell_clearance(pin_x(x, orient)) >= GCELL_PIN_CLEARANCE for x, orient in shifted):
+                for index, column in zip(members, shifted):
+                    moved[index] = column
+                break
+        else:
+            raise ValueError(f"no site near {columns[members[0]][0]:.3f} um keeps the macro pins off the route tiles")
+    return moved
 
 
 def top_outline(row_die, fe_die):
