@@ -77,7 +77,7 @@ def pins_off_gcell_edges(columns, macro_width, pin_offset):
 
     last = len(columns) - 1
     groups = [([0], range(0, 20))]
-    groups += [([index, index + 1], (0, -1, 1, -2, 2, -3, 3)) for index in range(1, last, 2)]
+    groups += [([index, index + 1], (0, 1, -1, 2, -2, 3, -3)) for index in range(1, last, 2)]
     groups.append(([last], range(0, -20, -1)))
     moved = list(columns)
     for members, steps in groups:
