@@ -358,11 +358,17 @@ record "nets: [dict size $changed] with changed or moved pins, $unrouted without
 file delete -force $out.drc.rpt
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set attempts 0
-while {$unrouted > 0 && [catch {detailed_route -output_drc $out.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+proc route_changed {report} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  return [expr {$failed ? "$message\n$output" : ""}]
+}
+while {$unrouted > 0 && [set message [route_changed $out.drc.rpt]] ne ""} {
   incr attempts
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
   if {$attempts > 5 || [llength $pins] == 0} {
-    error "eco: detailed route failed: $message"
+    error "eco: detailed route failed: [string range $message 0 2000]"
   }
   foreach {match pin} $pins {
     set split [string last / $pin]
