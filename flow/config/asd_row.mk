@@ -48,13 +48,6 @@ CLOCK_LAYERS   := M4-M6
 # balanced tree is shorter and takes fewer hold buffers (1,876 against 2,148).
 CTS_OPTIONS := -no_insertion_delay
 
-# Closing ECO
-# Padding clock branches in the closing round moved ROW's routed register
-# spread only from 32.7 to 32.4 ps, because its early registers share gate
-# branches with late ones, and cost 11 ps of setup (run 13), so ROW's round
-# leaves the tree alone.
-CLOSE_REPAIRS := design setup hold
-
 # Repair
 SETUP_MARGIN := 0.0
 
