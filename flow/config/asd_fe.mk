@@ -44,6 +44,12 @@ PLACE_ROUTABILITY := 0
 ROUTING_LAYERS := M2-M6
 CLOCK_LAYERS   := M4-M6
 
+# Closing ECO
+# With 111 clock delay cells beside FE's 150 hold and setup cells, the closing
+# round's detailed route ended with 185 violations and setup at -46.7 ps
+# (run 13), so FE's round leaves the tree alone.
+CLOSE_REPAIRS := design setup hold
+
 # Repair
 SETUP_MARGIN := 0.0
 
