@@ -66,10 +66,10 @@ set_input_delay {*}$outside -min 0 [get_ports test_mode]
 # Keys to the ROWs, events, records and read data to the top
 # A key bit leaves one FE register for pins of all four ROWs, 170 um apart,
 # and crosses only the 8 um channel to a ROW register. Its crossing gives FE
-# 45%, the wire 10% and the ROW 45%.
+# 55%, the wire 5% and the ROW 40%.
 set outputs [get_ports {key* ev_* rec_* rules_armed cfg_rdata*}]
 set_output_delay {*}$outside -max $partition_delay [get_ports {ev_* rec_* rules_armed cfg_rdata*}]
-set_output_delay {*}$outside -max [expr {$::core_period * 55 / 100.0}] [get_ports key*]
+set_output_delay {*}$outside -max [expr {$::core_period * 45 / 100.0}] [get_ports key*]
 set_output_delay {*}$outside -min [expr {-$partition_hold}] $outputs
 
 # Macro ports

@@ -63,10 +63,10 @@ set partition_hold [expr {$::core_period * 2 / 100.0}]
 # Key, configuration and reset inputs from FE and the top
 # A key bit leaves one FE register for pins of all four ROWs, 170 um apart,
 # and crosses only the 8 um channel to a ROW register. Its crossing gives FE
-# 45%, the wire 10% and the ROW 45%.
+# 55%, the wire 5% and the ROW 40%.
 set inputs [get_ports {core_reset test_mode key_* cfg_*}]
 set_input_delay {*}$outside -max $partition_delay [get_ports {core_reset test_mode cfg_*}]
-set_input_delay {*}$outside -max [expr {$::core_period * 55 / 100.0}] [get_ports key_*]
+set_input_delay {*}$outside -max [expr {$::core_period * 60 / 100.0}] [get_ports key_*]
 set_input_delay {*}$outside -min $partition_hold [get_ports {core_reset key_* cfg_*}]
 set_input_delay {*}$outside -min 0 [get_ports test_mode]
 

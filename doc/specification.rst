@@ -526,14 +526,17 @@ period on most ports. The key buses are split from their real path instead.
 A key bit leaves one FE register for the pins of all four ROWs, up to 170 um
 apart, and crosses only the 8 um channel to a register behind an input
 buffer in the ROW. With 35% FE's key outputs missed by up to 39.2 ps (run
-10), so the key buses give FE 45%, the wire 10% and the ROW 45%.
+10), and with 45% by up to 61.6 ps after the closing round (run 13), so the
+key buses give FE 55%, the wire 5% and the ROW 40%. The wire is a straight
+M5 run across the channel, and the ROW's side is one input buffer and a
+register.
 
 =====================================  =========  =========  ================
 Key bus segment                        Share      1.04 ns    1.00 ns
 =====================================  =========  =========  ================
-FE (clock to pin)                      45%        468 ps     450 ps
-top-level wire                         10%        104 ps     100 ps
-ROW (pin to setup)                     45%        468 ps     450 ps
+FE (clock to pin)                      55%        572 ps     550 ps
+top-level wire                         5%         52 ps      50 ps
+ROW (pin to setup)                     40%        416 ps     400 ps
 =====================================  =========  =========  ================
 
 For hold, every crossing between levels starts at a register, whose clock

@@ -108,7 +108,7 @@ input_pct = [0.0, 65.0]
 [[timing.port]]
 name = "key*"
 modes = ["func"]
-output_pct = [0.0, 55.0]
+output_pct = [0.0, 45.0]
 
 [[timing.port]]
 name = "ev_*"

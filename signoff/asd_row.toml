@@ -40,7 +40,7 @@ load_ff = 10
 [[timing.port]]
 name = "key_*"
 modes = ["func"]
-input_pct = [2.0, 55.0]
+input_pct = [2.0, 60.0]
 
 [[timing.port]]
 name = "cfg_*"
