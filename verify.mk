@@ -52,18 +52,23 @@ scan-shift:
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_JOBS := 4
 
-.PHONY: signoff layout-all signoff-row signoff-fe signoff-top
+.PHONY: signoff layout-all signoff-row signoff-fe signoff-top signoff-row-eco signoff-fe-eco signoff-top-eco eco-checks
 
 layout-all:
 	$(MAKE) LEVEL=asd_row final abstract
 	$(MAKE) LEVEL=asd_fe final abstract
 	$(MAKE) LEVEL=asd_top final abstract
+	$(MAKE) LEVEL=asd_top eco
 
 signoff-row signoff-fe signoff-top: signoff-%: layout-all
 	$(SIGNOFF) run signoff/asd_$*.toml --out $(SIGNOFF_OUT)/asd_$* -j $(SIGNOFF_JOBS)
 
+signoff-row-eco signoff-fe-eco signoff-top-eco: signoff-%-eco: layout-all
+	$(SIGNOFF) run signoff/asd_$*_eco.toml --out $(SIGNOFF_OUT)/asd_$*_eco -j $(SIGNOFF_JOBS)
+
 signoff: layout-all
-	$(MAKE) -k --no-print-directory signoff-row signoff-fe signoff-top four-state scan-shift flat-timing clock-tree clock-slew targets
+	$(MAKE) -k --no-print-directory signoff-row signoff-fe signoff-top four-state scan-shift flat-timing clock-tree clock-slew targets \
+	  signoff-row-eco signoff-fe-eco signoff-top-eco eco-checks
 
 # Flat timing, clock tree, clock slew and layout targets of the routed levels
 .PHONY: flat-timing clock-tree clock-slew targets
@@ -79,3 +84,14 @@ clock-slew:
 
 targets:
 	$(OPENROAD) -python -exit checks/targets.py
+
+# The ECO revision's own checks
+# Its levels are gathered under one folder, as the checks read LEVEL/final.*.
+ECO_BUILD := build/revision_eco
+
+eco-checks: layout-all
+	mkdir -p $(ECO_BUILD)
+	$(foreach level,asd_row asd_fe asd_top,ln -sfn ../$(level)/eco $(ECO_BUILD)/$(level) &&) true
+	$(foreach level,asd_row asd_fe asd_top,$(OPENROAD) -python -exit checks/eco_count.py build/$(level)/final.odb build/$(level)/eco/final.odb &&) true
+	$(PYTHON) checks/flat_timing.py --build $(ECO_BUILD) --period 1000 --out build/checks/flat_timing_eco
+	$(PYTHON) checks/clock_tree.py --build $(ECO_BUILD) --out build/checks/clock_tree_eco
