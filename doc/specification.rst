@@ -481,7 +481,12 @@ finishes the tree itself, in three steps:
 #. Every leaf is then padded the same way.
 
 The tree stage fails if the level's registers still spread over 35 ps at
-SS on the placed tree. ROW's tree is built without the tree builder's gate
+SS on the placed tree. Routing moves the branches again, by 7 to 36 ps in
+FE (run 13), so ROW's closing ECO round pads once more on the extracted
+parasitics: each gate branch whose earliest register lies more than 25 ps
+before the level's latest register gets as many delay cells as close the
+gap without passing it. FE's round leaves the tree alone, because its
+detailed route did not converge with the extra cells. ROW's tree is built without the tree builder's gate
 insertion delay, which leaves its latest gate branch 42 ps earlier. The
 SRAMs then hang on a branch of their own from the clock pin: a root buffer
 and one leaf buffer for each SRAM, since a leaf for four drove 220 fF and
