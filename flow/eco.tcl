@@ -224,6 +224,12 @@ if {"hold" in $repairs} {
     record "hold repair stopped: $message"
   }
 }
+
+# Repair slew again on the nets that hold buffers now load
+# After ROW's closing round two pins stood at 333 ps against the 320 ps limit.
+if {"design" in $repairs} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 set_case_analysis 0 [get_ports scan_en]
 record_timing "after the edits (as read, new nets estimated)"
 
