@@ -226,9 +226,41 @@ if {"hold" in $repairs} {
 }
 
 # Repair slew again on the nets that hold buffers now load
-# After ROW's closing round two pins stood at 333 ps against the 320 ps limit.
+# After ROW's closing round two pins stood at 333 ps against the 320 ps limit,
+# behind a scan flop, which the resizer may not size. Where the timer still
+# sees a slew miss, its driver takes the next drive strength.
+proc upsize_slew_drivers {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set upsized {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [[lindex $driver 0] instance]]
+    if {$inst eq "NULL" || [$inst getName] in $upsized} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*x)(\d+)(_ASAP7_75t_.*)$} $name -> stem drive tail]} {
+      continue
+    }
+    for {set next [expr {$drive + 1}]} {$next <= 4} {incr next} {
+      set master [[ord::get_db] findMaster $stem$next$tail]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        lappend upsized [$inst getName]
+        break
+      }
+    }
+  }
+  record "slew: [llength $upsized] drivers upsized ([join $upsized {, }])"
+}
 if {"design" in $repairs} {
   repair_design -slew_margin 10 -cap_margin 10
+  upsize_slew_drivers
 }
 set_case_analysis 0 [get_ports scan_en]
 record_timing "after the edits (as read, new nets estimated)"
