@@ -45,10 +45,10 @@ ROUTING_LAYERS := M2-M6
 CLOCK_LAYERS   := M4-M6
 
 # Closing ECO
-# With 111 clock delay cells beside FE's 150 hold and setup cells, the closing
-# round's detailed route ended with 185 violations and setup at -46.7 ps
-# (run 13), so FE's round leaves the tree alone.
-CLOSE_REPAIRS := design setup hold
+# FE's detailed route did not converge after a closing round of slew, setup
+# and hold repair: 111 clock delay cells and 150 others left 185 violations,
+# and 188 slew and hold cells alone 318 (run 13). Its round repairs hold only.
+CLOSE_REPAIRS := hold
 
 # Repair
 SETUP_MARGIN := 0.0
