@@ -97,7 +97,7 @@ gplace: $(BUILD)/3_2_stitch.odb
 place: $(BUILD)/3_place.odb
 
 $(BUILD)/3_1_gplace.inputs: $(BUILD)/2_6_pdn.odb flow/$(GLOBAL_PLACE).tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
-	@$(call stamp,$(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(PLACE_ROUTABILITY) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(DONT_USE) $(SET_RC_TCL)$(if $(PLACE_SOUTH_CELLS), $(PLACE_SOUTH_CELLS) $(MACRO_HALO_Y)))
+	@$(call stamp,$(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(PLACE_ROUTABILITY) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(DONT_USE) $(SET_RC_TCL)$(if $(PLACE_SOUTH_CELLS), $(PLACE_SOUTH_CELLS) $(MACRO_HALO_X)))
 $(BUILD)/3_1_gplace.odb: $(BUILD)/3_1_gplace.inputs
 	$(call run_stage,3_1_gplace,IN_DB=$(BUILD)/2_6_pdn.odb OUT_DB=$@ $(call openroad_stage,$(GLOBAL_PLACE)))
 

@@ -8,11 +8,19 @@ set_wire_parasitics
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# Find the south half
-# The region spans the core below FE: the south logic region and the channel
-# between FE and the two partitions below it. The logic region alone is too
-# small for the group at the placement density.
+# Place for timing
+set place_options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  lappend place_options -timing_driven
+}
+puts "global_place: $place_options"
+global_placement {*}$place_options
+
+# Find the south logic region
+# It lies between the two partitions below FE, from the core's edge up to FE.
 set fe ""
+set west ""
+set east ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "asd_fe"} {
     set fe [$inst getBBox]
@@ -21,91 +29,61 @@ foreach inst [$block getInsts] {
 if {$fe eq ""} {
   error "global_place_top: no FE instance"
 }
-set halo [expr {int($::env(MACRO_HALO_Y) * 1000)}]
-set core [$block getCoreArea]
-set x0 [$core xMin]
-set x1 [$core xMax]
-set y0 [$core yMin]
-set y1 [expr {[$fe yMin] - $halo}]
-puts [format "global_place: south region %.2f %.2f %.2f %.2f um" [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
-
-# Seed the group with the named registers and gates
-set prefixes $::env(PLACE_SOUTH_CELLS)
-set group_of [dict create]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[[$inst getMaster] getName] ne "asd_row"} {
     continue
   }
-  set name [$inst getName]
-  set owner ""
-  if {[regexp {^([A-Za-z_0-9]+)\.} $name -> module]} {
-    set owner [expr {$module in $prefixes ? "south" : "other"}]
+  set box [$inst getBBox]
+  if {[$box yMax] > [$fe yMin]} {
+    continue
   }
-  dict set group_of $inst $owner
+  if {$west eq "" || [$box xMax] < [$west xMax]} {
+    set west $box
+  }
+  if {$east eq "" || [$box xMin] > [$east xMin]} {
+    set east $box
+  }
 }
+set margin [expr {int(2 * $::env(MACRO_HALO_X) * 1000)}]
+set core [$block getCoreArea]
+set x0 [expr {[$west xMax] + $margin}]
+set x1 [expr {[$east xMin] - $margin}]
+set y0 [expr {[$core yMin] + $margin}]
+set y1 [expr {[$fe yMin] - $margin}]
+puts [format "global_place: south region %.2f %.2f %.2f %.2f um" [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
 
-# Give unnamed logic to the side most of its neighbours belong to
-# Synthesis names only registers and wrapper cells by module, so the gates
-# between a counter's registers are found through the nets they share.
-for {set pass 0} {$pass < 4} {incr pass} {
-  set changed 0
-  dict for {inst owner} $group_of {
-    if {$owner ne ""} {
-      continue
-    }
-    set south 0
-    set other 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 24} {
-        continue
-      }
-      foreach neighbour [$net getITerms] {
-        set peer [$neighbour getInst]
-        if {$peer eq $inst || ![dict exists $group_of $peer]} {
-          continue
-        }
-        switch -- [dict get $group_of $peer] {
-          south {incr south}
-          other {incr other}
-        }
-      }
-    }
-    if {$south > $other} {
-      dict set group_of $inst south
-      incr changed
-    } elseif {$other > $south} {
-      dict set group_of $inst other
-      incr changed
-    }
+# Move the statistics and epoch registers and gates into the south region
+# The placer put a counter's bits on both sides of FE, and its gated clock
+# leaves ran 130 um across it (run 11). A placement region kept every other
+# top cell out of the half below FE, whose global route then overflowed by
+# 2,532 (run 14). The named cells are moved instead: a cell north of FE is
+# mirrored below it, every one is brought inside the region, and they stay
+# fixed while the rest of the top is placed again around them.
+set moved {}
+foreach inst [$block getInsts] {
+  if {![regexp {^([A-Za-z_0-9]+)\.} [$inst getName] -> module] || $module ni $::env(PLACE_SOUTH_CELLS)} {
+    continue
   }
-  if {$changed == 0} {
-    break
+  lassign [$inst getLocation] x y
+  if {$y > [$fe yMax]} {
+    set y [expr {[$fe yMin] - ($y - [$fe yMax])}]
   }
+  set x [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, $y0), $y1 - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend moved $inst
 }
+if {[llength $moved] == 0} {
+  error "global_place_top: no cell of $::env(PLACE_SOUTH_CELLS) to move"
+}
+puts "global_place: [llength $moved] statistics and epoch cells in the south region"
 
-# Fence the group into the region
-set region [odb::dbRegion_create $block south]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $x0 $y0 $x1 $y1
-set group [odb::dbGroup_create $region south]
-set members 0
-dict for {inst owner} $group_of {
-  if {$owner eq "south"} {
-    $group addInst $inst
-    incr members
-  }
+# Place the rest again around them
+global_placement -incremental {*}$place_options
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
 }
-puts "global_place: $members of [dict size $group_of] top cells in the south region after [expr {$pass + 1}] passes"
-
-# Place for timing
-set place_options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
-if {$::env(PLACE_TIMING_DRIVEN)} {
-  lappend place_options -timing_driven
-}
-puts "global_place: $place_options"
-global_placement {*}$place_options
 
 # Join the supplies of buffers added for timing
 global_connect
