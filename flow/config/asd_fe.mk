@@ -45,10 +45,11 @@ ROUTING_LAYERS := M2-M6
 CLOCK_LAYERS   := M4-M6
 
 # Closing ECO
-# FE's detailed route did not converge after a closing round of slew, setup
-# and hold repair: 111 clock delay cells and 150 others left 185 violations,
-# and 188 slew and hold cells alone 318 (run 13). Its round repairs hold only.
-CLOSE_REPAIRS := hold
+# FE's closing round adds nothing. Its detailed route did not converge after
+# a round of slew, setup and hold repair (111 clock delay cells and 150 others
+# left 185 violations, 188 slew and hold cells 318), and 125 hold buffers alone
+# left its global route congested (run 13).
+CLOSE_REPAIRS :=
 
 # Repair
 SETUP_MARGIN := 0.0
