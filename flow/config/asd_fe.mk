@@ -67,3 +67,8 @@ PICTURE_RESOLUTION := 0.08
 # The ROW is made without this make's command-line settings, which belong to FE.
 $(ROW_PIN_FILE): FORCE
 	MAKEFLAGS= $(MAKE) LEVEL=asd_row build/asd_row/2_4_pins.odb
+
+# ECO revision
+# FE's 1.00 ns round swaps thresholds only. Its hold buffers (128) left the
+# incremental global route congested, while 41 SLVT swaps alone met setup.
+ECO_REPAIRS := vt
