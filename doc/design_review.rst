@@ -87,8 +87,11 @@ First review
        inside a partition, at most 15 ps between partitions.
      - ``checks/clock_tree.py`` on the routed partitions (run 08): SRAM
        lead 29.0 ps at SS, but register skew 74.1 ps in ROW and 126.6 ps in
-       FE, so the budget is not met yet. Flat figures wait for the top's
-       route.
+       FE. The tree stage now pads every gate branch and leaf to the latest
+       leaf and fails over 35 ps on the placed tree, and ROW's closing round
+       pads again on the extracted parasitics: ROW's routed registers spread
+       33.7 ps at SS, FE's 59.3 ps, its egress branches late once routed
+       (run 13). Not met in FE.
 
 Architecture change after the first placement
 ----------------------------------------------
