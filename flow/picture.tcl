@@ -36,7 +36,7 @@ foreach {layer colour} {
 
 # Mark the cells fenced into the south region
 # The region itself is shaded by the GUI.
-foreach prefix $::env(PLACE_SOUTH_CELLS) {
+foreach prefix $::env(PICTURE_MARK_CELLS) {
   puts "picture: [select -type Inst -name "$prefix.*" -highlight 1] cells of $prefix"
 }
 gui::clear_selections

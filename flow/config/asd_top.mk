@@ -71,11 +71,6 @@ CLOSE_REPAIRS := design setup hold
 PLACE_DENSITY  := 0.60
 PLACE_TIMING_DRIVEN := 1
 PLACE_ROUTABILITY := 0
-# The statistics counters and the epoch timer are fenced into the south logic
-# region, since the placer put a counter's bits on both sides of FE and its
-# gated clock leaves ran 130 um across it (run 11).
-GLOBAL_PLACE := global_place_top
-PLACE_SOUTH_CELLS := u_stats u_epoch
 ROUTING_LAYERS := M2-M7
 CLOCK_LAYERS   := M4-M7
 
@@ -92,6 +87,8 @@ ROUTING_ADJUSTMENT := 0.10
 
 # Pictures in um per pixel
 PICTURE_RESOLUTION := 0.1
+# The statistics counters and the epoch timer are marked
+PICTURE_MARK_CELLS := u_stats u_epoch
 # The README picture in pixels across
 PICTURE_SMALL_WIDTH := 900
 
