@@ -102,6 +102,10 @@ start = "build/asd_row/final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline"]
 reason = "the 1.00 ns revision is a timing ECO on the base's routed database"
 
+# The workload at the revision's period
+[power]
+workload = "test=workload +period_ns=1.00"
+
 # The revision's clock
 [[goal]]
 figure = "period_ns"
