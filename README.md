@@ -82,7 +82,7 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 | `make LEVEL=asd_top final abstract` | the macro to GDS with its LEF and Liberty views (SS, TT, FF), building the partitions first |
 | `make handoff` | the base revision's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order) in `build/handoff/base/`, checked against the pin order |
 | `make handoff-eco` | the same for the 1.00 ns revision in `build/handoff/eco/`, from the ECO's databases |
-| `make signoff` | every level to GDS, then `signoff run` at every level and the project's checks below |
+| `make signoff` | both revisions of every level to GDS, then `signoff run` on each and the project's checks below |
 | `make LEVEL=asd_row final-report` | setup and hold of the routed level on its extracted parasitics |
 | `make LEVEL=asd_top final-picture` | pictures of the routed level without its supply grid: cells and routing (`final.png`), the clock tree (`final_clock.png`) and, for the top, the README picture (`final_small.png`) |
 | `python3 tests/cases/generate.py` | the testbench vectors, from the reference model |
@@ -92,7 +92,7 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 | `make clock-tree` | insertion delay, skew and SRAM lead at SS, TT and FF |
 | `make clock-slew` | slew at every pin of each clock tree, at SS, TT and FF in both modes, for each level alone and the top flat |
 | `make targets` | SLVT share, utilization, outline, channels and layers of the routed levels |
-| `make LEVEL=asd_row eco` | one timing ECO round on the routed level, to GDS in `build/asd_row/eco/` |
+| `make LEVEL=asd_row eco eco-abstract` | the 1.00 ns revision of a level: one timing ECO round on its routed database, to GDS and views in `build/asd_row/eco/` |
 | `openroad -python -exit checks/eco_count.py BASE.odb ECO.odb` | cells that an ECO added, removed, swapped and moved, at most 4% added and moved |
 | `sh tests/cases/checks/run.sh` | the project's checks on bad inputs, each expected to fail |
 
@@ -101,21 +101,21 @@ committed files, and a stage runs again only when the content of its inputs
 changes. Runs repeat exactly at the committed thread counts (four, eight for
 routing).
 
-The ECO stage reads the level's `final.odb` and `final.spef` and leaves them
-as they are. It times at `ECO_PERIOD_PS` (the constraints' `core_period`),
-and `ECO_REPAIRS` names its repairs: `vt` swaps LVT and RVT cells to SLVT in
-place, `setup` swaps first and then sizes and buffers, and `hold` buffers.
-Only new and resized cells are placed, and only the nets whose pins changed
-are routed again. `ECO_NAME` names the output folder, so that a round at
-1.00 ns can sit beside the base one:
-
-```
-make LEVEL=asd_row eco ECO_NAME=eco_1000 ECO_PERIOD_PS=1000 ECO_REPAIRS="setup hold"
-```
-
-Its report, `eco_report.txt`, gives setup and hold before the round, after
-the edits and on fresh parasitics after routing, with the cells and nets it
-changed.
+Every level is closed by one ECO round at its own period (stage
+`5_4_close`, report `build/LEVEL/close_report.txt`) before its final stage.
+The same script, `flow/eco.tcl`, makes the 1.00 ns revision: `make
+LEVEL=asd_row eco eco-abstract` reads the level's `final.odb` and
+`final.spef`, leaves them as they are, and writes the revision and its
+views to `build/asd_row/eco/`. At the top, `make LEVEL=asd_top eco` first
+makes the partitions' revisions. `ECO_REPAIRS` names a round's repairs:
+`clock` pads early clock branches, `design` repairs slew, capacitance and
+fanout, `vt` swaps LVT and RVT cells to SLVT in place, `setup` swaps first
+and then sizes and buffers, and `hold` buffers. Only new and resized cells
+are placed, and only the nets whose pins changed are routed again. Its
+report, `eco_report.txt`, gives setup and hold before the round, after the
+edits and on fresh parasitics after routing, with the cells and nets it
+changed. `signoff/NAME_eco.toml` signs the revision off against the base's
+database, frozen but for sizes, threshold swaps and buffers.
 
 ## RTL freeze
 
