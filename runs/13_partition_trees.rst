@@ -118,3 +118,39 @@ does not catch what routing adds. What went unchecked: the closing round's
 own figures before routing read the extracted parasitics of the nets that it
 did not touch and estimates for the rest; the figures after routing come from
 a fresh extraction.
+
+The 1.00 ns revision
+--------------------
+
+``make LEVEL=asd_row eco eco-abstract`` and the same for FE, at commit
+bfc4fcc (ROW) and c2e95c9 (FE), on the layouts above, then ``signoff run
+--record`` on ``signoff/asd_row_eco.toml`` (``row_eco23``) and
+``signoff/asd_fe_eco.toml`` (``fe_eco23``). ``checks/eco_count.py`` counted
+the changes against each base.
+
+::
+
+    eco:   19 s  after threshold swaps (as read)                setup     1.1 ps (0 failing, tns 0.0) at ss    (ROW)
+    PASS  changed     5 added and 0 moved of 26745 cells, 0.02% (at most 4%)                                  (ROW)
+    SIGNOFF PASS asd_row_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco:   25 s  after threshold swaps (as read)                setup     0.5 ps (0 failing, tns 0.0) at ss    (FE)
+    PASS  changed     0 added and 0 moved of 29298 cells, 0.00% (at most 4%)                                   (FE)
+
+==================================  ==============  ==============  ==============  ==============
+Figure (sign-off)                   ROW 1.04 ns     ROW 1.00 ns     FE 1.04 ns      FE 1.00 ns
+==================================  ==============  ==============  ==============  ==============
+verdict                             PASS            PASS            OPEN            see pending
+setup at SS                         +22.3 ps        +1.1 ps         +2.1 ps         +0.5 ps
+hold at FF                          +4.5 ps         +5.1 ps         -9.0 ps         -9.0 ps
+clock pin slew at TT                50.0 ps         50.0 ps         63.5 ps         63.5 ps
+port register skew at SS            14.4 ps         14.4 ps         42.1 ps         42.1 ps
+static drop                         0.84%           0.87%           0.90%           -
+power                               85.0 mW         87.6 mW         7.6 mW          -
+cells changed by the ECO            -               5 added, 6 Vt   -               41 Vt
+==================================  ==============  ==============  ==============  ==============
+
+ROW's 40 ps were found in threshold swaps alone on its read-modify-write
+path: six RVT cells after the register file's read data went to SLVT, and
+five hold buffers made up what the faster cells took from hold. FE's came
+from 41 swaps. FE's round repairs no hold, because the hold buffers of its
+first try (128) left its incremental global route congested.

@@ -33,4 +33,8 @@ No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  
 11   top one tree head      b57f50f  GDS          -6.3      -11.0    -50.4      0          0      1,646
 12   ROW hold ECO, 1.04 ns  7940684  ECO to GDS   -7.1      -7.1     +6.8       -          0      3,437
      ROW ECO at 1.00 ns     7940684  ECO to GDS   +3.2      0        +6.8       -          0      3,437
+13   ROW balanced tree      07cdd4d  GDS          +22.3     0        +4.6       0          0      3,369
+     FE balanced tree       bfc4fcc  GDS          +2.1      0        -9.0       0          0      5,017
+     ROW ECO at 1.00 ns     bfc4fcc  ECO to GDS   +1.1      0        +5.1       -          0      3,369
+     FE ECO at 1.00 ns      c2e95c9  ECO to GDS   +0.5      0        -9.0       -          0      5,017
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============

@@ -3,34 +3,65 @@ asd_fe,bench_cycles,15886
 asd_fe,bench_egress_per_cycle,1
 asd_fe,bench_flag_latency_cycles,13
 asd_fe,bench_ingress_per_cycle,1
-asd_fe,cell_area_um2,5225.03
+asd_fe,cell_area_um2,5017.15
 asd_fe,core_area_um2,7441.17
 asd_fe,die_area_um2,8188.13
 asd_fe,excepted_endpoints,0
 asd_fe,exceptions,2
-asd_fe,hold_slack_ns,-0.025707
+asd_fe,hold_slack_ns,-0.009015
 asd_fe,period_ns,1.04
-asd_fe,power_mw,6.43354
-asd_fe,setup_slack_ns,-0.041702
+asd_fe,power_mw,7.62362
+asd_fe,setup_slack_ns,0.002077
 asd_fe,synth_cells,20481
 asd_fe,timed_endpoints,33956
-asd_fe,wire_length_um,291139
+asd_fe,wire_length_um,299304
+asd_fe_eco,bench_cycles,15886
+asd_fe_eco,bench_egress_per_cycle,1
+asd_fe_eco,bench_flag_latency_cycles,13
+asd_fe_eco,bench_ingress_per_cycle,1
+asd_fe_eco,cell_area_um2,5017.15
+asd_fe_eco,core_area_um2,7441.17
+asd_fe_eco,die_area_um2,8188.13
+asd_fe_eco,excepted_endpoints,0
+asd_fe_eco,exceptions,2
+asd_fe_eco,hold_slack_ns,-0.009015
+asd_fe_eco,period_ns,1
+asd_fe_eco,setup_slack_ns,0.000478
+asd_fe_eco,synth_cells,20481
+asd_fe_eco,timed_endpoints,33956
+asd_fe_eco,wire_length_um,299304
 asd_row,bench_cycles,15886
 asd_row,bench_egress_per_cycle,1
 asd_row,bench_flag_latency_cycles,13
 asd_row,bench_ingress_per_cycle,1
-asd_row,cell_area_um2,3427.95
+asd_row,cell_area_um2,3368.97
 asd_row,core_area_um2,12291.1
 asd_row,die_area_um2,12694.2
 asd_row,excepted_endpoints,0
 asd_row,exceptions,2
-asd_row,hold_slack_ns,-0.041159
+asd_row,hold_slack_ns,0.004535
 asd_row,period_ns,1.04
-asd_row,power_mw,84.4261
-asd_row,setup_slack_ns,-0.007095
+asd_row,power_mw,84.977
+asd_row,setup_slack_ns,0.022266
 asd_row,synth_cells,23061
 asd_row,timed_endpoints,15122
-asd_row,wire_length_um,200869
+asd_row,wire_length_um,192210
+asd_row_eco,bench_cycles,15886
+asd_row_eco,bench_egress_per_cycle,1
+asd_row_eco,bench_flag_latency_cycles,13
+asd_row_eco,bench_ingress_per_cycle,1
+asd_row_eco,cell_area_um2,3369.34
+asd_row_eco,core_area_um2,12291.1
+asd_row_eco,die_area_um2,12694.2
+asd_row_eco,excepted_endpoints,0
+asd_row_eco,exceptions,2
+asd_row_eco,hold_slack_ns,0.005121
+asd_row_eco,period_ns,1
+asd_row_eco,power_mw,87.5939
+asd_row_eco,setup_slack_ns,0.001094
+asd_row_eco,synth_cells,23061
+asd_row_eco,timed_endpoints,15122
+asd_row_eco,wire_length_um,192219
 asd_top,bench_cycles,15886
 asd_top,bench_egress_per_cycle,1
 asd_top,bench_flag_latency_cycles,13
