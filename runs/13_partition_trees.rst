@@ -135,17 +135,18 @@ the changes against each base.
     SIGNOFF PASS asd_row_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     eco:   25 s  after threshold swaps (as read)                setup     0.5 ps (0 failing, tns 0.0) at ss    (FE)
     PASS  changed     0 added and 0 moved of 29298 cells, 0.00% (at most 4%)                                   (FE)
+    SIGNOFF OPEN asd_fe_eco (not signed off): 25 passed; open: slack, clocks, electrical
 
 ==================================  ==============  ==============  ==============  ==============
 Figure (sign-off)                   ROW 1.04 ns     ROW 1.00 ns     FE 1.04 ns      FE 1.00 ns
 ==================================  ==============  ==============  ==============  ==============
-verdict                             PASS            PASS            OPEN            see pending
+verdict                             PASS            PASS            OPEN            OPEN
 setup at SS                         +22.3 ps        +1.1 ps         +2.1 ps         +0.5 ps
 hold at FF                          +4.5 ps         +5.1 ps         -9.0 ps         -9.0 ps
 clock pin slew at TT                50.0 ps         50.0 ps         63.5 ps         63.5 ps
 port register skew at SS            14.4 ps         14.4 ps         42.1 ps         42.1 ps
-static drop                         0.84%           0.87%           0.90%           -
-power                               85.0 mW         87.6 mW         7.6 mW          -
+static drop                         0.84%           0.87%           0.90%           0.94%
+power                               85.0 mW         87.6 mW         7.6 mW          7.9 mW
 cells changed by the ECO            -               5 added, 6 Vt   -               41 Vt
 ==================================  ==============  ==============  ==============  ==============
 
