@@ -59,12 +59,14 @@ with it (``checks/pin_order.py``). Both revisions are held to the same file.
 Power
 -----
 
-The supply pins are the macro's M9 straps: 16 for ``VDD`` and 16 for ``VSS``,
+The supply pins are the macro's M9 straps: 64 for ``VDD`` and 64 for ``VSS``,
 each 1.6 um wide and running from y = 1.071 to 215.739 um. The straps of
-each net repeat every 21.6 um, the first ``VSS`` strap at x = 5.632 um and
-the first ``VDD`` strap at x = 7.632 um (base views of run 11). Under them
-the top's grid runs M8 straps at a 10.8 um pitch and M7 straps at 5.4 um,
-which reach the partitions' M6 supply pins (specification, section Power).
+each net repeat every 5.4 um, the first ``VSS`` strap at x = 0.632 um and
+the first ``VDD`` strap at x = 3.232 um (base views of run 14). Under them
+the top's grid runs M8 straps at the same pitch and M7 straps at 5.4 um,
+laid over each partition so that a pair straddles the middle of its M6
+supply pins (specification, section Power). Sign-off of run 14 reads the
+top's static drop within its 2% share.
 
 Because M9 is obstructed over the macro, your grid must join the straps from
 above, through V9. Sign-off feeds a block over its pins on their highest
@@ -103,7 +105,7 @@ FF      280.8, 401.2                57.6, 70.6
 ======  ==========================  ==========================
 
 These are the base views written from run 11 by ``make handoff``, without
-derates. The top's own registers lie above 595 ps at SS in run 11, which is
+derates; the views of run 14 come out of the same target. The top's own registers lie above 595 ps at SS in run 11, which is
 one of the open items below.
 
 ``clk_cfg`` runs at 10 ns, asynchronous to ``clk_core``, and has its own small
