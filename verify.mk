@@ -90,8 +90,18 @@ targets:
 ECO_BUILD := build/revision_eco
 
 eco-checks: layout-all
+	$(MAKE) -k --no-print-directory eco-count eco-flat-timing eco-clock-tree
+
+.PHONY: eco-folder eco-count eco-flat-timing eco-clock-tree
+eco-folder:
 	mkdir -p $(ECO_BUILD)
 	$(foreach level,asd_row asd_fe asd_top,ln -sfn ../$(level)/eco $(ECO_BUILD)/$(level) &&) true
+
+eco-count:
 	$(foreach level,asd_row asd_fe asd_top,$(OPENROAD) -python -exit checks/eco_count.py build/$(level)/final.odb build/$(level)/eco/final.odb &&) true
+
+eco-flat-timing: eco-folder
 	$(PYTHON) checks/flat_timing.py --build $(ECO_BUILD) --period 1000 --out build/checks/flat_timing_eco
+
+eco-clock-tree: eco-folder
 	$(PYTHON) checks/clock_tree.py --build $(ECO_BUILD) --out build/checks/clock_tree_eco
