@@ -37,4 +37,7 @@ No.  Run                    Commit   Stage        WNS (ps)  TNS      Hold (ps)  
      FE balanced tree       bfc4fcc  GDS          +2.1      0        -9.0       0          0      5,017
      ROW ECO at 1.00 ns     bfc4fcc  ECO to GDS   +1.1      0        +5.1       -          0      3,369
      FE ECO at 1.00 ns      c2e95c9  ECO to GDS   +0.5      0        -9.0       -          0      5,017
+14   top stats held south   a0fb8d7  global route -         -        -          16,917     -      -
+     top, grid, trees       7e266fa  GDS          +13.7     0        -3.1       0          0      1,543
+     top ECO at 1.00 ns     8264ea4  ECO to GDS   +2.3      0        +5.0       -          0      -
 ===  =====================  =======  ===========  ========  =======  =========  =========  =====  ============
