@@ -58,8 +58,8 @@ expect_failure clock_tree_late_sram "^FAIL  asd_row SS SRAM lead" \
     python3 checks/clock_tree.py --levels asd_row --sdc asd_row.func=tests/cases/checks/clock_tree_late_sram.sdc \
     --out "$scratch/clock_tree"
 
-# ROW with a clock path slew limit of 100 ps
-expect_failure clock_slew_clock_path "^FAIL  asd_row SS func slew .* (at most 100) .* [1-9][0-9]* of [0-9]* pins over" \
+# ROW with a clock path slew limit of 40 ps, under the constraints' own 60 ps
+expect_failure clock_slew_clock_path "^FAIL  asd_row SS func slew .* (at most 40) .* [1-9][0-9]* of [0-9]* pins over" \
     python3 checks/clock_slew.py --levels asd_row --corners SS --modes func \
     --sdc asd_row.func=tests/cases/checks/clock_slew_clock_path.sdc --out "$scratch/clock_slew"
 
