@@ -17,34 +17,36 @@ what the chip team needs to place and time the macro in `doc/integration.rst`.
 
 ## Status
 
-The design is not signed off. Every level is routed to GDS with no router
-violation and has a full `signoff run` in both modes: ROW in run 09, FE in
-run 10 and the top in run 11. The figures below come from the runs recorded
-in `runs/`, at the commits named there. Figures that rest on the partitions'
-timing views or on the SRAMs' typical-only model are estimates.
+The base revision (1.04 ns) and the 1.00 ns revision of the ROW partition
+are signed off (`SIGNOFF PASS`, run 13). FE and the top are not: FE misses
+hold on six endpoints by up to 9.0 ps, and clock and signal slew, at both
+periods, and the top misses hold on one endpoint by 3.1 ps and slew on 16
+pins (run 14). The figures below come from the runs recorded in `runs/`, at
+the commits named there. Figures that rest on the partitions' timing views or
+on the SRAMs' typical-only model are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | bench `workload` |
-| Flag latency | at most 18 cycles | 13 | bench `workload` |
-| Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | 00, 06 |
-| Setup at SS, 1.04 ns | met after sign-off | ROW -7.1 ps, FE -41.7 ps, top -6.3 ps (sign-off); flat -47.8 ps at FE's east inputs | 09, 10, 11 |
-| Hold at SS, TT and FF | met after sign-off | ROW -41.2 ps, FE -25.7 ps, top -50.4 ps at FF (sign-off) | 09, 10, 11 |
-| Clock pin slew at TT | at most 60 ps | ROW 137 ps, FE 142 ps, top 374 ps | 09, 10, 11 |
-| Register skew in a partition | at most 35 ps | ROW 88.8 ps, FE 98.0 ps at SS | 11 |
-| SRAM clock lead | 25 to 30 ps at SS | 32.2 ps alone, 33.8 to 35.4 ps flat | 11 |
-| Skew between partitions | at most 15 ps | register means 507.2 to 538.7 ps flat at SS, 31.5 ps apart | 11 |
-| Insertion delay | at most 595 ps at every corner | 441.8 to 602.7 ps flat at SS (the top's own registers above 595) | 11 |
-| SLVT share | at most 28% | ROW 0.2%, FE 0.6%, top 0.1% | 11 |
-| Utilization | ROW 53%, FE 58% | ROW 55.8%, FE 70.5% after hold repair | 11 |
-| Outline | 1.6:1 | 347.3 x 216.9 um, 1.60:1 | 11 |
-| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | 11 |
-| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.86%, top 4.2% | 09, 11 |
-| Routing | no violation, no open | no router violation at any level; ROW 2 open SRAM nets | 09, 11 |
-| DRC and LVS | clean | DRC passes at every level; LVS passes on FE and the top, ROW has the 2 open nets | 09, 10, 11 |
-| Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | CI at 3209884 |
-| Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | CI at 3209884 |
-| 1.00 ns ECO | sign-off at 1.00 ns | ROW alone: setup +3.2 ps, hold +6.8 ps at FF (sign-off slack check on the ECO database) | 12 |
+| Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
+|---|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` at every level | ROW PASS; FE OPEN (slack, clocks, electrical); top OPEN (slack, electrical, levels) | ROW PASS; FE OPEN (the base's misses); top not signed off | 13, 14 |
+| Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
+| Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
+| Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
+| Setup at SS | met | ROW +22.3 ps, FE +2.1 ps, top +15.5 ps (sign-off); flat -45.4 ps at FE's classifier inputs | ROW +1.1 ps, FE +0.5 ps (sign-off) | 13, 14 |
+| Hold at SS, TT and FF | met | ROW +4.5 ps, FE -9.0 ps on 6 endpoints, top -3.1 ps on 1 endpoint at FF (sign-off) | ROW +5.1 ps, FE -9.0 ps | 13, 14 |
+| Clock pin slew at TT | at most 60 ps | ROW 50.0 ps, FE 63.5 ps, top 48.1 ps (sign-off); every tree pin: up to 86.6, 126.4 and 264.9 ps (`make clock-slew`) | ROW 50.0 ps, FE 63.5 ps | 13, 14 |
+| Register skew in a partition | at most 35 ps | ROW 30.7 ps, FE 59.6 ps at SS, flat | - | 13, 14 |
+| SRAM clock lead | 25 to 30 ps at SS | 43.2 ps alone, 44.5 to 44.9 ps flat | - | 13, 14 |
+| Skew between partitions | at most 15 ps | register means 517.6 to 545.1 ps flat at SS, 27.5 ps apart | - | 14 |
+| Insertion delay | at most 595 ps, sinks within 100 ps | 477.6 to 600.6 ps flat at SS, window 123.0 ps | - | 14 |
+| SLVT share | at most 28% | ROW 0.3%, FE 0.3%, top 0.2% | ROW 6 and FE 41 cells more | 13, 14 |
+| Utilization | ROW 53%, FE 58% | ROW 55.3%, FE 67.7% | as the base | 13 |
+| ECO changes | at most 4% of instances added or moved | - | ROW 0.02%, FE 0% | 13 |
+| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | 14 |
+| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | 14 |
+| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.90%, top 1.13% | ROW 0.87%, FE 0.94% | 13, 14 |
+| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass on ROW, FE and the top | ROW and FE pass | 13, 14 |
+| Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | RTL frozen | CI at 3209884 |
+| Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | RTL frozen | CI at 3209884 |
 
 ## Tools
 
@@ -129,29 +131,36 @@ its commit message.
 Every miss of `signoff` and of the project's own checks stands in
 `signoff/pending` with its figure. Beyond those, these are open:
 
-- The top's statistics counters are placed on both sides of FE, so their
-  gated clock leaves run up to 130 um across it. They give the top's clock
-  slew (374 ps at TT) and most of its hold misses (126 endpoints, -50.4 ps
-  at FF). The statistics and the epoch timer need a placement region of their
-  own in the south region, as the specification plans (run 11).
-- The partitions' clock trees miss the skew budget (ROW 88.8 ps, FE 98.0 ps
-  against 35 ps). Hold repair then grew FE from 19,942 to 31,388 cells and to
-  70.5% utilization, and FE's clock-gate enables miss setup because the gates'
-  clock pins arrive about 178 ps before the launching registers. Padding the
-  earlier branches of ROW's tree at each net, tried at the tree stage, widened
-  ROW's spread (p5 to p95 from 60 to 75 ps) and was dropped.
-- The top's static drop is 4.2% against 2%, with the M7 and M8 pitches already
-  halved (run 11).
-- Two ROW nets that drive SRAM write data to two banks are open at the
-  second bank's pin, although the router reports no violation (run 09).
+- FE's routed clock tree: the tree stage balances FE's registers to 19 ps
+  on the placed tree, but routed, the egress side's gate branches arrive 30
+  to 40 ps late and the registers spread 59.6 ps (run 13). Padding them in
+  the closing round added 111 cells that FE's detailed route could not
+  place clean, so FE's closing round adds nothing, and FE keeps its six hold
+  misses and its slew misses.
+- FE's utilization (67.7% against 58%): its synthesised logic alone fills
+  54.5% of its core, before port buffers, its tree and hold buffers.
+- ROW's SRAM clock lead is 43 to 45 ps against 25 to 30 ps, because ROW's
+  closing round pads the register branches after the SRAM branch was set.
+- The statistics counters still straddle FE. Held below FE, their read-back
+  nets to the register port crossed FE and the top's global route
+  overflowed; fenced there, the placer kept the rest of the top out of the
+  south half (run 14). Their gated leaves give the top's one hold miss.
+- Flat timing: setup -45.4 ps at SS at FE's classifier inputs, worse than
+  FE alone, and the partitions' register means 27.5 ps apart; the flat
+  insertion reaches 600.6 ps against 595 ps (run 14).
+- The 1.00 ns revision of the top has its ECO round, but its sign-off has not
+  run; FE's revision keeps the base's misses (run 13).
 - The global router counts M7 over a partition as unreachable while M7 is its
   top layer. The top's global route therefore has M8 in its range at no
   capacity, and fails if a guide reaches M8 (run 10).
-- One ECO round closes ROW's slack at 1.04 ns (threshold swaps and hold) and
-  at 1.00 ns (run 12), but `signoff/asd_row.toml` and the top still read
-  ROW's base layout, and FE and the top have had no ECO round.
 - The flow's final report reads the constraints before the parasitics, so its
-  port budgets count from another reference register than sign-off's, and
-  ROW's input paths read 10 ps better there than at sign-off (run 12).
-- The virtual-clock budgets of the `ig_*`, `eg_*` and `fl_*` ports are not
-  checked yet.
+  port budgets count from another reference register than sign-off's.
+- The virtual-clock budgets of the `ig_*`, `eg_*` and `fl_*` ports are timed
+  in the top's sign-off in func mode; the latency of the virtual clock on the
+  built tree was not read out separately.
+
+## Release
+
+Release 1.0 is not made: FE and the top are not signed off in either
+revision, and the top's 1.00 ns revision has no sign-off run. The misses
+stand in `signoff/pending`, each with its figure and cause.
