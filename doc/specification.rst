@@ -375,7 +375,10 @@ ROW1 sit above it, ROW2 and ROW3 below it, mirrored about the x axis so that
 every ROW's FE-facing pins face FE. The channels between FE and the ROWs are
 plain and about 8 um wide (at most 12 um). The top's own logic sits in two
 regions of about 28 by 82 um: between ROW0 and ROW1 (register port, record
-queue, north pins) and between ROW2 and ROW3 (statistics, epoch timer).
+queue, north pins) and between ROW2 and ROW3. The statistics counters and
+the epoch timer were planned for the south region, but they are placed with
+the rest of the top: held there, the counters' read-back nets to the
+register port crossed FE and the top's global route overflowed (run 14).
 
 ============================  ========================  ====================================
 Dimension                     Figure                    Derivation
