@@ -88,6 +88,26 @@ inputs and hold at FF -9.0 ps (FE's own); the partitions' register means lie
 27.5 ps apart, and the latest register arrives at 600.6 ps at SS against
 595 ps.
 
+The 1.00 ns revision
+--------------------
+
+``make LEVEL=asd_top eco`` at commit 8264ea4, on the partitions' 1.00 ns
+revisions of run 13, then ``signoff run --record`` on
+``signoff/asd_top_eco.toml`` (``top_eco14``) and ``make eco-checks``.
+
+::
+
+    eco:    7 s  threshold swaps: 4 cells to SLVT, 4 tried, 1 endpoints left with no swap to make
+     557 s  after routing (extracted afresh)               setup     2.3 ps (0 failing, tns 0.0) at ss, hold     5.0 ps at ff (0 failing),    14.6 ps at ss
+    PASS  changed     6 added and 27 moved of 11256 cells, 0.29% (at most 4%)
+    SIGNOFF FAIL asd_top_eco (not signed off): 28 passed; failed: electrical; open: levels
+
+Sign-off passes slack (setup +2.1 ps, hold +5.0 ps), frozen, goals, DRC,
+LVS, clocks and static drop (1.16%); the slew misses are the base's and
+are now listed, and the levels check waits for FE's revision. Flat at
+1.00 ns, setup reads -52.1 ps at FE's classifier inputs on 166 endpoints;
+the clock tree figures are the base's, as the trees were not rebuilt.
+
 What went unchecked or stays open: the statistics counters still straddle
 FE. The partitions' register means came out of the tree stage up to 20.1 ps
 apart on the placed estimate, because one BUFx4 delay step is 25 ps against

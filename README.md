@@ -20,19 +20,19 @@ what the chip team needs to place and time the macro in `doc/integration.rst`.
 The base revision (1.04 ns) and the 1.00 ns revision of the ROW partition
 are signed off (`SIGNOFF PASS`, run 13). FE and the top are not: FE misses
 hold on six endpoints by up to 9.0 ps, and clock and signal slew, at both
-periods, and the top misses hold on one endpoint by 3.1 ps and slew on 16
-pins (run 14). The figures below come from the runs recorded in `runs/`, at
+periods, and the top misses slew on 16 pins at both periods and, at
+1.04 ns, hold on one endpoint by 3.1 ps (run 14). The figures below come from the runs recorded in `runs/`, at
 the commits named there. Figures that rest on the partitions' timing views or
 on the SRAMs' typical-only model are estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW PASS; FE OPEN (slack, clocks, electrical); top OPEN (slack, electrical, levels) | ROW PASS; FE OPEN (the base's misses); top not signed off | 13, 14 |
+| Sign-off | `SIGNOFF PASS` at every level | ROW PASS; FE OPEN (slack, clocks, electrical); top OPEN (slack, electrical, levels) | ROW PASS; FE OPEN (the base's misses); top OPEN (electrical, levels) | 13, 14 |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
-| Setup at SS | met | ROW +22.3 ps, FE +2.1 ps, top +15.5 ps (sign-off); flat -45.4 ps at FE's classifier inputs | ROW +1.1 ps, FE +0.5 ps (sign-off) | 13, 14 |
-| Hold at SS, TT and FF | met | ROW +4.5 ps, FE -9.0 ps on 6 endpoints, top -3.1 ps on 1 endpoint at FF (sign-off) | ROW +5.1 ps, FE -9.0 ps | 13, 14 |
+| Setup at SS | met | ROW +22.3 ps, FE +2.1 ps, top +15.5 ps (sign-off); flat -45.4 ps at FE's classifier inputs | ROW +1.1 ps, FE +0.5 ps, top +2.1 ps (sign-off); flat -52.1 ps | 13, 14 |
+| Hold at SS, TT and FF | met | ROW +4.5 ps, FE -9.0 ps on 6 endpoints, top -3.1 ps on 1 endpoint at FF (sign-off) | ROW +5.1 ps, FE -9.0 ps, top +5.0 ps | 13, 14 |
 | Clock pin slew at TT | at most 60 ps | ROW 50.0 ps, FE 63.5 ps, top 48.1 ps (sign-off); every tree pin: up to 86.6, 126.4 and 264.9 ps (`make clock-slew`) | ROW 50.0 ps, FE 63.5 ps | 13, 14 |
 | Register skew in a partition | at most 35 ps | ROW 30.7 ps, FE 59.6 ps at SS, flat | - | 13, 14 |
 | SRAM clock lead | 25 to 30 ps at SS | 43.2 ps alone, 44.5 to 44.9 ps flat | - | 13, 14 |
@@ -40,10 +40,10 @@ on the SRAMs' typical-only model are estimates.
 | Insertion delay | at most 595 ps, sinks within 100 ps | 477.6 to 600.6 ps flat at SS, window 123.0 ps | - | 14 |
 | SLVT share | at most 28% | ROW 0.3%, FE 0.3%, top 0.2% | ROW 6 and FE 41 cells more | 13, 14 |
 | Utilization | ROW 53%, FE 58% | ROW 55.3%, FE 67.7% | as the base | 13 |
-| ECO changes | at most 4% of instances added or moved | - | ROW 0.02%, FE 0% | 13 |
+| ECO changes | at most 4% of instances added or moved | - | ROW 0.02%, FE 0%, top 0.29% | 13, 14 |
 | Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | 14 |
 | Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | 14 |
-| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.90%, top 1.13% | ROW 0.87%, FE 0.94% | 13, 14 |
+| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.90%, top 1.13% | ROW 0.87%, FE 0.94%, top 1.16% | 13, 14 |
 | Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass on ROW, FE and the top | ROW and FE pass | 13, 14 |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | RTL frozen | CI at 3209884 |
 | Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | RTL frozen | CI at 3209884 |
@@ -148,8 +148,8 @@ Every miss of `signoff` and of the project's own checks stands in
 - Flat timing: setup -45.4 ps at SS at FE's classifier inputs, worse than
   FE alone, and the partitions' register means 27.5 ps apart; the flat
   insertion reaches 600.6 ps against 595 ps (run 14).
-- The 1.00 ns revision of the top has its ECO round, but its sign-off has not
-  run; FE's revision keeps the base's misses (run 13).
+- FE's 1.00 ns revision keeps the base's misses, since its round swaps
+  thresholds only (run 13).
 - The global router counts M7 over a partition as unreachable while M7 is its
   top layer. The top's global route therefore has M8 in its range at no
   capacity, and fails if a guide reaches M8 (run 10).
@@ -162,5 +162,5 @@ Every miss of `signoff` and of the project's own checks stands in
 ## Release
 
 Release 1.0 is not made: FE and the top are not signed off in either
-revision, and the top's 1.00 ns revision has no sign-off run. The misses
-stand in `signoff/pending`, each with its figure and cause.
+revision. The misses stand in `signoff/pending`, each with its figure and
+cause.
