@@ -26,6 +26,7 @@ asd_fe_eco,excepted_endpoints,0
 asd_fe_eco,exceptions,2
 asd_fe_eco,hold_slack_ns,-0.009015
 asd_fe_eco,period_ns,1
+asd_fe_eco,power_mw,7.92771
 asd_fe_eco,setup_slack_ns,0.000478
 asd_fe_eco,synth_cells,20481
 asd_fe_eco,timed_endpoints,33956
@@ -66,16 +67,33 @@ asd_top,bench_cycles,15886
 asd_top,bench_egress_per_cycle,1
 asd_top,bench_flag_latency_cycles,13
 asd_top,bench_ingress_per_cycle,1
-asd_top,cell_area_um2,1645.88
+asd_top,cell_area_um2,1543.31
 asd_top,core_area_um2,74368.5
 asd_top,die_area_um2,75322.9
 asd_top,excepted_endpoints,830
 asd_top,exceptions,20
-asd_top,hold_slack_ns,-0.050396
+asd_top,hold_slack_ns,-0.003101
 asd_top,max_delays_ns,11.04
 asd_top,period_ns,1.04
-asd_top,power_mw,346.307
-asd_top,setup_slack_ns,-0.006349
+asd_top,power_mw,350.059
+asd_top,setup_slack_ns,0.01553
 asd_top,synth_cells,6887
 asd_top,timed_endpoints,13112
-asd_top,wire_length_um,232054
+asd_top,wire_length_um,239813
+asd_top_eco,bench_cycles,15886
+asd_top_eco,bench_egress_per_cycle,1
+asd_top_eco,bench_flag_latency_cycles,13
+asd_top_eco,bench_ingress_per_cycle,1
+asd_top_eco,cell_area_um2,1546.38
+asd_top_eco,core_area_um2,74368.5
+asd_top_eco,die_area_um2,75322.9
+asd_top_eco,excepted_endpoints,830
+asd_top_eco,exceptions,20
+asd_top_eco,hold_slack_ns,0.005023
+asd_top_eco,max_delays_ns,11
+asd_top_eco,period_ns,1
+asd_top_eco,power_mw,360.942
+asd_top_eco,setup_slack_ns,0.002063
+asd_top_eco,synth_cells,6887
+asd_top_eco,timed_endpoints,13112
+asd_top_eco,wire_length_um,239778
