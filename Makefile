@@ -19,7 +19,7 @@ export TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF SS_LIBS TT_LIBS F
 export UTILIZATION CORE_HEIGHT CORE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO_X MACRO_HALO_Y ROW_MIN_WIDTH PDN_TCL M5_STRAP_PITCH M6_STRAP_PITCH SCAN_CHAINS SCAN_FIRST_CHAIN SCAN_CLOCKS PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY ROUTING_LAYERS CLOCK_LAYERS PICTURE_RESOLUTION PICTURE_SMALL_WIDTH SETUP_MARGIN
 export PICTURE_MARK_CELLS
 export THREADS SDC_FUNC SDC_SHIFT ROUTING_LAYERS_GLOBAL ROUTING_LAYER_CLOSED
-export ECO_PERIOD_PS ECO_REPAIRS CLOSE_REPAIRS CLOSE_ROUNDS CLOSE_CLOCK_WINDOW CLOSE_SKEW_PS GR_SLEW_MARGIN GR_HOLD_MARGIN
+export ECO_PERIOD_PS ECO_REPAIRS CLOSE_REPAIRS CLOSE_REPAIRS_2 CLOSE_ROUNDS CLOSE_CLOCK_WINDOW CLOSE_SKEW_PS GR_SLEW_MARGIN GR_HOLD_MARGIN
 export PARTITION_LATENCY CLOCK_TARGET_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS HOLD_BUFFER_PERCENT CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_SIZES CTS_DELAY_CELL CTS_BALANCE_WINDOW CTS_SPREAD_LIMIT CTS_LEAF_SPAN CTS_LEAF_DIAMETER CTS_LEAF_SIZE CTS_LEAF_BUFFER SRAM_MASTERS SRAM_LEAD_PS HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
 export QT_QPA_PLATFORM := offscreen
 
@@ -106,7 +106,7 @@ $(BUILD)/3_2_stitch.inputs: $(BUILD)/3_1_gplace.odb flow/scan_stitch.py FORCE
 $(BUILD)/3_2_stitch.odb: $(BUILD)/3_2_stitch.inputs
 	$(call run_stage,3_2_stitch,IN_DB=$(BUILD)/3_1_gplace.odb OUT_DB=$@ CHAIN_FILE=$(BUILD)/scan_chains.json $(call python_stage,scan_stitch))
 
-$(BUILD)/3_3_repair.inputs: $(BUILD)/3_2_stitch.odb flow/repair.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+$(BUILD)/3_3_repair.inputs: $(BUILD)/3_2_stitch.odb flow/repair.tcl flow/strays.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
 	@$(call stamp,$(ROUTING_LAYERS) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN))
 $(BUILD)/3_3_repair.odb: $(BUILD)/3_3_repair.inputs
 	$(call run_stage,3_3_repair,IN_DB=$(BUILD)/3_2_stitch.odb OUT_DB=$@ $(call openroad_stage,repair))
@@ -166,7 +166,7 @@ $(BUILD)/groute_report.txt: $(BUILD)/groute_report.inputs
 # Clock tree, with repair against it
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb flow/cts.tcl flow/clock.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(CTS_INPUTS) FORCE
+$(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb flow/cts.tcl flow/clock.tcl flow/strays.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(CTS_INPUTS) FORCE
 	@$(call stamp,$(CTS_SETTINGS) $(ROUTING_LAYERS) $(CLOCK_LAYERS) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN))
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 	$(call run_stage,4_cts,IN_DB=$(BUILD)/3_place.odb OUT_DB=$@ $(call openroad_stage,cts))
@@ -174,7 +174,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 # Routing
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/5_1_groute.inputs: $(BUILD)/4_cts.odb flow/$(ROUTE_GLOBAL).tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+$(BUILD)/5_1_groute.inputs: $(BUILD)/4_cts.odb flow/$(ROUTE_GLOBAL).tcl flow/strays.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
 	@$(call stamp,$(ROUTING_LAYERS)$(if $(ROUTING_LAYERS_GLOBAL), $(ROUTING_LAYERS_GLOBAL) $(ROUTING_LAYER_CLOSED)) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(GR_SLEW_MARGIN) $(GR_HOLD_MARGIN))
 $(BUILD)/5_1_groute.odb: $(BUILD)/5_1_groute.inputs
 	$(call run_stage,5_1_groute,IN_DB=$(BUILD)/4_cts.odb OUT_DB=$@ $(call route_stage,$(ROUTE_GLOBAL)))
@@ -191,7 +191,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
 # round's new nets are timed without wires. The rounds' reports are joined
 # in close_report.txt.
 close_round = $(call run_stage,5_4_close_$(1),IN_DB=$(2) IN_SPEF=$(3) OUT_DB=$(BUILD)/5_4_close_$(1).odb REPORT=$(BUILD)/close_report_$(1).txt \
-	  ECO_PERIOD_PS=$(CLOCK_PERIOD_PS) ECO_REPAIRS="$(CLOSE_REPAIRS)" SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) $(call openroad_stage,eco))
+	  ECO_PERIOD_PS=$(CLOCK_PERIOD_PS) ECO_REPAIRS="$(4)" SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) $(call openroad_stage,eco))
 ECO_SETTINGS = $(ROUTING_LAYERS)$(if $(ROUTING_LAYERS_GLOBAL), $(ROUTING_LAYERS_GLOBAL) $(ROUTING_LAYER_CLOSED)) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(FILL_CELLS) $(RCX_RULES)
 
 $(BUILD)/5_3_fill.inputs: $(BUILD)/5_route.odb flow/finish.tcl flow/setup.tcl FORCE
@@ -199,13 +199,13 @@ $(BUILD)/5_3_fill.inputs: $(BUILD)/5_route.odb flow/finish.tcl flow/setup.tcl FO
 $(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.inputs
 	$(call run_stage,5_3_fill,IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(call openroad_stage,finish))
 
-$(BUILD)/5_4_close.inputs: $(BUILD)/5_3_fill.odb flow/eco.tcl flow/clock.tcl flow/clock_close.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
-	@$(call stamp,$(CLOCK_PERIOD_PS) $(CLOSE_REPAIRS) $(CLOSE_ROUNDS) $(CLOSE_SETUP_MARGIN) $(CLOSE_CLOCK_WINDOW) $(CLOSE_SKEW_PS) $(CTS_DELAY_CELL) $(SRAM_MASTERS) $(ECO_SETTINGS))
+$(BUILD)/5_4_close.inputs: $(BUILD)/5_3_fill.odb flow/eco.tcl flow/strays.tcl flow/clock.tcl flow/clock_close.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(CTS_INPUTS) FORCE
+	@$(call stamp,$(CLOCK_PERIOD_PS) $(CLOSE_REPAIRS) $(CLOSE_REPAIRS_2) $(CLOSE_ROUNDS) $(CLOSE_HOLD_MARGIN) $(SRAM_LEAD_PS) $(CLOSE_SETUP_MARGIN) $(CLOSE_CLOCK_WINDOW) $(CLOSE_SKEW_PS) $(CTS_DELAY_CELL) $(CTS_DELAY_SIZES) $(SRAM_MASTERS) $(ECO_SETTINGS))
 $(BUILD)/5_4_close.odb: $(BUILD)/5_4_close.inputs
 	@test "$(CLOSE_ROUNDS)" = 1 -o "$(CLOSE_ROUNDS)" = 2 || { echo "flow: CLOSE_ROUNDS is $(CLOSE_ROUNDS), not 1 or 2"; exit 1; }
 	@rm -f $(BUILD)/close_report_*.txt
-	$(call close_round,1,$(BUILD)/5_3_fill.odb,$(BUILD)/5_3_fill.spef)
-	$(if $(filter 2,$(CLOSE_ROUNDS)),$(call close_round,2,$(BUILD)/5_4_close_1.odb,$(BUILD)/5_4_close_1.spef))
+	$(call close_round,1,$(BUILD)/5_3_fill.odb,$(BUILD)/5_3_fill.spef,$(CLOSE_REPAIRS))
+	$(if $(filter 2,$(CLOSE_ROUNDS)),$(call close_round,2,$(BUILD)/5_4_close_1.odb,$(BUILD)/5_4_close_1.spef,$(CLOSE_REPAIRS_2)))
 	cp $(BUILD)/5_4_close_$(CLOSE_ROUNDS).odb $@
 	@for round in $(BUILD)/close_report_*.txt; do round_name=$${round##*_}; echo "round $${round_name%.txt}"; cat $$round; done > $(BUILD)/close_report.txt
 	@cat $(BUILD)/close_report.txt
@@ -241,11 +241,11 @@ ECO_LIBS_SS = $(or $(ECO_MACRO_LIBS_SS),$(MACRO_LIBS_SS))
 ECO_LIBS_FF = $(or $(ECO_MACRO_LIBS_FF),$(MACRO_LIBS_FF))
 ECO_GDS = $(or $(ECO_PARTITION_GDS),$(PARTITION_GDS))
 
-$(ECO)/eco.inputs: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/setup.tcl $(SDC_FUNC) $(ECO_LIBS_SS) $(ECO_LIBS_FF) FORCE
-	@$(call stamp,$(ECO_PERIOD_PS) $(ECO_REPAIRS) $(ECO_SETTINGS) $(ECO_LIBS_SS) $(ECO_LIBS_FF))
+$(ECO)/eco.inputs: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/strays.tcl flow/setup.tcl $(SDC_FUNC) $(ECO_LIBS_SS) $(ECO_LIBS_FF) FORCE
+	@$(call stamp,$(ECO_PERIOD_PS) $(ECO_REPAIRS) $(ECO_SETTINGS) $(ECO_LIBS_SS) $(ECO_LIBS_FF)$(if $(ECO_SETUP_MARGIN), setup margin $(ECO_SETUP_MARGIN)))
 $(ECO)/5_eco.odb: $(ECO)/eco.inputs
 	$(call run_stage,$(ECO_NAME)_1_route,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef OUT_DB=$@ REPORT=$(ECO)/eco_report.txt \
-	  MACRO_LIBS_SS="$(ECO_LIBS_SS)" MACRO_LIBS_FF="$(ECO_LIBS_FF)" $(call openroad_stage,eco))
+	  MACRO_LIBS_SS="$(ECO_LIBS_SS)" MACRO_LIBS_FF="$(ECO_LIBS_FF)" $(if $(ECO_SETUP_MARGIN),SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(call openroad_stage,eco))
 	@cat $(ECO)/eco_report.txt
 
 $(ECO)/final.inputs: $(ECO)/5_eco.odb flow/finish.tcl flow/setup.tcl FORCE

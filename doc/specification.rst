@@ -370,7 +370,10 @@ Floorplan
 
 The die is 347 by 217 um (1.6:1). FE is a spine about 337 by 24 um across the
 full width at mid-height, so that ingress descriptors enter its west end and
-egress descriptors its east end with no top-level logic in between. ROW0 and
+egress descriptors its east end with no top-level logic in between but a
+port buffer on each net, which sign-off wants at every port. The top has no
+rows beside FE's ends, so those buffers stand at the die's corners, up to
+110 um from the pin (run 16). ROW0 and
 ROW1 sit above it, ROW2 and ROW3 below it, mirrored about the x axis so that
 every ROW's FE-facing pins face FE. The channels between FE and the ROWs are
 plain and about 8 um wide (at most 12 um). The top's own logic sits in two
@@ -488,7 +491,11 @@ SS on the placed tree. Routing moves the branches again, by 7 to 36 ps in
 FE (run 13), so ROW's closing ECO round pads once more on the extracted
 parasitics: each gate branch whose earliest register lies more than 25 ps
 before the level's latest register gets as many delay cells as close the
-gap without passing it. FE's round adds no cell, because its detailed
+gap without passing it. That padding raises the registers' mean after the
+tree stage has set the SRAM lead (46.6 ps at the end of run 15), so the
+round then puts delay cells ahead of the SRAM branch's root until the lead
+is within half a cell of 27.5 ps, and a second round swaps cells on hold
+paths to RVT in place (run 16). FE's round adds no cell, because its detailed
 route did not converge with extra cells (runs 13 and 15): it swaps the
 delay cells ahead of registers more than 40 ps after the level's mean at SS
 to their SLVT twins instead. ROW's tree is built without the tree builder's gate
@@ -505,12 +512,20 @@ every clock pin at or under the 60 ps that sign-off allows at TT. Neither
 the tree builder nor the timer applies that limit to a propagated clock,
 so ``make clock-slew`` measures it on the final layout at every corner and
 mode. At the top, the five partition
-clock pins are taken off the same way. Each gets a leaf buffer beside it,
-fed from a trunk buffer on the centre line for each row of pins, fed from a
-root under the port. Each partition's mean register latency is read from the
+clock pins are taken off the same way. Each gets a leaf buffer as near it
+as a row allows (a ROW's pin faces FE across a channel kept free of cells,
+so its leaf stands in a logic region, about 78 um away), fed from a trunk
+buffer on the centre line for each row of pins, fed from a root under the
+port. Each partition's mean register latency is read from the
 run that wrote its timing views. Delay buffers then go in front of the leaves
 and of the top's own register tree until every register mean lies within
 about 12 ps of the latest first mean, or of 560 ps at SS if that is later.
+One delay cell moves a branch by about 25 ps, so the last one of each
+branch, and of the top's own head, is then sized among the delay sizes to
+the mean closest to that target (run 17). The top's tree is built without
+the tree builder's obstruction-aware buffering: with it, the tree builder
+counted the partitions and their halos as one blockage spanning the die and
+moved every tree buffer inside it to the die's north or south edge (run 16).
 The tree builder leaves two trees on the top's port net, one for the free
 registers and one for the clock gates, so both hang from one buffer, and
 that buffer is padded (run 11). The top's leaf clusters hold at most 12

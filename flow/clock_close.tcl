@@ -70,3 +70,126 @@ proc pad_to_window {macros window cell name} {
   puts [format "clock: %s registers up to %.1f ps, floor %.1f ps, one %s %.1f ps: %d branches padded with %d cells" \
     $name $latest $floor $cell $step $padded $cells]
 }
+
+# Bring the SRAM clock pins back to their lead after the registers were padded
+# The tree stage sets the SRAM branch's lead against the placed tree; padding
+# the early register branches here raises the registers' mean, and ROW's SRAM
+# pins stood 46.6 ps before it at SS against 25 to 30 ps (run 15). Delay
+# cells go in front of the SRAM branch's root until the lead is within half
+# a cell of `lead`.
+proc trim_sram_lead {macros lead cell name} {
+  set block [ord::get_db_block]
+  set root [$block findInst clk_core_sram_root]
+  if {$root eq "NULL"} {
+    error "trim_sram_lead: no clk_core_sram_root in the database"
+  }
+  set macro_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macros} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {rclk wclk}} {
+          lappend macro_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  if {[llength $macro_pins] == 0} {
+    error "trim_sram_lead: no SRAM clock pins"
+  }
+  set register_pins [register_clock_pins $macros]
+  set delays {}
+  foreach inst [get_cells -quiet clk_core_*_delay_*] {
+    if {[get_property $inst ref_name] eq $cell} {
+      set name_in [get_full_name $inst]
+      lappend delays [expr {[get_property [get_pins $name_in/Y] arrival_max_rise] - [get_property [get_pins $name_in/A] arrival_max_rise]}]
+    }
+  }
+  set step [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+  set registers [mean_arrival $register_pins]
+  set srams [mean_arrival $macro_pins]
+  set gap [expr {$registers - $srams - $lead}]
+  set count [expr {max(0, int(round($gap / $step)))}]
+  set head [$root findITerm A]
+  for {set number 0} {$number < $count} {incr number} {
+    set head [pad_in_database $head $cell ${name}_$number]
+  }
+  sta::arrivals_invalid
+  set after [expr {[mean_arrival $register_pins] - [mean_arrival $macro_pins]}]
+  puts [format "clock: %s registers %.1f ps, SRAM pins %.1f ps, lead %.1f ps against %.1f; %d %s of %.1f ps added, lead now %.1f ps" \
+    $name $registers $srams [expr {$registers - $srams}] $lead $count $cell $step $after]
+}
+
+# Bring the partitions' register means to the top's own on extracted parasitics
+# The tree stage balances the partition branches on the placed tree, within
+# 10.8 ps in run 17, but routed they lay 49.3 ps apart flat at SS (FE 497.7,
+# the ROWs 516.6 to 529.7, the top's own registers 547.0 ps): the placed
+# estimate had FE's branch 25 ps and the ROWs' 15 to 20 ps later than routing
+# gave them. Each partition whose mean (its clock pin's arrival plus the
+# latency from its timing view's run) lies more than half a cell before the
+# top's own registers' mean gets delay cells ahead of its leaf buffer, and
+# the last one is sized to the mean closest to the top's.
+proc pad_partitions {latencies cell sizes name} {
+  set block [ord::get_db_block]
+  set own_pins [register_clock_pins [concat $::env(SRAM_MASTERS) [dict keys $latencies]]]
+  set own [mean_arrival $own_pins]
+  set report {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $latencies $master]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/clk_core"]
+    set latency [dict get $latencies $master]
+    set net [[$inst findITerm clk_core] getNet]
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      error "pad_partitions: [$inst getName]/clk_core has no driver"
+    }
+    set head [[$driver getInst] findITerm A]
+    set before [expr {[get_property $pin arrival_max_rise] + $latency}]
+    set mean $before
+    set last ""
+    set count 0
+    while {$count < 8} {
+      set trial [pad_in_database $head $cell ${name}_[$inst getName]_$count]
+      sta::arrivals_invalid
+      set padded [expr {[get_property $pin arrival_max_rise] + $latency}]
+      if {abs($padded - $own) >= abs($mean - $own)} {
+        # The cell overshoots: take it out again
+        set buffer [$trial getInst]
+        set out [[$buffer findITerm Y] getNet]
+        set in [$trial getNet]
+        foreach iterm [$out getITerms] {
+          if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $in
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+        sta::arrivals_invalid
+        break
+      }
+      set head $trial
+      set last [$trial getInst]
+      set mean $padded
+      incr count
+    }
+    if {$last ne ""} {
+      set best ""
+      foreach size $sizes {
+        replace_cell [get_cells [$last getName]] $size
+        sta::arrivals_invalid
+        set gap [expr {abs([get_property $pin arrival_max_rise] + $latency - $own)}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+          set best [list $gap $size]
+        }
+      }
+      replace_cell [get_cells [$last getName]] [lindex $best 1]
+      sta::arrivals_invalid
+      set mean [expr {[get_property $pin arrival_max_rise] + $latency}]
+    }
+    lappend report [format "%s %.1f to %.1f ps (%d cells)" [$inst getName] $before $mean $count]
+  }
+  puts [format "clock: %s top's own registers %.1f ps at SS; %s" $name $own [join $report "; "]]
+}

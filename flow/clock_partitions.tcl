@@ -66,6 +66,7 @@ proc hang_partition_pins {unhooked source_net latencies floor buffer_cell delay_
   # The target is set once from the first arrivals, because a delay buffer
   # (about 25 ps) can carry a branch past it and would otherwise raise it.
   set target ""
+  set lasts [dict create]
   for {set step 0} {$step < 60} {incr step} {
     estimate_parasitics -placement
     set arrivals [list [mean_arrival $register_pins]]
@@ -80,11 +81,13 @@ proc hang_partition_pins {unhooked source_net latencies floor buffer_cell delay_
     set padded 0
     if {$target - [lindex $arrivals 0] > 12.0} {
       set top_head [delay_ahead $top_head $delay_cell ${name}_top_delay_$step]
+      dict set lasts -1 [[$top_head getInst] getName]
       set padded 1
     }
     for {set index 0} {$index < [llength $heads]} {incr index} {
       if {$target - [lindex $arrivals [expr {$index + 1}]] > 12.0} {
         lset heads $index [delay_ahead [lindex $heads $index] $delay_cell ${name}_delay_${index}_$step]
+        dict set lasts $index [[[lindex $heads $index] getInst] getName]
         set padded 1
       }
     }
@@ -92,5 +95,34 @@ proc hang_partition_pins {unhooked source_net latencies floor buffer_cell delay_
       break
     }
   }
+
+  # Size each branch's last delay cell to the mean closest to the target
+  # One delay cell moves a branch by about 25 ps at SS, against the 15 ps
+  # that the partitions' means may lie apart; its sizes span a few ps more.
+  dict for {index cell} $lasts {
+    set best ""
+    foreach size $::env(CTS_DELAY_SIZES) {
+      replace_cell [get_cells $cell] $size
+      estimate_parasitics -placement
+      if {$index < 0} {
+        set mean [mean_arrival $register_pins]
+      } else {
+        lassign [lindex $branches $index] pin latency
+        set mean [expr {[get_property $pin arrival_max_rise] + $latency}]
+      }
+      set gap [expr {abs($mean - $target)}]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $size]
+      }
+    }
+    replace_cell [get_cells $cell] [lindex $best 1]
+  }
+  estimate_parasitics -placement
+  set arrivals [list [mean_arrival $register_pins]]
+  foreach branch $branches {
+    lassign $branch pin latency
+    lappend arrivals [expr {[get_property $pin arrival_max_rise] + $latency}]
+  }
+  puts "clock: $name sized, target [format %.1f $target] ps, register means [lmap a $arrivals {format %.1f $a}]"
   return $arrivals
 }

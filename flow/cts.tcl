@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/clock.tcl
+source flow/strays.tcl
 read_db $::env(IN_DB)
 read_timing_views
 read_constraints $::env(SDC_FUNC)
@@ -89,6 +90,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_pas
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
   puts "cts: hold repair stopped: $message"
 }
+pull_in_strays 30 64 1
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose

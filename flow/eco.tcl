@@ -1,6 +1,7 @@
 # Timing ECO on a routed level
 
 source flow/setup.tcl
+source flow/strays.tcl
 read_db $::env(IN_DB)
 read_timing_views
 set block [ord::get_db_block]
@@ -321,7 +322,7 @@ if {"vt" in $repairs || "setup" in $repairs} {
 # no wire changes.
 proc pull_late_registers {limit} {
   source flow/clock.tcl
-  set pins [register_clock_pins $::env(SRAM_MASTERS)]
+  set pins [register_clock_pins [concat $::env(SRAM_MASTERS) [dict keys $::env(PARTITION_LATENCY)]]]
   set swapped {}
   set exhausted {}
   set latest ""
@@ -395,7 +396,24 @@ if {"clock" in $repairs} {
   source flow/clock_close.tcl
   pad_to_window $::env(SRAM_MASTERS) $::env(CLOSE_CLOCK_WINDOW) $::env(CTS_DELAY_CELL) clk_core_close_delay
   sta::arrivals_invalid
+  if {[[ord::get_db_block] findInst clk_core_sram_root] ne "NULL"} {
+    trim_sram_lead $::env(SRAM_MASTERS) $::env(SRAM_LEAD_PS) $::env(CTS_DELAY_CELL) clk_core_sram_close_delay
+  }
   record_timing "after clock padding (as read, new nets unextracted)"
+}
+
+# Bring the partitions' means to the top's own registers
+if {"partitions" in $repairs} {
+  source flow/clock.tcl
+  source flow/clock_close.tcl
+  set latencies [dict create]
+  dict for {master file} $::env(PARTITION_LATENCY) {
+    set channel [open $file]
+    dict set latencies $master [string trim [read $channel]]
+    close $channel
+  }
+  pad_partitions $latencies $::env(CTS_DELAY_CELL) $::env(CTS_DELAY_SIZES) clk_core_partition_close
+  record_timing "after partition padding (as read, new nets unextracted)"
 }
 
 # Repair slew, capacitance and fanout on the extracted parasitics
@@ -484,6 +502,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+pull_in_strays 30 64 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -628,16 +647,38 @@ while {$unrouted > 0 && [set message [route_changed $out.drc.rpt]] ne ""} {
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
-set violations 0
-if {[file exists $out.drc.rpt]} {
-  set channel [open $out.drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+proc count_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
+  return $count
+}
+set violations [count_violations $out.drc.rpt]
+# The top's first closing round of run 17 left 70 violations in the record
+# queue's region after its rerun for DRT-1231; one more detailed route on
+# that database ended with none in 115 s. The router therefore runs again
+# while violations remain, up to three times, and the round fails if any is left.
+set extra 0
+while {$unrouted > 0 && $violations > 0 && $extra < 3} {
+  incr extra
+  record "router: $violations violations, routed again ($extra)"
+  file delete -force $out.drc.rpt
+  set message [route_changed $out.drc.rpt]
+  if {$message ne ""} {
+    error "eco: detailed route failed: [string range $message 0 2000]"
+  }
+  set violations [count_violations $out.drc.rpt]
 }
 if {$unrouted == 0} {
   record "router: not run, no net to route"
 } else {
-  record "router: $violations violations, $attempts reruns after DRT-1231"
+  record "router: $violations violations, $attempts reruns after DRT-1231, $extra passes more"
+}
+if {$violations > 0} {
+  error "eco: $violations routing violations left, see $out.drc.rpt"
 }
 
 # Check antennas on the new wires

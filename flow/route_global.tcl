@@ -1,6 +1,7 @@
 # Global route and repair on its parasitics
 
 source flow/setup.tcl
+source flow/strays.tcl
 read_db $::env(IN_DB)
 read_timing_views
 set ::clock_tree_built 1
@@ -32,6 +33,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(GR_HOLD_MARGIN) -max_buffer_
   puts "route_global: hold repair stopped: $message"
 }
 global_route -start_incremental
+pull_in_strays 30 64 1
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file [file rootname $::env(OUT_DB)].congestion_repair.rpt
 check_placement -verbose

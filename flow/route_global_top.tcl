@@ -1,6 +1,7 @@
 # Global route of the top and repair on its parasitics
 
 source flow/setup.tcl
+source flow/strays.tcl
 read_db $::env(IN_DB)
 read_timing_views
 set ::clock_tree_built 1
@@ -74,6 +75,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_pas
 if {[catch {repair_timing -hold -hold_margin $::env(GR_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
   puts "route_global: hold repair stopped: $message"
 }
+pull_in_strays 30 64 1
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file [file rootname $::env(OUT_DB)].congestion_repair.rpt
 check_placement -verbose

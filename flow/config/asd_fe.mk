@@ -83,3 +83,6 @@ $(ROW_PIN_FILE): FORCE
 # Its hold buffers (128) left the incremental global route congested (run
 # 13), and its SLVT swaps alone left hold at SS 0.4 ps short (run 15).
 ECO_REPAIRS := vt holdvt
+# The round's threshold swaps left setup at +0.5 ps in the flow and -0.36 ps
+# at sign-off (run 17), so they keep a 5 ps margin, as the top's round does.
+ECO_SETUP_MARGIN := 5.0

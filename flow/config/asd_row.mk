@@ -59,3 +59,12 @@ SETUP_MARGIN := 0.0
 
 # Pictures in um per pixel
 PICTURE_RESOLUTION := 0.05
+
+# Closing ECO
+# The first round pads the early register branches and then brings the SRAM
+# branch back to its lead. Trimmed so, the routed round left hold at -0.1 ps
+# at FF on one endpoint (run 16), so a second round swaps cells on hold paths
+# to RVT in place. Buffering in that round stopped the incremental global
+# route (RSZ-0074 on a net of the first round).
+CLOSE_ROUNDS := 2
+CLOSE_REPAIRS_2 := holdvt

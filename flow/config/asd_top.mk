@@ -60,18 +60,44 @@ HOLD_BUFFER_PERCENT := 40
 # (127 um of net, 415 ps of clock slew at TT in run 10), so the top's are smaller.
 CTS_CLUSTER_SIZE := 12
 CTS_CLUSTER_DIAMETER := 20
+# The tree builder counts the partitions and their halos as one blockage
+# spanning the die, and moved every tree buffer inside it to the die's north
+# or south edge: the statistics gates' trees were fed over 80 to 120 um, with
+# 310 ps of slew at TT inside the tree (run 16). Without obstruction-aware
+# buffering the placed tree had 8 clock nets over 40 um where it had 207.
+CTS_OPTIONS := -no_obstruction_aware
 CTS_INPUTS := flow/clock_partitions.tcl build/asd_row/asd_row_SS.latency build/asd_fe/asd_fe_SS.latency
 
 # Closing ECO
-# The top's own registers are padded against the partitions' means by the
-# tree stage, so the closing round leaves the tree alone.
-CLOSE_REPAIRS := design setup hold
+# The tree stage pads the partitions' branches against the top's own
+# registers on the placed tree, but routed they lay 49.3 ps apart flat at SS,
+# and the statistics counters' branches came out up to 72 ps after the top's
+# mean (run 17). The first round therefore swaps the delay cells ahead of the
+# latest registers to SLVT, and then pads the partitions' branches to the top's
+# own mean on the extracted parasitics.
+CLOSE_REPAIRS := skewvt partitions design setup hold
 # A second round repairs what the first one's new nets show once routed:
 # 16 pins over the slew limit and one hold miss were left after one (run 14).
 CLOSE_ROUNDS := 2
+# With a 10 ps hold margin the first round adds about twice the cells, and
+# buffering in the second round then stopped the incremental global route
+# (RSZ-0074 on a net that no round had changed, run 16), so the second round
+# only swaps cells in place: SLVT drivers of slew misses and RVT cells on hold
+# paths.
+CLOSE_REPAIRS_2 := drive holdvt
 # The top's closing rounds left setup at 0.0 ps in the flow and -0.07 ps at
 # sign-off, on one record-queue gate enable (run 15), so they keep a margin.
 CLOSE_SETUP_MARGIN := 5.0
+# Flat, with FE's netlist in place of its timing view, eight record-queue
+# entries met hold 6 ps worse than the top alone did (-1.5 against +4.5 ps at
+# FF, run 15), so the closing rounds repair hold to 10 ps. A 10 ps margin
+# from the tree stage on took 785 hold buffers at the tree against 383, and
+# the global route's repair then left setup at -353 ps (run 16).
+CLOSE_HOLD_MARGIN := 10
+# The top's 1.00 ns round left setup at +2.7 ps in the flow and -0.76 ps at
+# sign-off, on FE's flag output fl_tag[7] to its macro pin (run 16), so it
+# keeps the closing rounds' setup margin.
+ECO_SETUP_MARGIN := 5.0
 
 # Placement
 PLACE_DENSITY  := 0.60

@@ -64,8 +64,14 @@ PICTURE_MARK_CELLS :=
 # period before the final stage; make eco runs the 1.00 ns revision.
 CLOSE_REPAIRS := clock design setup hold
 CLOSE_ROUNDS := 1
+# Repairs of a second closing round
+CLOSE_REPAIRS_2 = $(CLOSE_REPAIRS)
 # Setup margin of the closing rounds, in ps
 CLOSE_SETUP_MARGIN = $(SETUP_MARGIN)
+# Setup margin of a 1.00 ns round, in ps, where a level sets one (else SETUP_MARGIN)
+ECO_SETUP_MARGIN :=
+# Hold margin of the closing rounds, in ps
+CLOSE_HOLD_MARGIN = $(HOLD_MARGIN)
 # The closing round pads clock branches until the registers lie within this window at SS
 CLOSE_CLOCK_WINDOW := 25
 # The skew repair (skewvt) pulls registers later than this many ps after the mean at SS

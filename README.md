@@ -135,6 +135,22 @@ edits and on fresh parasitics after routing, with the cells and nets it
 changed. `signoff/NAME_eco.toml` signs the revision off against the base's
 database, frozen but for sizes, threshold swaps and buffers.
 
+`CLOSE_REPAIRS_2` names a second closing round's repairs. ROW's and the
+top's second rounds only swap cells in place (`holdvt`, and `drive holdvt`
+at the top), since buffering in a second round stopped the incremental
+global route with RSZ-0074 three times (run 16). The top's closing rounds
+repair hold to 10 ps (`CLOSE_HOLD_MARGIN`), and its 1.00 ns round keeps a
+5 ps setup margin (`ECO_SETUP_MARGIN`).
+
+Every repair that adds cells (placement repair, the tree stage, global
+route and the ECO rounds) ends with `pull_in_strays` (`flow/strays.tcl`): a
+standard cell whose centre lies more than 30 um outside the box of the other
+pins on its nets is moved to that box's centre before it is legalised. The
+resizer had put buffers of nets that cross FE on the core's lowest row,
+over 100 um from every pin of their nets (run 16). Port buffers are left
+where they are, since the top's rows nearest its east and west pins lie at
+the die's corners.
+
 ## RTL freeze
 
 The RTL is frozen at commit 8fdcafc. Coverage passed at every level at that
