@@ -90,8 +90,8 @@ foreach net [$block getNets] {
 remove_fillers
 set repairs $::env(ECO_REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {clock design vt skewvt drive setup hold holdvt}} {
-    error "eco: unknown repair $repair in ECO_REPAIRS (clock, design, vt, skewvt, drive, setup, hold or holdvt)"
+  if {$repair ni {clock partitions design vt skewvt drive setup hold holdvt}} {
+    error "eco: unknown repair $repair in ECO_REPAIRS (clock, partitions, design, vt, skewvt, drive, setup, hold or holdvt)"
   }
 }
 

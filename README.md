@@ -120,7 +120,8 @@ LEVEL=asd_row eco eco-abstract` reads the level's `final.odb` and
 `final.spef`, leaves them as they are, and writes the revision and its
 views to `build/asd_row/eco/`. At the top, `make LEVEL=asd_top eco` first
 makes the partitions' revisions. `ECO_REPAIRS` (and `CLOSE_REPAIRS` for the closing rounds) names a round's
-repairs: `clock` pads early clock branches, `design` repairs slew,
+repairs: `clock` pads early clock branches, `partitions` pads the top's
+partition branches to its own registers' mean, `design` repairs slew,
 capacitance and fanout, `vt` swaps LVT and RVT cells to SLVT in place,
 `setup` swaps first and then sizes and buffers, and `hold` buffers. Three
 repairs change no wire: `skewvt` swaps the clock delay cells ahead of
