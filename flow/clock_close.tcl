@@ -130,7 +130,14 @@ proc trim_sram_lead {macros lead cell name} {
 # the last one is sized to the mean closest to the top's.
 proc pad_partitions {latencies cell sizes name} {
   set block [ord::get_db_block]
-  set own_pins [register_clock_pins [concat $::env(SRAM_MASTERS) [dict keys $latencies]]]
+  # The top's own clk_core registers: its clk_cfg tree (87 registers at about
+  # 310 ps) would pull the mean 10 ps early.
+  set own_pins {}
+  foreach pin [register_clock_pins [concat $::env(SRAM_MASTERS) [dict keys $latencies]]] {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_core] >= 0} {
+      lappend own_pins $pin
+    }
+  }
   set own [mean_arrival $own_pins]
   set report {}
   foreach inst [$block getInsts] {

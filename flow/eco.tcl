@@ -348,6 +348,11 @@ proc pull_late_registers {limit} {
         break
       }
       set inst [$driver getInst]
+      if {[string match clk_core_partition_* [$inst getName]]} {
+        # The top's head and partition branches feed whole trees: swapping one
+        # took every register of the top 38 ps earlier in run 17b.
+        break
+      }
       if {[string match *_delay_* [$inst getName]] && [$inst getName] ni $swapped && [vt_twin $inst SL] ne "NULL"} {
         set candidate $inst
         break
