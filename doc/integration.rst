@@ -299,10 +299,14 @@ What is open
 
 Every miss of sign-off and of the project's own checks is listed, with its
 figure, in ``signoff/pending``, and the README lists the remaining open items
-(README, Open items). Sign-off passes at every level in both revisions
-(run 15). Those open items that bear on integration are the clock insertion
-of the top's own registers (above 595 ps at SS), the sink window (158 ps
-flat at SS against 100 ps), and flat setup at FE's descriptor inputs, which
+(README, Open items). This description and its figures are release 1.0's
+(commit ce54664), where sign-off passes at every level in both revisions
+(runs 15 and 16). The flow since (run 17) has made no hand-off: its top
+misses sign-off at 1.00 ns on ``fl_flag`` by 25.5 ps, because the top's
+port buffers of the descriptor and flag pins stand at the die's corners.
+In release 1.0 the open items that bear on integration are the clock
+insertion of the top's own registers (above 595 ps at SS), the sink window
+(158 ps flat at SS against 100 ps), and flat setup at FE's descriptor inputs, which
 misses by 35.1 ps at 1.04 ns and 55.6 ps at 1.00 ns when the pipelines'
 edge arrives at 595 ps. The hand-off holds no separate description of the
 scan chains' order and length, which you trace in the netlist.

@@ -526,6 +526,12 @@ the mean closest to that target (run 17). The top's tree is built without
 the tree builder's obstruction-aware buffering: with it, the tree builder
 counted the partitions and their halos as one blockage spanning the die and
 moved every tree buffer inside it to the die's north or south edge (run 16).
+Routed, the partitions' branches arrive earlier than the placed estimate
+(FE 25 ps, the ROWs 15 to 20 ps), so the top's first closing round swaps
+the delay cells ahead of its latest registers to SLVT (its head and the
+partition branches left out) and then pads each partition's branch, ahead
+of its leaf, to the mean of the top's own clk_core registers on the
+extracted parasitics (run 17).
 The tree builder leaves two trees on the top's port net, one for the free
 registers and one for the clock gates, so both hang from one buffer, and
 that buffer is padded (run 11). The top's leaf clusters hold at most 12

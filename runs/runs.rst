@@ -59,4 +59,10 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 16   ROW SRAM lead trimmed  f696149  GDS           +7.3      0         +5.2       0          0      3,391
 16   top on it, close hold  f696149  GDS           +8.6      0         +10.0      0          0      -
 16   top, sized partitions  8beb98b  ECO route     +6.3      0         +1.0       0          0      -
+17   top, ports unbuffered  -        global route  +8.4      0         +3.7       0          -      -
+17   top, ports unbuffered  -        GDS           +13.3     0         +5.0       0          0      1,454
+17   top, head swapped      8e99076  GDS           +6.2      0         +10.0      0          0      1,485
+17   top ECO at 1.00 ns     8e99076  ECO to GDS    -4.1      -4.1      +10.0      -          0      1,490
+17   top, means padded      eb916a6  GDS           +4.7      0         +10.0      0          0      1,485
+17   top ECO at 1.00 ns     eb916a6  ECO to GDS    -25.5     -25.5     +10.0      -          0      1,486
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

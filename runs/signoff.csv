@@ -26,8 +26,8 @@ asd_fe_eco,excepted_endpoints,0
 asd_fe_eco,exceptions,2
 asd_fe_eco,hold_slack_ns,0.004183
 asd_fe_eco,period_ns,1
-asd_fe_eco,power_mw,8.05224
-asd_fe_eco,setup_slack_ns,0.002778
+asd_fe_eco,power_mw,8.05235
+asd_fe_eco,setup_slack_ns,0.005097
 asd_fe_eco,synth_cells,20481
 asd_fe_eco,timed_endpoints,33956
 asd_fe_eco,wire_length_um,303368
@@ -35,65 +35,65 @@ asd_row,bench_cycles,15886
 asd_row,bench_egress_per_cycle,1
 asd_row,bench_flag_latency_cycles,13
 asd_row,bench_ingress_per_cycle,1
-asd_row,cell_area_um2,3390.87
+asd_row,cell_area_um2,3391.38
 asd_row,core_area_um2,12291.1
 asd_row,die_area_um2,12694.2
 asd_row,excepted_endpoints,0
 asd_row,exceptions,2
-asd_row,hold_slack_ns,0.000237
+asd_row,hold_slack_ns,0.005184
 asd_row,period_ns,1.04
-asd_row,power_mw,85.0699
-asd_row,setup_slack_ns,0.027924
+asd_row,power_mw,85.0715
+asd_row,setup_slack_ns,0.007289
 asd_row,synth_cells,23061
 asd_row,timed_endpoints,15122
-asd_row,wire_length_um,192077
+asd_row,wire_length_um,192081
 asd_row_eco,bench_cycles,15886
 asd_row_eco,bench_egress_per_cycle,1
 asd_row_eco,bench_flag_latency_cycles,13
 asd_row_eco,bench_ingress_per_cycle,1
-asd_row_eco,cell_area_um2,3391.67
+asd_row_eco,cell_area_um2,3391.6
 asd_row_eco,core_area_um2,12291.1
 asd_row_eco,die_area_um2,12694.2
 asd_row_eco,excepted_endpoints,0
 asd_row_eco,exceptions,2
-asd_row_eco,hold_slack_ns,0.005049
+asd_row_eco,hold_slack_ns,0.005184
 asd_row_eco,period_ns,1
-asd_row_eco,power_mw,87.691
-asd_row_eco,setup_slack_ns,0.002361
+asd_row_eco,power_mw,87.692
+asd_row_eco,setup_slack_ns,0.000718
 asd_row_eco,synth_cells,23061
 asd_row_eco,timed_endpoints,15122
-asd_row_eco,wire_length_um,192100
+asd_row_eco,wire_length_um,192089
 asd_top,bench_cycles,15886
 asd_top,bench_egress_per_cycle,1
 asd_top,bench_flag_latency_cycles,13
 asd_top,bench_ingress_per_cycle,1
-asd_top,cell_area_um2,1566.36
+asd_top,cell_area_um2,1485.47
 asd_top,core_area_um2,74368.5
 asd_top,die_area_um2,75322.9
 asd_top,excepted_endpoints,830
 asd_top,exceptions,20
-asd_top,hold_slack_ns,0.004465
+asd_top,hold_slack_ns,0.01001
 asd_top,max_delays_ns,11.04
 asd_top,period_ns,1.04
-asd_top,power_mw,350.537
-asd_top,setup_slack_ns,0.01518
+asd_top,power_mw,350.106
+asd_top,setup_slack_ns,0.004744
 asd_top,synth_cells,6887
 asd_top,timed_endpoints,13112
-asd_top,wire_length_um,240711
+asd_top,wire_length_um,220549
 asd_top_eco,bench_cycles,15886
 asd_top_eco,bench_egress_per_cycle,1
 asd_top_eco,bench_flag_latency_cycles,13
 asd_top_eco,bench_ingress_per_cycle,1
-asd_top_eco,cell_area_um2,1568.28
+asd_top_eco,cell_area_um2,1486.21
 asd_top_eco,core_area_um2,74368.5
 asd_top_eco,die_area_um2,75322.9
 asd_top_eco,excepted_endpoints,830
 asd_top_eco,exceptions,20
-asd_top_eco,hold_slack_ns,0.005028
+asd_top_eco,hold_slack_ns,0.01001
 asd_top_eco,max_delays_ns,11
 asd_top_eco,period_ns,1
-asd_top_eco,power_mw,361.423
-asd_top_eco,setup_slack_ns,0.004724
+asd_top_eco,power_mw,360.976
+asd_top_eco,setup_slack_ns,-0.025456
 asd_top_eco,synth_cells,6887
 asd_top_eco,timed_endpoints,13112
-asd_top_eco,wire_length_um,240802
+asd_top_eco,wire_length_um,220494

@@ -7,7 +7,7 @@ a host whose incoming count is out of proportion to its outgoing count. It
 takes one ingress and one egress descriptor in every cycle at 962 MHz
 (1.04 ns), and is to reach 1.00 GHz by a timing ECO.
 
-![The detector routed in release run B (run 16): ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between them](runs/pictures/asd_top_small.png)
+![The detector routed in run 17d: ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between them](runs/pictures/asd_top_small.png)
 
 The macro holds a ROW partition (`asd_row`, placed four times, 12 SRAM macros
 each), an FE partition (`asd_fe`, placed once) and the top (`asd_top`). The
@@ -17,39 +17,49 @@ what the chip team needs to place and time the macro in `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is made at commit ce54664 (section Release). Every level is
-signed off in both revisions: ROW, FE and the top give `SIGNOFF PASS` with
-the release bars at 1.04 ns and, after the timing ECO on the routed
-databases, at 1.00 ns, in one `make -j3 signoff` from a clean checkout at
-that commit (release run B, run 16). The project's own checks do not all
-pass: flat timing across the hierarchy, the clock tree figures (FE's
-register skew, the SRAM lead, the skew between partitions, the top's
-insertion and sink window), the slew at every clock tree pin and FE's
-utilization miss their targets, each listed in `signoff/pending` with its
-figure, its cause and what was tried. The figures below come from run 15
-and were read again, equal, by release run B; figures that rest on the
-partitions' timing views or on the SRAMs' typical-only model are estimates.
+Release 1.0 is made at commit ce54664 (section Release): there every level
+is signed off in both revisions, in one `make -j3 signoff` from a clean
+checkout (release run B, run 16).
+
+The flow has moved on since (run 17): the top's tree is built without the
+tree builder's obstruction-aware buffering, the partitions' branches are
+sized at the tree stage and padded to the top's own registers in the top's
+first closing round, repair buffers placed far from their nets are pulled
+back, ROW's closing round brings its SRAM lead back, and a closing round
+routes again while violations remain. On run 17d, ROW, FE and the top give
+`SIGNOFF PASS` with the release bars at 1.04 ns, and ROW and FE at 1.00 ns;
+the top's 1.00 ns revision misses output setup on `fl_flag` by 25.5 ps
+(`signoff/pending`), so the current flow does not sign off every level.
+The project's own checks still miss flat setup at FE's descriptor inputs,
+the clock tree figures (FE's register skew, the skew between partitions,
+the top's insertion and sink window, and ROW's SRAM lead flat by 0.4 ps),
+the slew at every clock tree pin and FE's utilization. Both timing misses
+come from the top's port buffers of the descriptor and flag pins, which
+stand at the die's corners because the top has no rows beside FE's ends.
+The figures below are run 17d's unless the run column names another;
+figures that rest on the partitions' timing views or on the SRAMs'
+typical-only model are estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | 15, 16 |
+| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW and FE PASS; top FAIL (output setup -25.5 ps on `fl_flag`) | 17 (release 1.0: all PASS, 16) |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
-| Setup at SS | met | ROW +27.9 ps, FE +7.6 ps, top +15.2 ps (sign-off); flat -35.1 ps at FE's classifier inputs | ROW +2.4 ps, FE +2.8 ps, top +4.7 ps (sign-off); flat -55.6 ps | 15, 16 |
-| Hold at SS, TT and FF | met | ROW +0.2 ps, FE +4.2 ps, top +4.5 ps (sign-off); flat -1.5 ps on 8 record-queue entries at FF | ROW +5.0 ps, FE +4.2 ps, top +5.0 ps | 15, 16 |
-| Clock pin slew at TT | at most 60 ps | ROW 26.6 ps, FE 39.5 ps, top 44.1 ps (sign-off); every tree pin: up to 87.5, 111.4 and 310.1 ps (`make clock-slew`) | as the base | 15, 16 |
-| Register skew in a partition | at most 35 ps | ROW 33.9 ps, FE 59.0 ps at SS, flat | as the base | 15, 16 |
-| SRAM clock lead | 25 to 30 ps at SS | 46.6 ps alone, 47.8 to 49.5 ps flat | as the base | 15, 16 |
-| Skew between partitions | at most 15 ps | register means 507.0 to 540.3 ps flat at SS, 33.3 ps apart | as the base | 15, 16 |
-| Insertion delay | at most 595 ps, sinks within 100 ps | 469.2 to 627.6 ps flat at SS, window 158.4 ps | as the base | 15, 16 |
-| SLVT share | at most 28% | ROW 0.3%, FE 0.5%, top 0.4% | ROW 6, FE 32 and top 5 cells more | 15, 16 |
-| Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 68.9% | as the base | 15, 16 |
-| ECO changes | at most 4% of instances added or moved | - | ROW 0.04%, FE 0.00%, top 0.89% | 15, 16 |
-| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | 15, 16 |
-| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | 15, 16 |
-| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.93%, top 1.13% | ROW 0.87%, FE 0.97%, top 1.16% | 15, 16 |
-| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | 15, 16 |
+| Setup at SS | met | ROW +7.3 ps, FE +7.6 ps, top +4.7 ps (sign-off); flat -24.8 ps at FE's classifier inputs | ROW +0.7 ps, FE +5.1 ps, top -25.5 ps (sign-off); flat -49.7 ps | 17 |
+| Hold at SS, TT and FF | met | ROW +5.2 ps, FE +4.2 ps, top +10.0 ps (sign-off); flat +2.5 ps at FF | ROW +5.2 ps, FE +4.2 ps, top +10.0 ps; flat +2.5 ps | 17 |
+| Clock pin slew at TT | at most 60 ps | ROW 26.6 ps, FE 39.5 ps, top 25.7 ps (sign-off); every tree pin: up to 87.5, 111.4 and 113.4 ps (`make clock-slew`) | as the base | 17 |
+| Register skew in a partition | at most 35 ps | ROW 34.2 ps, FE 58.9 ps at SS, flat | as the base | 17 |
+| SRAM clock lead | 25 to 30 ps at SS | 27.4 ps alone, 28.6 to 30.4 ps flat | as the base | 17 |
+| Skew between partitions | at most 15 ps | register means 534.1 to 556.2 ps flat at SS, 22.1 ps apart with the top's own | as the base | 17 |
+| Insertion delay | at most 595 ps, sinks within 100 ps | 516.0 to 637.2 ps flat at SS, window 121.2 ps (106.3 ps at TT) | as the base | 17 |
+| SLVT share | at most 28% | ROW 0.3%, FE 0.5%, top 0.7% | ROW 16, FE 36 and top 2 cells more | 17 |
+| Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 68.9% | as the base | 17 |
+| ECO changes | at most 4% of instances added or moved | - | ROW 0.01%, FE 0.00%, top 0.39% | 17 |
+| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | 17 |
+| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | 17 |
+| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.93%, top 1.13% | ROW 0.87%, FE 0.97%, top 1.16% | 17 |
+| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | 17 |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | RTL frozen | 15, 16 |
 | Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | RTL frozen | CI at 3209884 |
 
@@ -179,36 +189,28 @@ Every miss of `signoff` and of the project's own checks stands in
   56.0% of the core that the frozen outline gives it, and its tree, hold,
   repair and port buffers add 12.7 points (run 16), so the target cannot be
   met inside that outline.
-- ROW's SRAM clock lead is 46.6 ps against 25 to 30 ps, because ROW's
-  closing round pads the register branches after the SRAM branch was set.
-  Bringing the SRAM branch back in that round met the lead (27.4 ps) at
-  20.6 ps of ROW's setup, but the top rebuilt on it spread the partitions'
-  means to 54.2 ps and missed flat hold in ROW3 by 10.2 ps (run 16, not
-  kept; `runs/16_tries.patch`).
-- The statistics counters still straddle FE (run 14). The tree builder
-  counts the partitions and their halos as one blockage spanning the die and
-  moves every tree buffer inside it to the north or south edge, so the
-  statistics gates' branches are fed over 80 to 120 um of wire: the delay
-  cells there see up to 310 ps of slew at TT, and the top's own registers
-  are the latest sinks (late arrival up to 665.2 ps at SS, flat insertion up
-  to 627.6 ps against 595 ps). Without obstruction-aware buffering the
-  placed tree had 8 long clock nets instead of 207, but the global route
-  then missed setup by 215 ps on the counters' carry path (run 16, stopped).
-- The top pads each partition's clock branch in BUFx4 steps of about 25 ps
-  against a 15 ps budget between partitions, so a small change in a
-  partition's latency moves whole partitions by a step (run 16). Sizing each
-  branch's last delay cell brought the placed tree to 12.5 ps, but was not
-  carried to sign-off (run 16).
-- The top's build is fragile upstream of its closing rounds: in two of run
-  16's tries the global route stage's slew repair buffered the statistics
-  carry net across FE with a buffer legalised to the die's south edge
-  (setup -215 and -49.5 ps after that repair), and a second closing round
-  with buffering stopped with RSZ-0074 in the incremental global route three
-  times (twice at the top, once in ROW). Release runs A and B met neither.
-- Flat timing: setup -35.1 ps at SS at FE's classifier inputs, where the
-  descriptors arrive on the pipelines' 595 ps edge and FE's registers are
-  clocked about 55 ps earlier; the partitions' register means lie 33.3 ps
-  apart (run 15).
+- The top's port buffers of the descriptor and flag pins stand at the die's
+  corners, up to 110 um from their pins and from FE's ends, because the
+  frozen floorplan has no rows beside FE's ends (rows narrower than 10.8 um
+  are dropped, so that none misses every supply strap). They cost the
+  descriptors about 130 ps: flat setup at FE's classifier inputs misses by
+  24.8 ps (49.7 ps at 1.00 ns), and the top's 1.00 ns revision misses
+  output setup on `fl_flag` by 25.5 ps. Left unbuffered, flat setup passed
+  (+6.7 ps), but sign-off wants a buffer at every port (run 17a). The cure
+  is rows, with a strap, beside FE's west and east ends for those buffers.
+- The statistics counters still straddle FE (run 14), and their gated
+  branches route up to 72 ps after the top's mean with no delay cell left
+  to swap, so 111 of the top's registers lie over 595 ps flat at SS (up to
+  637.2 ps) and the sinks spread over 121.2 ps (run 17).
+- The partitions' means are balanced on the placed tree (within 10.8 ps) and
+  again in the top's first closing round against the top's own mean on
+  extracted parasitics, but the round compares late arrivals and the flat
+  check midpoints of early and late, and the means end 22.1 ps apart (run
+  17). The top's ROW0 and ROW1 clock pins see 87.8 and 95.4 ps of slew at
+  TT, from leaf buffers about 78 um away across a channel kept free of cells.
+- Runs do not repeat byte for byte at FE and the top (run 16). In run 17
+  ROW came out equal to run 16's, and ROW's and FE's databases were equal
+  after their closing rounds ran again.
 - The global router counts M7 over a partition as unreachable while M7 is its
   top layer. The top's global route therefore has M8 in its range at no
   capacity, and fails if a guide reaches M8 (run 10).
