@@ -26,10 +26,13 @@ tree builder's obstruction-aware buffering, the partitions' branches are
 sized at the tree stage and padded to the top's own registers in the top's
 first closing round, repair buffers placed far from their nets are pulled
 back, ROW's closing round brings its SRAM lead back, and a closing round
-routes again while violations remain. On run 17d, ROW, FE and the top give
-`SIGNOFF PASS` with the release bars at 1.04 ns, and ROW and FE at 1.00 ns;
-the top's 1.00 ns revision misses output setup on `fl_flag` by 25.5 ps
-(`signoff/pending`), so the current flow does not sign off every level.
+routes again while violations remain. On run 17d, ROW and FE give
+`SIGNOFF PASS` with the release bars in both revisions; the top's base
+passed every check but `record`, since its new layout had moved the
+recorded figures, which were renewed after that run (`--record`), and no
+full run has read them since; the top's 1.00 ns revision misses output
+setup on `fl_flag` by 25.5 ps (`signoff/pending`). So the current flow does
+not sign off every level.
 The project's own checks still miss flat setup at FE's descriptor inputs,
 the clock tree figures (FE's register skew, the skew between partitions,
 the top's insertion and sink window, and ROW's SRAM lead flat by 0.4 ps),
@@ -42,7 +45,7 @@ typical-only model are estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW and FE PASS; top FAIL (output setup -25.5 ps on `fl_flag`) | 17 (release 1.0: all PASS, 16) |
+| Sign-off | `SIGNOFF PASS` at every level | ROW and FE PASS; top every check but `record` (figures renewed after) | ROW and FE PASS; top FAIL (output setup -25.5 ps on `fl_flag`) | 17 (release 1.0: all PASS, 16) |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
