@@ -38,7 +38,12 @@ PIN_INPUTS    := $(PIN_ORDER)
 # Macro halos
 MACRO_HALO_X := 0.54
 MACRO_HALO_Y := 0.54
-ROW_MIN_WIDTH := 10.8
+# The strips between the die's west and east edges and the partitions are 4.2 um wide
+# and hold the port buffers of the 526 descriptor and flag pins. At 10.8 um they had no
+# rows, so those buffers stood at the die's corners, up to 110 um from their pins, and
+# took about 130 ps of the descriptors' path (run 17). The grid runs a VSS and VDD pair
+# through each strip.
+ROW_MIN_WIDTH := 4.0
 
 # Power grid
 PDN_TCL := flow/config/pdn_top.tcl
