@@ -9,42 +9,8 @@ set out [file rootname $::env(OUT_DB)]
 set report [open $::env(REPORT) w]
 set started [clock seconds]
 
-# Record one line of timing, in the log and the report
-proc record_timing {stage} {
-  set line [format "%-46s setup %7.1f ps (%d failing, tns %.1f) at ss, hold %7.1f ps at ff (%d failing), %7.1f ps at ss" \
-    $stage [sta::worst_slack -corner ss -max] [failing_endpoints max ss] [sta::total_negative_slack -corner ss -max] \
-    [sta::worst_slack -corner ff -min] [failing_endpoints min ff] [sta::worst_slack -corner ss -min]]
-  record $line
-}
+source flow/eco_common.tcl
 
-proc record {text} {
-  set line [format "%4d s  %s" [expr {[clock seconds] - $::started}] $text]
-  puts "eco: $line"
-  puts $::report $line
-  flush $::report
-}
-
-proc failing_endpoints {side corner} {
-  set count 0
-  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -slack_max -1e-3] {
-    incr count
-  }
-  return $count
-}
-
-# Time at the ECO's period against the built tree
-# The parasitics are read ahead of the constraints, because the port budgets
-# count from the register nearest the mean clock arrival, and that register is
-# chosen when the constraints are read. Read the other way round, the choice
-# moved ROW's input paths by 10 ps against sign-off.
-proc read_timing {spef} {
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
-  set ::core_period $::env(ECO_PERIOD_PS)
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC_FUNC)
-  set_propagated_clock [all_clocks]
-}
 read_timing $::env(IN_SPEF)
 set_wire_parasitics
 
@@ -662,40 +628,30 @@ proc count_violations {report} {
   return $count
 }
 set violations [count_violations $out.drc.rpt]
+# A route that leaves violations is routed again in a fresh session
 # The top's first closing round of run 17 left 70 violations in the record
-# queue's region after its rerun for DRT-1231; one more detailed route on
-# that database ended with none in 115 s. The router therefore runs again
-# while violations remain, up to three times, and the round fails if any is left.
-set extra 0
-while {$unrouted > 0 && $violations > 0 && $extra < 3} {
-  incr extra
-  record "router: $violations violations, routed again ($extra)"
-  file delete -force $out.drc.rpt
-  set message [route_changed $out.drc.rpt]
-  if {$message ne ""} {
-    error "eco: detailed route failed: [string range $message 0 2000]"
-  }
-  set violations [count_violations $out.drc.rpt]
-}
+# queue's region after its rerun for DRT-1231, and one more detailed route on
+# that database in a new session ended with none. Run 18's first top round
+# left 66 at the new hold buffers, the same 66 after each of three more passes
+# in the round's own session, and also after every net within 1 um of them had
+# been unrouted (scratch run); one detailed route in a new session on that
+# database ended with none in 91 s. What the router keeps from its earlier
+# calls in the round's session was not traced inside the tool. So the round
+# writes its database and routes it in a new session (flow/eco_reroute.tcl),
+# which ends the round and fails if any violation is left.
 if {$unrouted == 0} {
   record "router: not run, no net to route"
 } else {
-  record "router: $violations violations, $attempts reruns after DRT-1231, $extra passes more"
+  record "router: $violations violations, $attempts reruns after DRT-1231"
 }
 if {$violations > 0} {
-  error "eco: $violations routing violations left, see $out.drc.rpt"
+  write_db $out.reroute.odb
+  record "router: routed again in a new session from $out.reroute.odb"
+  close $report
+  set ::env(IN_DB) $out.reroute.odb
+  set ::env(ECO_STARTED) $started
+  exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) flow/eco_reroute.tcl >@ stdout 2>@ stderr
+  exit
 }
 
-# Check antennas on the new wires
-# The ASAP7 rules hold no antenna data, so this is expected to find nothing.
-record "antennas: [check_antennas] violating nets"
-
-write_db $::env(OUT_DB)
-
-# Time on fresh parasitics, with the finish stage's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out.spef
-read_timing $out.spef
-record_timing "after routing (extracted afresh)"
-close $report
+finish_round
