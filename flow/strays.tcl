@@ -8,9 +8,11 @@
 # more than `reach` um outside the box of the other pins on its nets is moved
 # to that box's centre, and the next detailed placement legalises it nearby.
 # Nets with more than `fanout` pins are left out of a cell's box, since they
-# span much of the die. A cell on a net with a port stays where it is: the
-# top's rows nearest its east and west pins lie at the die's corners, where
-# the placer put those port buffers. With `move` 0 the cells are only listed.
+# span much of the die. A cell on a net with a port stays where it is: until
+# run 18 the top's rows nearest its east and west pins lay at the die's
+# corners, where the placer put those port buffers; since then the strips
+# beside the partitions' ends hold them, beside their pins. With `move` 0 the
+# cells are only listed.
 proc pull_in_strays {reach fanout move {report 20}} {
   set block [ord::get_db_block]
   set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
