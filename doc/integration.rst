@@ -301,9 +301,12 @@ Every miss of sign-off and of the project's own checks is listed, with its
 figure, in ``signoff/pending``, and the README lists the remaining open items
 (README, Open items). This description and its figures are release 1.0's
 (commit ce54664), where sign-off passes at every level in both revisions
-(runs 15 and 16). The flow since (run 17) has made no hand-off: its top
-misses sign-off at 1.00 ns on ``fl_flag`` by 25.5 ps, because the top's
-port buffers of the descriptor and flag pins stand at the die's corners.
+(runs 15 and 16). The flow since (runs 17 and 18) has made no hand-off.
+In run 18 the top's port buffers of the descriptor and flag pins stand
+beside their pins, in rows between the die's west and east edges and the
+partitions, and every level signs off in both revisions on run 18's layout
+(the top's 1.00 ns revision after its recorded figures and its old pending
+row were renewed); the pin order and the outline are unchanged.
 In release 1.0 the open items that bear on integration are the clock
 insertion of the top's own registers (above 595 ps at SS), the sink window
 (158 ps flat at SS against 100 ps), and flat setup at FE's descriptor inputs, which

@@ -65,4 +65,10 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 17   top ECO at 1.00 ns     8e99076  ECO to GDS    -4.1      -4.1      +10.0      -          0      1,490
 17   top, means padded      eb916a6  GDS           +4.7      0         +10.0      0          0      1,485
 17   top ECO at 1.00 ns     eb916a6  ECO to GDS    -25.5     -25.5     +10.0      -          0      1,486
+18   top, rows for ports    752c090  global route  +2.4      0         +5.1       0          -      -
+18   top, first close       752c090  ECO route     -         -         -          -          66     -
+18c  ROW, clean clone       326dc2e  GDS           +7.3      0         +5.2       0          0      3,391
+18c  FE, clean clone        326dc2e  GDS           +7.6      0         +4.2       0          0      5,107
+18c  top, clean clone       326dc2e  GDS           +9.9      0         +10.0      0          0      1,475
+18c  top ECO at 1.00 ns     326dc2e  ECO to GDS    +14.5     0         +10.0      -          0      1,475
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

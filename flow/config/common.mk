@@ -35,6 +35,13 @@ CTS_LEAF_DIAMETER := 20
 CTS_LEAF_SIZE := 12
 CTS_LEAF_BUFFER := BUFx4_ASAP7_75t_L
 PARTITION_LATENCY :=
+# The partitions' strap pitches, empty where a level's grid has none
+# Left undefined at the top, they came from the environment that the calling
+# make exported: 5.4 and 5.4 (ROW's) under make signoff and make handoff, and
+# nothing when the top was made alone, so the top's grid stage ran again
+# each time the caller changed, with the same result (run 18).
+M5_STRAP_PITCH :=
+M6_STRAP_PITCH :=
 CLOCK_TARGET_PS := 0
 CTS_INPUTS :=
 CTS_SETTINGS     = $(PARTITION_LATENCY) $(CLOCK_TARGET_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_OPTIONS) $(HOLD_BUFFER_PERCENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_SIZES) $(CTS_DELAY_CELL) $(CTS_BALANCE_WINDOW) $(CTS_SPREAD_LIMIT) $(CTS_LEAF_SPAN) $(CTS_LEAF_DIAMETER) $(CTS_LEAF_SIZE) $(CTS_LEAF_BUFFER) $(SRAM_MASTERS) $(SRAM_LEAD_PS)

@@ -7,7 +7,7 @@ a host whose incoming count is out of proportion to its outgoing count. It
 takes one ingress and one egress descriptor in every cycle at 962 MHz
 (1.04 ns), and is to reach 1.00 GHz by a timing ECO.
 
-![The detector routed in run 17d: ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between them](runs/pictures/asd_top_small.png)
+![The detector routed in run 18c: ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
 
 The macro holds a ROW partition (`asd_row`, placed four times, 12 SRAM macros
 each), an FE partition (`asd_fe`, placed once) and the top (`asd_top`). The
@@ -21,48 +21,47 @@ Release 1.0 is made at commit ce54664 (section Release): there every level
 is signed off in both revisions, in one `make -j3 signoff` from a clean
 checkout (release run B, run 16).
 
-The flow has moved on since (run 17): the top's tree is built without the
-tree builder's obstruction-aware buffering, the partitions' branches are
-sized at the tree stage and padded to the top's own registers in the top's
-first closing round, repair buffers placed far from their nets are pulled
-back, ROW's closing round brings its SRAM lead back, and a closing round
-routes again while violations remain. On run 17d, ROW and FE give
-`SIGNOFF PASS` with the release bars in both revisions; the top's base
-passed every check but `record`, since its new layout had moved the
-recorded figures, which were renewed after that run (`--record`), and no
-full run has read them since; the top's 1.00 ns revision misses output
-setup on `fl_flag` by 25.5 ps (`signoff/pending`). So the current flow does
-not sign off every level.
-The project's own checks still miss flat setup at FE's descriptor inputs,
-the clock tree figures (FE's register skew, the skew between partitions,
-the top's insertion and sink window, and ROW's SRAM lead flat by 0.4 ps),
-the slew at every clock tree pin and FE's utilization. Both timing misses
-come from the top's port buffers of the descriptor and flag pins, which
-stand at the die's corners because the top has no rows beside FE's ends.
-The figures below are run 17d's unless the run column names another;
-figures that rest on the partitions' timing views or on the SRAMs'
-typical-only model are estimates.
+The flow has moved on since (runs 17 and 18): the top's tree is built
+without the tree builder's obstruction-aware buffering, the partitions'
+branches are sized at the tree stage and padded to the top's own registers
+in the top's first closing round, repair buffers placed far from their nets
+are pulled back, ROW's closing round brings its SRAM lead back, the top has
+rows for its port buffers beside its west and east pins, and a closing
+round whose route leaves violations is routed again in a new session. In
+run 18c, one `make -j3 signoff` from a clean checkout at 326dc2e, ROW, FE
+and the top gave `SIGNOFF PASS` with the release bars, and the top's
+1.00 ns revision passed every check but `slack`, which failed only because
+`signoff/pending` still listed its old miss; with that row removed and the
+top's recorded figures renewed from that run, `signoff run --release` on
+run 18c's top gave `SIGNOFF PASS` in both revisions (run 18). No clean
+`make -j3 signoff` has run at the commit that holds the renewed figures.
+The project's own checks still miss: flat setup by 4.9 ps on one record
+queue gate enable (0.3 ps at 1.00 ns), FE's register skew and the skew
+between the partitions, the slew at clock tree pins inside the trees, and
+FE's utilization. The figures below are run 18c's unless the run column
+names another; figures that rest on the partitions' timing views or on the
+SRAMs' typical-only model are estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW and FE PASS; top every check but `record` (figures renewed after) | ROW and FE PASS; top FAIL (output setup -25.5 ps on `fl_flag`) | 17 (release 1.0: all PASS, 16) |
+| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW and FE PASS; top PASS once its old pending row was removed | 18c (release 1.0: all PASS, 16) |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
-| Setup at SS | met | ROW +7.3 ps, FE +7.6 ps, top +4.7 ps (sign-off); flat -24.8 ps at FE's classifier inputs | ROW +0.7 ps, FE +5.1 ps, top -25.5 ps (sign-off); flat -49.7 ps | 17 |
-| Hold at SS, TT and FF | met | ROW +5.2 ps, FE +4.2 ps, top +10.0 ps (sign-off); flat +2.5 ps at FF | ROW +5.2 ps, FE +4.2 ps, top +10.0 ps; flat +2.5 ps | 17 |
-| Clock pin slew at TT | at most 60 ps | ROW 26.6 ps, FE 39.5 ps, top 25.7 ps (sign-off); every tree pin: up to 87.5, 111.4 and 113.4 ps (`make clock-slew`) | as the base | 17 |
-| Register skew in a partition | at most 35 ps | ROW 34.2 ps, FE 58.9 ps at SS, flat | as the base | 17 |
-| SRAM clock lead | 25 to 30 ps at SS | 27.4 ps alone, 28.6 to 30.4 ps flat | as the base | 17 |
-| Skew between partitions | at most 15 ps | register means 534.1 to 556.2 ps flat at SS, 22.1 ps apart with the top's own | as the base | 17 |
-| Insertion delay | at most 595 ps, sinks within 100 ps | 516.0 to 637.2 ps flat at SS, window 121.2 ps (106.3 ps at TT) | as the base | 17 |
-| SLVT share | at most 28% | ROW 0.3%, FE 0.5%, top 0.7% | ROW 16, FE 36 and top 2 cells more | 17 |
-| Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 68.9% | as the base | 17 |
-| ECO changes | at most 4% of instances added or moved | - | ROW 0.01%, FE 0.00%, top 0.39% | 17 |
-| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | 17 |
-| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | 17 |
-| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.93%, top 1.13% | ROW 0.87%, FE 0.97%, top 1.16% | 17 |
-| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | 17 |
+| Setup at SS | met | ROW +7.3 ps, FE +7.6 ps, top +9.9 ps (sign-off); flat -4.9 ps on one record queue gate enable | ROW +0.7 ps, FE +5.1 ps, top +14.5 ps (sign-off); flat -0.3 ps | 18c |
+| Hold at SS, TT and FF | met | ROW +5.2 ps, FE +4.2 ps, top +10.0 ps (sign-off); flat +4.3 ps at FF | ROW +5.2 ps, FE +4.2 ps, top +10.0 ps | 18c |
+| Clock pin slew at TT | at most 60 ps | ROW 26.6 ps, FE 39.5 ps, top 26.9 ps (sign-off); every tree pin: up to 87.5, 111.4 and 81.0 ps (`make clock-slew`) | as the base | 18c |
+| Register skew in a partition | at most 35 ps | ROW 34.2 ps, FE 58.9 ps at SS, flat | as the base | 18c |
+| SRAM clock lead | 25 to 30 ps at SS | 27.4 ps alone, 28.6 to 30.0 ps flat | as the base | 18c |
+| Skew between partitions | at most 15 ps | register means 531.7 to 553.3 ps flat at SS, 21.6 ps apart with the top's own | as the base | 18c |
+| Insertion delay | at most 595 ps, sinks within 100 ps | 509.2 to 577.3 ps flat at SS, window 68.2 ps (55.8 ps at TT) | as the base | 18c |
+| SLVT share | at most 28% | ROW 0.3%, FE 0.5%, top 0.0% | ROW 16, FE 36 and top 1 cells more | 18c |
+| Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 68.9% | as the base | 18c |
+| ECO changes | at most 4% of instances added or moved | - | ROW 0.01%, FE 0.00%, top 0.00% | 18c |
+| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | 18c |
+| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | 18c |
+| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.93%, top 1.13% | ROW 0.87%, FE 0.97%, top 1.16% | 18c |
+| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | 18c |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | RTL frozen | 15, 16 |
 | Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | RTL frozen | CI at 3209884 |
 
@@ -122,8 +121,10 @@ changes. The thread counts are fixed (four, eight for routing), but runs do
 not repeat byte for byte at every level: in release runs A and B, ROW came
 out the same as run 15, while FE's tree stage mirrored one instance
 differently from run 15 and FE's detailed route differed between the two
-runs (run 16), so FE and the top are new layouts each time, signed off
-afresh.
+runs (run 16). In runs 17b, 18b and 18c, ROW's databases and FE's timing
+views and LEF came out byte for byte the same, and in runs 18a to 18c the
+top's databases up to its filled route, while FE's databases differed, so
+each build is signed off afresh.
 
 Every level is closed by ECO rounds at its own period (stage `5_4_close`,
 `CLOSE_ROUNDS` of them, one or two, report `build/LEVEL/close_report.txt`)
@@ -161,9 +162,16 @@ route and the ECO rounds) ends with `pull_in_strays` (`flow/strays.tcl`): a
 standard cell whose centre lies more than 30 um outside the box of the other
 pins on its nets is moved to that box's centre before it is legalised. The
 resizer had put buffers of nets that cross FE on the core's lowest row,
-over 100 um from every pin of their nets (run 16). Port buffers are left
-where they are, since the top's rows nearest its east and west pins lie at
-the die's corners.
+over 100 um from every pin of their nets (run 16). Cells on a net with a
+port are left where they are; since run 18 the top's port buffers stand
+beside their pins, in the 4.2 um strips between the die's west and east
+edges and the partitions, which hold rows and a VSS and VDD M7 pair each.
+
+A round whose own detailed route leaves violations writes its database and
+routes it again in a new session (`flow/eco_reroute.tcl`), which ends the
+round and fails if any violation is left: the top's first closing round
+left 66 violations that three more passes in its session kept, and a new
+session routed the same database clean (run 18).
 
 ## RTL freeze
 
@@ -192,28 +200,25 @@ Every miss of `signoff` and of the project's own checks stands in
   56.0% of the core that the frozen outline gives it, and its tree, hold,
   repair and port buffers add 12.7 points (run 16), so the target cannot be
   met inside that outline.
-- The top's port buffers of the descriptor and flag pins stand at the die's
-  corners, up to 110 um from their pins and from FE's ends, because the
-  frozen floorplan has no rows beside FE's ends (rows narrower than 10.8 um
-  are dropped, so that none misses every supply strap). They cost the
-  descriptors about 130 ps: flat setup at FE's classifier inputs misses by
-  24.8 ps (49.7 ps at 1.00 ns), and the top's 1.00 ns revision misses
-  output setup on `fl_flag` by 25.5 ps. Left unbuffered, flat setup passed
-  (+6.7 ps), but sign-off wants a buffer at every port (run 17a). The cure
-  is rows, with a strap, beside FE's west and east ends for those buffers.
-- The statistics counters still straddle FE (run 14), and their gated
-  branches route up to 72 ps after the top's mean with no delay cell left
-  to swap, so 111 of the top's registers lie over 595 ps flat at SS (up to
-  637.2 ps) and the sinks spread over 121.2 ps (run 17).
-- The partitions' means are balanced on the placed tree (within 10.8 ps) and
-  again in the top's first closing round against the top's own mean on
-  extracted parasitics, but the round compares late arrivals and the flat
-  check midpoints of early and late, and the means end 22.1 ps apart (run
-  17). The top's ROW0 and ROW1 clock pins see 87.8 and 95.4 ps of slew at
-  TT, from leaf buffers about 78 um away across a channel kept free of cells.
-- Runs do not repeat byte for byte at FE and the top (run 16). In run 17
-  ROW came out equal to run 16's, and ROW's and FE's databases were equal
-  after their closing rounds ran again.
+- The top's own registers lie about 20 ps before the partitions' (register
+  means 531.7 to 553.3 ps flat at SS, 21.6 ps apart against 15 ps, run
+  18c). The top's first closing round pads the partitions' branches to the
+  top's own mean against the partitions' timing views and late arrivals,
+  where the flat check reads their netlists and midpoints of early and late.
+  Flat, an input's budget counts from the mean of all registers, 17.4 ps
+  later than over the top's own, which takes the record queue's gate enable
+  after `mr_ready` from +12.5 ps alone to -4.9 ps flat.
+- The top's ROW0 clock pin sees 81.0 ps of slew at TT, from a leaf buffer
+  about 78 um away across a channel kept free of cells (ROW1 to ROW3 52.7 to
+  52.9 ps, run 18c).
+- In run 18c the placer put every statistics counter in the north logic
+  region, beside the record queue, where runs 14 to 17 had them on both
+  sides of FE; why it did so was not traced. The south logic region holds
+  24 cells.
+- Runs do not repeat byte for byte at FE (run 16). In runs 17 and 18 ROW's
+  and the top's databases came out equal between builds, and FE's
+  databases differed while its timing views and LEF were byte for byte the
+  same (run 18).
 - The global router counts M7 over a partition as unreachable while M7 is its
   top layer. The top's global route therefore has M8 in its range at no
   capacity, and fails if a guide reaches M8 (run 10).
