@@ -194,6 +194,25 @@ input's budget counts from 563.5 ps, and -4.9 ps flat, where it counts from
 1.00 ns revision the round swapped a cell on it to SLVT, and it reads
 -0.32 ps flat.
 
+Why the partitions' registers come out later flat than the top's padding
+aims: the padding adds each partition's mean register latency, written by
+its abstract stage (``flow/abstract.tcl``) with an ideal edge at the
+partition's clock port, since that stage reads the constraints without a
+driving cell. Timed again on run 18c's routed partitions in a scratch
+session at SS, with an input slew on ``clk_core``::
+
+    asd_row: ideal edge 313.9 ps, 15 ps 318.7 ps, 56 ps 329.1 ps, 86 ps 334.6 ps
+    asd_fe:  ideal edge 394.3 ps, 15 ps 398.8 ps, 56 ps 410.2 ps, 86 ps 416.4 ps
+
+The top's tree delivers 86.2 ps of slew to ROW0's clock pin, 55.5 to 56.8 ps
+to the other ROWs and 14.8 ps to FE at SS (``make clock-slew``), so the
+partitions' registers lie about 21, 15 and 5 ps later than the padding
+counts; the flat check reads the ROWs' means 10.5 to 21.6 ps and FE's 7.5
+ps after the top's own (midpoints of early and late, where the padding
+compares late arrivals). The cure, a latency for
+the slew that each partition's pin sees, was found after run 18c and was
+not built.
+
 In run 18c the placer put every statistics counter north of FE (442 cells,
 none south; run 17d had 142 south of FE), beside the record queue, and the
 south logic region holds 24 cells. Their gated branches no longer cross FE,

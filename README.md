@@ -203,11 +203,16 @@ Every miss of `signoff` and of the project's own checks stands in
 - The top's own registers lie about 20 ps before the partitions' (register
   means 531.7 to 553.3 ps flat at SS, 21.6 ps apart against 15 ps, run
   18c). The top's first closing round pads the partitions' branches to the
-  top's own mean against the partitions' timing views and late arrivals,
-  where the flat check reads their netlists and midpoints of early and late.
-  Flat, an input's budget counts from the mean of all registers, 17.4 ps
-  later than over the top's own, which takes the record queue's gate enable
-  after `mr_ready` from +12.5 ps alone to -4.9 ps flat.
+  top's own mean with each partition's mean register latency from its
+  abstract stage, which times the partition with an ideal edge at its clock
+  port. Read on run 18c's ROW, that latency is 313.9 ps with an ideal edge,
+  329.1 ps with 56 ps of slew and 334.6 ps with 86 ps (FE 394.3 and 398.8
+  ps at 15 ps); the top delivers 86.2 ps to ROW0, 55.5 to 56.8 ps to the
+  other ROWs and 14.8 ps to FE at SS. The cure is a latency for the slew
+  that each partition's clock pin sees; it was found after run 18c and not
+  built. Flat, an input's budget counts from the mean of all registers,
+  17.4 ps later than over the top's own, which takes the record queue's gate
+  enable after `mr_ready` from +12.5 ps alone to -4.9 ps flat.
 - The top's ROW0 clock pin sees 81.0 ps of slew at TT, from a leaf buffer
   about 78 um away across a channel kept free of cells (ROW1 to ROW3 52.7 to
   52.9 ps, run 18c).
