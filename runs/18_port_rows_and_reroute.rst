@@ -247,8 +247,14 @@ What went unchecked
   --release`` on run 18c's layout after them.
 - In the clean clone the lock check is not applicable; ``signoff lock`` in
   the working copy passes.
-- The hand-off views were not written from run 18 (``doc/integration.rst``
-  stays release 1.0's).
+- The hand-off views were written from run 18c's layout in its clone
+  (``make handoff handoff-eco``, 331 s; ``pin_order: PASS`` on both) and
+  not committed or released; ``doc/integration.rst`` stays release 1.0's.
+  Their clock tree path arcs on ``clk_core`` read 225.1 ps (min) and
+  158.9 ps (max) at SS for a rising edge, while the top's register clock
+  pins arrive at 185.3 to 569.5 ps late at SS (scratch session on the
+  routed top); release 1.0's views read 201.2 and 623.0 ps. Which pins
+  ``write_timing_model`` covers in these arcs was not traced.
 - The failing end of ``flow/eco_reroute.tcl`` was seen once on a bad input
   (a record queue register moved onto its neighbour in the top's filled
   database): the new session stopped with DRT-1231 and status 2. A route

@@ -224,6 +224,14 @@ Every miss of `signoff` and of the project's own checks stands in
   and the top's databases came out equal between builds, and FE's
   databases differed while its timing views and LEF were byte for byte the
   same (run 18).
+- The hand-off views were written from run 18c's layout in its clone only
+  (`make handoff handoff-eco`, `checks/pin_order.py` passed on both), not as
+  a release. Their clock tree path arcs on `clk_core` read 225.1 ps (min)
+  and 158.9 ps (max) at SS for a rising edge, while the top's register
+  clock pins arrive at 185.3 to 569.5 ps late at SS; release 1.0's views
+  read 201.2 and 623.0 ps. Which pins `write_timing_model` takes for these
+  arcs was not traced, so release 1.0's description of them is not carried
+  over to run 18's views.
 - The global router counts M7 over a partition as unreachable while M7 is its
   top layer. The top's global route therefore has M8 in its range at no
   capacity, and fails if a guide reaches M8 (run 10).
