@@ -16,7 +16,10 @@ Runs, all at four threads and eight for routing:
   in the round's session, unrouting the nets in and around the violations,
   one detailed route in a new session, and the round at c0ea968;
 - run 18c: ``make -j3 signoff`` in a fresh clone with an empty build folder
-  at 326dc2e, the run that this record's figures come from.
+  at 326dc2e, the run that this record's figures come from;
+- run 18d: ``make -j3 signoff`` and then ``make handoff handoff-eco`` in a
+  fresh clone with an empty build folder at c4c5416, which holds the top's
+  renewed figures, the removed pending row and the strap pitch setting.
 
 Causes found
 ------------
@@ -238,13 +241,33 @@ every level that does not set them (``flow/config/common.mk``), so the
 stamp no longer depends on the caller. The ``make handoff`` was stopped
 during that stage, while the top's sign-off read the same build folder.
 
+Run 18d
+-------
+
+``make -j3 signoff`` in a fresh clone at c4c5416 ran for 4,903 s and ended
+with status 2, since the project's own checks miss::
+
+    SIGNOFF PASS asd_row: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS asd_row_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS asd_fe: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS asd_fe_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS asd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS asd_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The top's and ROW's databases are byte for byte run 18c's (the top's
+``final.odb`` and its 1.00 ns revision's), FE's timing views too, while
+FE's database differs again. The project's checks read the same figures as
+run 18c: flat setup -4.90 ps (-0.32 ps at 1.00 ns), the partitions' means
+21.6 ps apart, FE's register skew 58.9 ps, the clock tree pins and FE's
+utilization as before; four-state, scan-shift and the ECO counts pass. Its
+row in ``runs/runs.rst`` gives the worst of the six configurations (setup
++0.7 ps, ROW at 1.00 ns; hold +4.2 ps, FE).
+
 What went unchecked
 -------------------
 
-- No clean ``make -j3 signoff`` ran at the commit that holds the renewed
-  top figures, the removed pending row and the strap pitch setting; the
-  all-PASS result of the top's 1.00 ns revision comes from ``signoff run
-  --release`` on run 18c's layout after them.
+- Run 18d is not made a release (README, Status). Commits after c4c5416
+  change records, documents and the reason text of a pending row only.
 - In the clean clone the lock check is not applicable; ``signoff lock`` in
   the working copy passes.
 - The hand-off views were written from run 18c's layout in its clone

@@ -71,4 +71,5 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 18c  FE, clean clone        326dc2e  GDS           +7.6      0         +4.2       0          0      5,107
 18c  top, clean clone       326dc2e  GDS           +9.9      0         +10.0      0          0      1,475
 18c  top ECO at 1.00 ns     326dc2e  ECO to GDS    +14.5     0         +10.0      -          0      1,475
+18d  all six, clean clone   c4c5416  GDS           +0.7      0         +4.2       0          0      -
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

@@ -28,23 +28,23 @@ in the top's first closing round, repair buffers placed far from their nets
 are pulled back, ROW's closing round brings its SRAM lead back, the top has
 rows for its port buffers beside its west and east pins, and a closing
 round whose route leaves violations is routed again in a new session. In
-run 18c, one `make -j3 signoff` from a clean checkout at 326dc2e, ROW, FE
-and the top gave `SIGNOFF PASS` with the release bars, and the top's
-1.00 ns revision passed every check but `slack`, which failed only because
-`signoff/pending` still listed its old miss; with that row removed and the
-top's recorded figures renewed from that run, `signoff run --release` on
-run 18c's top gave `SIGNOFF PASS` in both revisions (run 18). No clean
-`make -j3 signoff` has run at the commit that holds the renewed figures.
+run 18d, one `make -j3 signoff` from a clean checkout at c4c5416 (4,903 s)
+gave `SIGNOFF PASS` with the release bars on all six configurations (ROW,
+FE and the top, each in both revisions); its layouts are run 18c's, byte
+for byte at ROW and the top, and with FE's views and LEF the same. It is
+not made a release: the hand-off views were written from run 18c and 18d
+in their clones only, their clock tree path arcs are not understood (Open
+items), and `doc/integration.rst` still describes release 1.0.
 The project's own checks still miss: flat setup by 4.9 ps on one record
 queue gate enable (0.3 ps at 1.00 ns), FE's register skew and the skew
 between the partitions, the slew at clock tree pins inside the trees, and
 FE's utilization. The figures below are run 18c's unless the run column
-names another; figures that rest on the partitions' timing views or on the
-SRAMs' typical-only model are estimates.
+names another (run 18d read the same figures); figures that rest on the
+partitions' timing views or on the SRAMs' typical-only model are estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW and FE PASS; top PASS once its old pending row was removed | 18c (release 1.0: all PASS, 16) |
+| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | 18d (release 1.0: all PASS, 16) |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
