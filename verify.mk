@@ -61,6 +61,16 @@ SIGNOFF_JOBS := 4
 layout-row layout-fe: layout-%:
 	$(MAKE) LEVEL=asd_$* final abstract eco eco-abstract
 
+# ROW's pins come first
+# FE's floorplan reads them and makes them in a make of its own, so with both
+# layouts side by side two makes wrote ROW's first stages at once and left
+# its pin stage's database unreadable (release run D).
+.PHONY: pins-row
+pins-row:
+	$(MAKE) LEVEL=asd_row build/asd_row/2_4_pins.odb
+
+layout-row layout-fe: pins-row
+
 layout-top: layout-row layout-fe
 	$(MAKE) LEVEL=asd_top final abstract eco
 
