@@ -81,7 +81,10 @@ proc place_buffer {master_name name x y} {
   return $inst
 }
 
-proc hang_macro_pins {unhooked source_net lead drive_cell delay_cell name} {
+proc hang_macro_pins {unhooked source_net lead drive_cell delay_cell name {leaf_cell ""}} {
+  if {$leaf_cell eq ""} {
+    set leaf_cell $drive_cell
+  }
   set block [ord::get_db_block]
 
   # Group the macros along x
@@ -101,7 +104,7 @@ proc hang_macro_pins {unhooked source_net lead drive_cell delay_cell name} {
   foreach inst_name $order {
     set iterms [dict get $by_inst $inst_name]
     lassign [centre $iterms] x y
-    set leaf [place_buffer $drive_cell ${name}_leaf_[llength $leaves] $x $y]
+    set leaf [place_buffer $leaf_cell ${name}_leaf_[llength $leaves] $x $y]
     foreach iterm $iterms {
       $iterm connect [[$leaf findITerm Y] getNet]
     }
@@ -119,6 +122,8 @@ proc hang_macro_pins {unhooked source_net lead drive_cell delay_cell name} {
     $iterm connect [[$drive findITerm Y] getNet]
   }
   [$drive findITerm A] connect $source_net
+  repair_tree_slew $::env(CTS_SLEW_TARGET) $::env(CTS_SLEW_SPAN) $::env(CTS_SLEW_REACH) $::env(CTS_SLEW_BUFFER) ${name}_slew \
+    "" [list [[$drive findITerm Y] getNet]]
 
   # Delay buffers until the lead is reached
   set masters {}
@@ -428,4 +433,220 @@ proc bisect_iterms {iterms diameter size} {
   set first [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
   set second [lmap point [lrange $sorted $half end] {lindex $point 0}]
   return [concat [bisect_iterms $first $diameter $size] [bisect_iterms $second $diameter $size]]
+}
+
+# Clock tree nets, from the clock ports down through buffers, inverters and
+# clock gates, each net before the nets that it drives
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+  set nets {}
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|ICG)} $master]} {
+        continue
+      }
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Worst slew at a net's loads, in ps, of the loaded corners and both edges
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Print the clock tree nets whose loads see more than `limit` ps of slew
+proc report_tree_slew {label limit {nets ""}} {
+  if {$nets eq ""} {
+    set nets [clock_tree_nets]
+  }
+  set over {}
+  foreach net $nets {
+    set slew [load_slew $net]
+    if {$slew > $limit} {
+      lappend over [list $slew [$net getName]]
+    }
+  }
+  puts "clock: tree slew $label: [llength $over] of [llength $nets] nets over $limit ps"
+  foreach row [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+    puts [format "clock:   %.1f ps at the loads of %s" {*}$row]
+  }
+  return [llength $over]
+}
+
+# Latest clock arrival at the registers below a clock tree net, in ps
+proc cone_latest {net} {
+  set latest 0.0
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+        continue
+      }
+      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF" && $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+# Cut iterms in two at the median of the longer side of their box
+proc halve_iterms {iterms} {
+  set points {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+    lappend points [list $iterm $x $y]
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}] \
+    [lmap point [lrange $sorted $half end] {lindex $point 0}]]
+}
+
+# Buffer clock tree nets whose loads see too slow an edge
+# The tree builder's nets and the SRAM root net reached 100 to 118 ps of
+# slew at SS on their farthest loads, on wires that cross 100 to 150 um
+# (run 19e): the wire's resistance, not the driver, sets the edge there. A
+# net over `target` ps on the estimate has its loads cut in two across the
+# longer side of their box, or kept whole where the box is at most `span` um
+# across, and each part gets a buffer at its centre, or, where that lies more
+# than `reach` um from the driver, on the way there. Passes go on until no
+# net is over or `passes` run out. A net whose loads lie within `span` um
+# of each other and of its driver is left as it is and named.
+proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8} {refresh {estimate_parasitics -placement}}} {
+  set count 0
+  set left {}
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    {*}$refresh
+    set candidates [expr {$nets eq "" ? [clock_tree_nets] : $nets}]
+    set repaired 0
+    set next {}
+    foreach net $candidates {
+      if {[$net getName] in $left || [load_slew $net] <= $target} {
+        continue
+      }
+      if {$cap ne ""} {
+        set latest [cone_latest $net]
+        if {$latest + $::env(CTS_SLEW_STAGE_PS) > $cap} {
+          puts [format "clock: %s leaves %s at %.1f ps, since its latest register at %.1f ps would pass %.1f ps" \
+            $name [$net getName] [load_slew $net] $latest $cap]
+          lappend left [$net getName]
+          continue
+        }
+      }
+      set driver [driver_iterm $net]
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok dx dy
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] > 1 && [iterm_span $loads] > $span * 1000} {
+        set groups [halve_iterms $loads]
+      } else {
+        lassign [centre $loads] x y
+        if {abs($x - $dx) + abs($y - $dy) <= $span * 500} {
+          puts "clock: $name leaves [$net getName] at [format %.1f [load_slew $net]] ps, its loads close by its driver"
+          lappend left [$net getName]
+          continue
+        }
+        set groups [list $loads]
+      }
+      foreach group $groups {
+        lassign [centre $group] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        set limit [expr {$reach * 1000}]
+        if {$distance > $limit} {
+          set share [expr {double($limit) / $distance}]
+          set x [expr {round($dx + ($x - $dx) * $share)}]
+          set y [expr {round($dy + ($y - $dy) * $share)}]
+        }
+        set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        set buffer_name ${name}_$count
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $buffer_name \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        set new_net [[lindex $group 0] getNet]
+        $new_net setSigType CLOCK
+        lappend next $new_net
+        incr count
+      }
+      lappend next $net
+      incr repaired
+    }
+    puts "clock: $name pass $pass buffered $repaired nets, $count buffers in all"
+    if {$repaired == 0} {
+      break
+    }
+    if {$nets ne ""} {
+      set nets [lsort -unique $next]
+    }
+  }
+  {*}$refresh
+  return $count
 }

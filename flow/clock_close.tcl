@@ -121,6 +121,50 @@ proc trim_sram_lead {macros lead cell name} {
   set after [expr {[mean_arrival $register_pins] - [mean_arrival $macro_pins]}]
   puts [format "clock: %s registers %.1f ps, SRAM pins %.1f ps, lead %.1f ps against %.1f; %d %s of %.1f ps added, lead now %.1f ps" \
     $name $registers $srams [expr {$registers - $srams}] $lead $count $cell $step $after]
+
+  # Bring the lead into its window by threshold
+  # A whole cell moves the lead by about 19 ps, more than its window, and
+  # sizing the cell ahead of the root moved it by less than 1 ps: ROW's
+  # registers came 13 ps later in the closing round and left the lead at
+  # 34.8 ps (run 20e). The branch's delay cells, from the root up, are
+  # swapped to RVT in place one at a time while the lead comes closer.
+  set chain {}
+  set net [[$root findITerm A] getNet]
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match *_delay_* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set swapped 0
+  foreach inst $chain {
+    if {abs($after - $lead) <= $::env(SRAM_LEAD_WINDOW_PS)} {
+      break
+    }
+    set master [[$inst getMaster] getName]
+    set slow [string map {_75t_L _75t_R _75t_SL _75t_L} $master]
+    if {$slow eq $master} {
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] $slow
+    sta::arrivals_invalid
+    set trial [expr {[mean_arrival $register_pins] - [mean_arrival $macro_pins]}]
+    if {abs($trial - $lead) < abs($after - $lead)} {
+      set after $trial
+      incr swapped
+    } else {
+      replace_cell [get_cells [$inst getName]] $master
+      sta::arrivals_invalid
+    }
+  }
+  puts [format "clock: %s %d of %d delay cells on the branch swapped to a slower threshold, lead now %.1f ps" $name $swapped [llength $chain] $after]
+}
+
+# Slower edge at a pin, in ps
+proc pin_slew {pin} {
+  return [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
 }
 
 # Bring the partitions' register means to the top's own on extracted parasitics
@@ -167,7 +211,10 @@ proc pad_partitions {latencies cell sizes name} {
     set last ""
     set count 0
     while {$count < 8} {
-      set trial [pad_in_database $head $cell ${name}_[$inst getName]_$count $at]
+      # The cell next to the pin drives the wire to it, so it is a leaf
+      # buffer: one BUFx2 there gave the ROW2 and ROW3 clock pins 60.9 ps of
+      # slew at SS (run 19e).
+      set trial [pad_in_database $head [expr {$count == 0 ? $::env(CTS_LEAF_BUFFER) : $cell}] ${name}_[$inst getName]_$count $at]
       sta::arrivals_invalid
       set padded [expr {[get_property $pin arrival_max_rise] + [partition_latency $points $pin]}]
       if {abs($padded - $own) >= abs($mean - $own)} {
@@ -179,11 +226,14 @@ proc pad_partitions {latencies cell sizes name} {
           replace_cell [get_cells [[$trial getInst] getName]] $size
           sta::arrivals_invalid
           set gap [expr {abs([get_property $pin arrival_max_rise] + [partition_latency $points $pin] - $own)}]
+          if {[pin_slew $pin] > $::env(CTS_SLEW_TARGET)} {
+            continue
+          }
           if {$best eq "" || $gap < [lindex $best 0]} {
             set best [list $gap $size]
           }
         }
-        if {[lindex $best 0] < abs($mean - $own)} {
+        if {$best ne "" && [lindex $best 0] < abs($mean - $own)} {
           replace_cell [get_cells [[$trial getInst] getName]] [lindex $best 1]
           sta::arrivals_invalid
           set mean [expr {[get_property $pin arrival_max_rise] + [partition_latency $points $pin]}]
@@ -212,19 +262,23 @@ proc pad_partitions {latencies cell sizes name} {
     }
     if {$last ne ""} {
       set best ""
+      set kept [[$last getMaster] getName]
       foreach size $sizes {
         replace_cell [get_cells [$last getName]] $size
         sta::arrivals_invalid
         set gap [expr {abs([get_property $pin arrival_max_rise] + [partition_latency $points $pin] - $own)}]
+        if {[pin_slew $pin] > $::env(CTS_SLEW_TARGET)} {
+          continue
+        }
         if {$best eq "" || $gap < [lindex $best 0]} {
           set best [list $gap $size]
         }
       }
-      replace_cell [get_cells [$last getName]] [lindex $best 1]
+      replace_cell [get_cells [$last getName]] [expr {$best eq "" ? $kept : [lindex $best 1]}]
       sta::arrivals_invalid
       set mean [expr {[get_property $pin arrival_max_rise] + [partition_latency $points $pin]}]
     }
-    lappend report [format "%s %.1f to %.1f ps (%d cells, %.1f ps of slew at its pin)" [$inst getName] $before $mean $count [get_property $pin slew_max_rise]]
+    lappend report [format "%s %.1f to %.1f ps (%d cells, %.1f ps of slew at its pin)" [$inst getName] $before $mean $count [pin_slew $pin]]
   }
   puts [format "clock: %s top's own registers %.1f ps at SS; %s" $name $own [join $report "; "]]
 }

@@ -36,6 +36,18 @@ report_register_spread "after the tree builder"
 set macros [concat $::env(SRAM_MASTERS) [dict keys $::env(PARTITION_LATENCY)]]
 split_leaves $macros $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_DIAMETER) $::env(CTS_LEAF_SIZE) $::env(CTS_LEAF_BUFFER) clk_core_split
 estimate_parasitics -placement
+report_tree_slew "after the tree builder" $::env(CTS_SLEW_TARGET)
+# A buffer is put only where the registers below it stay before the latest
+# leaf mean, which sets the balanced tree's arrival, by at most the
+# allowance: buffering FE's nets on the way to registers 150 um from their
+# leaf buffer made its latest register 102 ps later (run 20a).
+# The estimate is taken again first: read straight after the split, the
+# latest leaf mean came out 40.6 ps early in ROW (266.8 against 307.3 ps,
+# run 20b).
+estimate_parasitics -placement
+set cap [expr {[tcl::mathfunc::max {*}[lmap branch [clock_branches $macros leaf] {mean_arrival [lindex $branch 1]}]] + $::env(CTS_SLEW_ALLOWANCE_PS)}]
+repair_tree_slew $::env(CTS_SLEW_TARGET) $::env(CTS_SLEW_SPAN) $::env(CTS_SLEW_REACH) $::env(CTS_SLEW_BUFFER) clk_core_slew $cap
+report_register_spread "after the slew repair"
 set leaves [clock_branches $macros leaf]
 set target [tcl::mathfunc::max {*}[lmap branch $leaves {mean_arrival [lindex $branch 1]}]]
 balance_branches [clock_branches $macros gate] $target $::env(CTS_BALANCE_WINDOW) $::env(CTS_DELAY_CELL) $::env(CTS_DELAY_SIZES) clk_core_gate_delay
@@ -48,7 +60,7 @@ if {$spread > $::env(CTS_SPREAD_LIMIT)} {
 # Hang the SRAMs on their own branch, ahead of the registers
 if {[llength $sram_pins] > 0} {
   set clock_net [[[ord::get_db_block] findBTerm clk_core] getNet]
-  hang_macro_pins $sram_pins $clock_net $::env(SRAM_LEAD_PS) $::env(CTS_ROOT_BUFFER) BUFx4_ASAP7_75t_L clk_core_sram
+  hang_macro_pins $sram_pins $clock_net $::env(SRAM_LEAD_PS) $::env(CTS_ROOT_BUFFER) BUFx4_ASAP7_75t_L clk_core_sram $::env(SRAM_LEAF_BUFFER)
 }
 
 # Balance the partitions' registers against the top's own
@@ -60,6 +72,7 @@ if {[llength $partition_pins] > 0} {
 }
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
+report_tree_slew "of the built tree" $::env(CTS_SLEW_TARGET)
 
 # Time against the built tree
 # The port budgets follow the registers' mean arrival, so the constraints are read again.

@@ -20,6 +20,11 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 SRAM_MASTERS    := fakeregfile_128x64
 SRAM_LEAD_PS    := 27.5
+# Half the specification's window of 25 to 30 ps
+SRAM_LEAD_WINDOW_PS := 2.5
+# Each SRAM's leaf drives its two clock pins: a BUFx12 there gave 65.0 ps
+# at its output at SS (run 20c).
+SRAM_LEAF_BUFFER := BUFx16f_ASAP7_75t_L
 CTS_DELAY_SIZES := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 HOLD_MARGIN     := 5
 HOLD_BUFFER_PERCENT := 15
@@ -34,6 +39,18 @@ CTS_LEAF_SPAN := 40
 CTS_LEAF_DIAMETER := 20
 CTS_LEAF_SIZE := 12
 CTS_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+# Clock tree nets are buffered where their loads see more than this slew at
+# SS on the placed estimate, which ran 0 to 33 ps under the routed figure
+# (run 19e); sign-off's limit is 60 ps at every corner.
+CTS_SLEW_TARGET := 45
+CTS_SLEW_SPAN   := 30
+CTS_SLEW_REACH  := 40
+CTS_SLEW_BUFFER := BUFx12_ASAP7_75t_L
+# How far past the latest leaf mean the buffered registers may go, and what
+# one buffer is taken to add, at SS. The top pads its partition branches by
+# 16.6 ps and more (run 19e), so a partition may come that much later.
+CTS_SLEW_ALLOWANCE_PS := 15
+CTS_SLEW_STAGE_PS := 20
 PARTITION_LATENCY :=
 # The partitions' strap pitches, empty where a level's grid has none
 # Left undefined at the top, they came from the environment that the calling
@@ -44,7 +61,7 @@ M5_STRAP_PITCH :=
 M6_STRAP_PITCH :=
 CLOCK_TARGET_PS := 0
 CTS_INPUTS :=
-CTS_SETTINGS     = $(PARTITION_LATENCY) $(CLOCK_TARGET_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_OPTIONS) $(HOLD_BUFFER_PERCENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_SIZES) $(CTS_DELAY_CELL) $(CTS_BALANCE_WINDOW) $(CTS_SPREAD_LIMIT) $(CTS_LEAF_SPAN) $(CTS_LEAF_DIAMETER) $(CTS_LEAF_SIZE) $(CTS_LEAF_BUFFER) $(SRAM_MASTERS) $(SRAM_LEAD_PS)
+CTS_SETTINGS     = $(PARTITION_LATENCY) $(CLOCK_TARGET_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_OPTIONS) $(HOLD_BUFFER_PERCENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_SIZES) $(CTS_DELAY_CELL) $(CTS_BALANCE_WINDOW) $(CTS_SPREAD_LIMIT) $(CTS_LEAF_SPAN) $(CTS_LEAF_DIAMETER) $(CTS_LEAF_SIZE) $(CTS_LEAF_BUFFER) $(SRAM_MASTERS) $(SRAM_LEAD_PS) $(SRAM_LEAF_BUFFER) $(CTS_SLEW_TARGET) $(CTS_SLEW_SPAN) $(CTS_SLEW_REACH) $(CTS_SLEW_BUFFER) $(CTS_SLEW_ALLOWANCE_PS) $(CTS_SLEW_STAGE_PS)
 
 # Routing
 ROUTING_ADJUSTMENT := 0.25
