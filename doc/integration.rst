@@ -119,15 +119,15 @@ ps at SS, which is one of the open items below.
 
 Views written by the flow since run 19 give each arc the latency with the
 partitions' trees, as ``report_clock_latency -include_internal_latency``
-reads it without derates. Written from run 19e's layout (``make handoff``
-in the working build folder; not a release), they read for a rising edge:
+reads it without derates. Release 1.1's views (``make handoff`` on release
+run E, run 20) read for a rising edge:
 
 ======  ==========================  ==========================
 Corner  ``clk_core`` min, max (ps)  ``clk_cfg`` min, max (ps)
 ======  ==========================  ==========================
-SS      475.8, 562.4                241.2, 261.7
-TT      355.9, 422.6                176.9, 190.9
-FF      287.5, 345.1                139.5, 149.8
+SS      483.4, 562.3                249.3, 266.7
+TT      361.9, 419.9                182.7, 194.5
+FF      291.2, 348.4                143.9, 152.4
 ======  ==========================  ==========================
 
 and the 1.00 ns revision's views the same.
@@ -319,17 +319,20 @@ What is open
 
 Every miss of sign-off and of the project's own checks is listed, with its
 figure, in ``signoff/pending``, and the README lists the remaining open items
-(README, Open items). This description and its figures are release 1.0's
-(commit ce54664), where sign-off passes at every level in both revisions
-(runs 15 and 16). The flow since (runs 17 to 19) has made no released
-hand-off. In run 18 the top's port buffers of the descriptor and flag pins
-stand beside their pins, in rows between the die's west and east edges and
-the partitions, and every level signs off in both revisions on run 18's
-layout; in run 19 each ROW's clock leaf stands in a window of rows at its
-pin in the channel beside FE, the partitions' register means lie 4.7 ps
-apart with the top's own, and flat timing is met in both revisions (run
-19e, built in a working build folder). The pin order and the outline are
-unchanged.
+(README, Open items). The clock tree path arcs above are release 1.1's
+(commit a394dde, release run E, run 20), where sign-off passes at every
+level in both revisions; the other figures of this description are release
+1.0's (commit ce54664, runs 15 and 16) unless a run is named. The pin order
+and the outline are the same in both releases. Since release 1.0, the
+top's port buffers of the descriptor and flag pins stand beside their pins
+(run 18), each ROW's clock leaf stands in a window of rows at its pin in
+the channel beside FE (run 19), and every level's tree stage buffers the
+clock tree nets whose loads see a slow edge (run 20). In release 1.1 flat
+timing is met in both revisions, the partitions' register means lie 1.9 ps
+apart with the top's own, the flat insertion lies between 502.5 and 568.8
+ps at SS with a sink window of 66.3 ps, and the slew at every clock tree
+pin is met in ROW and at the top; FE's register skew and five of its tree
+pins at TT, ROW's register skew and ROW's SRAM lead miss (``signoff/pending``).
 In release 1.0 the open items that bear on integration are the clock
 insertion of the top's own registers (above 595 ps at SS), the sink window
 (158 ps flat at SS against 100 ps), and flat setup at FE's descriptor inputs, which

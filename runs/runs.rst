@@ -78,4 +78,13 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 19d  top, hard windows      -        GDS           +10.6     0         +10.1      0          0      -
 19e  top, stem, sized pad   9bcb4f2  GDS           +6.8      0         +10.0      0          0      1,472
 19e  top ECO at 1.00 ns     9bcb4f2  ECO to GDS    +11.2     0         +10.0      -          0      1,472
+20   release D, all six     9b2ec0e  GDS           +0.7      0         +4.2       0          0      -
+20a  tree slew, no bound    -        tree stage    -         -         -          -          -      -
+20c  FE, slew repair        -        GDS           +7.7      0         +5.2       0          0      5,095
+20d  ROW, SRAM BUFx16f      -        GDS           +20.8     0         +5.0       0          0      -
+20   release E, ROW         a394dde  GDS           +21.9     0         +4.5       0          0      3,379
+20   release E, FE          a394dde  GDS           +7.7      0         +5.2       0          0      5,095
+20   release E, top         a394dde  GDS           +26.3     0         +10.1      0          0      1,462
+20   release E, ROW ECO     a394dde  ECO to GDS    +0.1      0         +4.7       -          0      3,382
+20   release E, top ECO     a394dde  ECO to GDS    +6.3      0         +10.1      -          0      1,462
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

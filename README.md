@@ -7,7 +7,7 @@ a host whose incoming count is out of proportion to its outgoing count. It
 takes one ingress and one egress descriptor in every cycle at 962 MHz
 (1.04 ns), and is to reach 1.00 GHz by a timing ECO.
 
-![The detector routed in run 19e: ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
+![The detector routed in release run E (run 20): ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
 
 The macro holds a ROW partition (`asd_row`, placed four times, 12 SRAM macros
 each), an FE partition (`asd_fe`, placed once) and the top (`asd_top`). The
@@ -17,55 +17,52 @@ what the chip team needs to place and time the macro in `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is made at commit ce54664 (section Release): there every level
-is signed off in both revisions, in one `make -j3 signoff` from a clean
-checkout (release run B, run 16).
+Release 1.1 is made at commit a394dde (section Release): there, one
+`make -j3 signoff` from a clean checkout (release run E, run 20) signs off
+every level in both revisions, and `make handoff handoff-eco` wrote both
+revisions' views from it. It replaces release 1.0 (ce54664), whose views'
+clock tree path arcs left out the partitions' own trees.
 
-The flow has moved on since (runs 17 to 19): the top's tree is built
-without the tree builder's obstruction-aware buffering, the partitions'
-branches are sized at the tree stage and padded to the top's own registers
-in the top's first closing round, repair buffers placed far from their nets
-are pulled back, ROW's closing round brings its SRAM lead back, the top has
-rows for its port buffers beside its west and east pins, and a closing
-round whose route leaves violations is routed again in a new session. In
-run 18d, one `make -j3 signoff` from a clean checkout at c4c5416 (4,903 s)
-gave `SIGNOFF PASS` with the release bars on all six configurations.
-
-Run 19 rebuilt the top's partition branches (`runs/19_partition_branches.rst`):
-each partition's latency is read at the slew on its clock pin, each ROW's
-leaf buffer stands in a window of rows at its clock pin in the channel
-beside FE, each pin has a trunk of its own, and the closing round pads
-between the leaf and the pin. The views' clock tree path arcs now carry the
-partitions' own trees. Run 19e was built in the working copy's build folder
-from run 18d's (ROW's databases byte for byte run 18d's, FE's views and LEF
-too), not from a clean checkout; its sign-off is in the table. There, the
-partitions' register means lie 4.7 ps apart with the top's own and flat
-timing is met in both revisions. The project's own checks still miss on
-FE's register skew, the slew at clock tree pins inside ROW's and FE's trees
-(and at SS on four of the top's), and FE's utilization. The figures below
-are run 19e's unless the run column names another; figures that rest on the
-partitions' timing views or on the SRAMs' typical-only model are estimates.
+Since release 1.0 (runs 17 to 19) the top's tree is built without the tree
+builder's obstruction-aware buffering, the top's port buffers stand in rows
+beside their pins, each ROW's clock leaf stands in a window of rows at its
+pin, each partition's latency is read at the slew on its clock pin, and a
+closing round whose route leaves violations is routed again in a new
+session. Run 20 (`runs/20_tree_slew.rst`) buffers the clock tree nets whose
+loads see a slow edge, at every level's tree stage. In release run E the
+slew at every clock tree pin is met in ROW and at the top at every corner,
+where release run D (commit 9b2ec0e, run 19's flow) read 35 pins over at
+TT in ROW, 31 in FE and 4 at SS at the top; FE still misses on 5 pins at
+TT, all on the tree builder's nets that reach registers 150 um from their
+leaf buffer. The partitions' register means lie 1.9 ps apart with the
+top's own, and flat timing is met in both revisions. The project's own
+checks still miss on FE's register skew and clock slew, on ROW's register
+skew and SRAM lead, which passed in release run D and miss by 4.3 ps and
+by 1.4 ps alone (2.4 ps flat) in release run E, and on FE's utilization. The figures below are release
+run E's unless the run column names another; figures that rest on the
+partitions' timing views or on the SRAMs' typical-only model are
+estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | 19e, working build; 18d, clean clone (release 1.0: all PASS, 16) |
+| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run E (20), clean clone; release run D (20) and release 1.0 (16): all PASS |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
-| Setup at SS | met | ROW +7.3 ps, FE +7.6 ps, top +6.8 ps (sign-off); flat +5.1 ps | ROW +0.7 ps, FE +5.1 ps, top +11.2 ps (sign-off); flat +2.5 ps | 19e |
-| Hold at SS, TT and FF | met | ROW +5.2 ps, FE +4.2 ps, top +9.9 ps (sign-off); flat +4.9 ps at FF | ROW +5.2 ps, FE +4.2 ps, top +9.9 ps | 19e |
-| Clock pin slew at TT | at most 60 ps | ROW 26.6 ps, FE 39.5 ps, top 23.7 ps (sign-off); every tree pin: up to 87.5, 111.4 and 51.5 ps (`make clock-slew`; the top 60.9 ps at SS) | as the base | 19e |
-| Register skew in a partition | at most 35 ps | ROW 34.2 ps, FE 58.8 ps at SS, flat | as the base | 19e |
-| SRAM clock lead | 25 to 30 ps at SS | 27.4 ps alone, 26.5 to 28.6 ps flat | as the base | 19e |
-| Skew between partitions | at most 15 ps | register means 529.7 to 534.4 ps flat at SS, 4.7 ps apart with the top's own | as the base | 19e |
-| Insertion delay | at most 595 ps, sinks within 100 ps | 498.8 to 569.7 ps flat at SS, window 71.0 ps (56.7 ps at TT) | as the base | 19e |
-| SLVT share | at most 28% | ROW 0.3%, FE 0.5%, top 0.0% | ROW 16, FE 36 and top 1 cells more | 18c |
-| Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 68.9% | as the base | 19e |
-| ECO changes | at most 4% of instances added or moved | - | ROW 0.01%, FE 0.00%, top 0.00% | 18c |
-| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | 18c |
-| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | 18c |
-| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.93%, top 1.13% | ROW 0.87%, FE 0.97%, top 1.16% | 19e |
-| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | 19e |
+| Setup at SS | met | ROW +21.9 ps, FE +7.7 ps, top +26.3 ps (sign-off); flat +7.7 ps | ROW +0.1 ps, FE +6.6 ps, top +6.3 ps (sign-off); flat +1.1 ps | release run E |
+| Hold at SS, TT and FF | met | ROW +4.5 ps, FE +5.2 ps, top +10.1 ps (sign-off); flat +5.1 ps at FF | ROW +4.7 ps, FE +5.2 ps, top +10.1 ps; flat +5.1 ps at FF | release run E |
+| Clock pin slew at TT | at most 60 ps | ROW 26.5 ps, FE 41.6 ps, top 24.4 ps (sign-off); every tree pin (`make clock-slew`): ROW 44.6 ps, FE 126.4 ps on 5 pins over, top 50.3 ps; at SS ROW 51.4, FE 130.0 (22 over), top 54.2 ps | as the base | release run E |
+| Register skew in a partition | at most 35 ps | ROW 39.3 ps, FE 60.5 ps at SS, flat (ROW 34.2 ps in release run D) | as the base | release run E |
+| SRAM clock lead | 25 to 30 ps at SS | 23.6 ps alone, 22.6 to 23.3 ps flat (26.5 to 28.6 ps in release run D) | as the base | release run E |
+| Skew between partitions | at most 15 ps | register means 531.8 to 533.7 ps flat at SS, 1.9 ps apart with the top's own | as the base | release run E |
+| Insertion delay | at most 595 ps, sinks within 100 ps | 502.5 to 568.8 ps flat at SS, window 66.3 ps (50.6 ps at TT) | as the base | release run E |
+| SLVT share | at most 28% | ROW 0.3%, FE 0.4%, top 0.0% | ROW 10, FE 47 and top 1 threshold swaps in place, to SLVT or RVT | release run E |
+| Utilization | ROW 53%, FE 58% | ROW 55.4%, FE 68.8% | as the base | release run E |
+| ECO changes | at most 4% of instances added or moved | - | ROW 0.13%, FE 0.00%, top 0.00% | release run E |
+| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | release run E |
+| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | release run E |
+| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.91%, top 1.13% | ROW 0.87%, FE 0.94%, top 1.17% | release run E |
+| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | release run E |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | RTL frozen | 15, 16 |
 | Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | RTL frozen | CI at 3209884 |
 
@@ -183,6 +180,20 @@ pin, read from the table that its abstract stage writes (`LEVEL_SS.latency`),
 and the top's first closing round pads between the leaf and the pin on
 extracted parasitics.
 
+Every level's tree stage buffers the clock tree nets whose loads see a slow
+edge (`repair_tree_slew` in `flow/clock.tcl`, run 20): between the leaf
+split and the balancing, a net whose loads see more than 45 ps at SS on the
+placed estimate (`CTS_SLEW_TARGET`) has its loads cut in two across the
+longer side of their box, and each half gets a buffer at its centre, as
+long as the registers below stay within 15 ps of the latest leaf mean
+(`CTS_SLEW_ALLOWANCE_PS`), so that the balanced tree comes at most that
+much later. The SRAM branch's root net is buffered the same way, each SRAM
+has a BUFx16f leaf, and the closing round brings the SRAM lead into its
+window by swapping the branch's delay cells to RVT in place where a whole
+delay cell would overshoot. The top's closing round drives each partition
+pin from a leaf buffer of a size that keeps the pin's slew at SS under
+the same 45 ps.
+
 A round whose own detailed route leaves violations writes its database and
 routes it again in a new session (`flow/eco_reroute.tcl`), which ends the
 round and fails if any violation is left: the top's first closing round
@@ -206,35 +217,46 @@ Every miss of `signoff` and of the project's own checks stands in
   capacitance than estimated and its gate branches arrive up to 34.5 ps
   later than at global route (run 15). FE's closing round pulls the latest
   registers in by SLVT delay cells, which keeps sign-off's port register skew
-  at 38.3 ps against 52 ps, but the registers still spread 59.0 ps against
-  the specification's 35 ps.
+  at 38.3 ps against 52 ps, but the registers still spread 60.5 ps flat at
+  SS (release run E) against the specification's 35 ps.
 - FE's closing round changes no wire: routing the nets of 67 new hold and
   slew buffers in FE's routed database did not converge (569 violations
   after 11 passes, run 15), so FE's last hold, setup and slew misses are met
   by threshold swaps in place.
-- FE's utilization (68.9% against 58%): its registers and logic alone fill
+- FE's utilization (68.8% against 58% in release run E): its registers and logic alone fill
   56.0% of the core that the frozen outline gives it, and its tree, hold,
   repair and port buffers add 12.7 points (run 16), so the target cannot be
   met inside that outline.
-- The closing round's padding cell that drives the ROW2 and ROW3 clock pins
-  gives them 60.9 and 60.8 ps of slew at SS (51.5 ps at TT is the top's worst
-  clock tree pin, run 19e); the padding picks the size closest to the top's
-  mean, not one for the slew.
+- FE's `clk_core_regs` tree: the tree builder hangs some of FE's ungated
+  registers 150 um from their leaf buffer, behind branch buffers that run
+  west and back east along the partition (165.8 um of average sink wire on
+  that tree against 3.6 to 106.3 um on FE's others). The tree stage's slew
+  repair leaves those nets as they are, since buffering them took FE's
+  latest registers 102 ps later (run 20a); they carry FE's 5 clock tree
+  pins over 60 ps at TT. Moving such registers to a nearer leaf of the
+  same tree was not tried.
+- ROW's register skew (39.3 ps) and SRAM lead (23.6 ps) in release run E:
+  the closing round pads early branches in whole BUFx2 cells of 19.4 ps,
+  and moves the SRAM lead by one threshold swap of about 8 ps, against a
+  skew limit of 35 ps and a lead window 5 ps wide; the routed lead came 3.2 ps under the round's
+  estimate (run 20).
 - In run 18c the placer put every statistics counter in the north logic
   region, beside the record queue, where runs 14 to 17 had them on both
   sides of FE; why it did so was not traced. The south logic region holds
-  24 cells. Where run 19e's placer put them was not read.
+  24 cells. Read in run 20 on run 19e's, release run D's and release run
+  E's top: all 442 cells of `u_stats` and all 32 of `u_epoch` lie north of
+  FE. Three tries to hold them in the south logic region, as the
+  specification plans, failed at global placement or global route (run 14).
 - Runs do not repeat byte for byte at FE (run 16). In runs 17 and 18 ROW's
   and the top's databases came out equal between builds, and FE's
   databases differed while its timing views and LEF were byte for byte the
   same (run 18).
-- The hand-off views were written from run 18c's and run 19e's layouts in
-  build folders only (`make handoff handoff-eco`), not as a release. Since
-  run 19, the clock tree path arcs of the top's views carry the partitions'
-  own trees (`flow/abstract.tcl`): `write_timing_model` had written the
-  arrival at a partition's clock pin without its internal clock latency
-  (225.1 ps minimum and 158.9 ps maximum on `clk_core` at SS in run 18d's
-  views, 483.5 and 569.1 ps with the partitions' trees).
+- Release 1.1's views (release run E) give each clock tree path arc the
+  latency with the partitions' own trees (`flow/abstract.tcl`, since run
+  19): `write_timing_model` had written the arrival at a partition's clock
+  pin without its internal clock latency (225.1 ps minimum and 158.9 ps
+  maximum on `clk_core` at SS in run 18d's views, 483.5 and 569.1 ps with
+  the partitions' trees). Release 1.0's views carry the arcs without them.
 - The global router counts M7 over a partition as unreachable while M7 is its
   top layer. The top's global route therefore has M8 in its range at no
   capacity, and fails if a guide reaches M8 (run 10).
@@ -250,31 +272,40 @@ Every miss of `signoff` and of the project's own checks stands in
 
 ## Release
 
-Release 1.0 is commit ce54664. At that commit, `make -j3 signoff` in a
-fresh clone with an empty build folder (release run B, run 16) built both
+Release 1.1 is commit a394dde. At that commit, `make -j3 signoff` in a
+fresh clone with an empty build folder (release run E, run 20) built both
 revisions of every level to GDS and gave `SIGNOFF PASS` with
 `signoff run --release` on all six configurations (`asd_row`, `asd_fe`,
-`asd_top` and their `_eco` revisions) in 6,055 s, and `make handoff` and
+`asd_top` and their `_eco` revisions) in 9,418 s (2:36:58), and `make handoff` and
 `make handoff-eco` wrote both revisions' views from it, which
 `checks/pin_order.py` passes. The make ended with status 2, because the
 project's own checks miss.
 
 Signed off: every level in both revisions, by `signoff`, with the release
 bars. In the clean clone the lock check is not applicable, since the lock
-lies outside the repository; `signoff lock` in the working copy at
-ce54664 passes.
+lies outside the repository; `signoff lock` in the working copy passes.
 
-Not signed off, each with its figure, cause and tries in
-`signoff/pending` and `runs/`: flat setup at FE's classifier inputs (-35.1
-ps at 1.04 ns, -55.6 ps at 1.00 ns) and flat hold on eight record-queue
-entries (-1.5 ps at FF); FE's register skew (59.0 ps against 35 ps); ROW's
-SRAM lead (46.6 ps against 25 to 30 ps); the partitions' register means
-(33.3 ps apart against 15 ps); the flat insertion (up to 627.6 ps against
-595 ps) and sink window (158.4 ps against 100 ps); the slew at clock tree
-pins other than register clock pins (up to 310.1 ps at TT against 60 ps);
-FE's utilization (68.9% against 58%, which the frozen outline cannot
-meet). Figures from the SRAMs' typical-only model are estimates.
+Not signed off, each with its figure, cause and tries in `signoff/pending`
+and `runs/`: FE's register skew (60.5 ps flat against 35 ps); ROW's
+register skew (39.3 ps) and SRAM lead (22.6 to 23.3 ps flat against 25 to
+30 ps); the slew at FE's clock tree pins (5 pins over 60 ps at TT, up to
+126.4 ps, and 22 at SS); FE's utilization (68.8% against 58%, which the
+frozen outline cannot meet). Figures from the SRAMs' typical-only model are
+estimates. Met by the project's checks: flat timing in both revisions at SS
+and FF in both modes, the partitions' register means, the flat insertion and
+sink window, the slew at every clock tree pin of ROW and the top, SLVT,
+ROW's utilization, outline, channels, layers, ECO changes, scan shift and
+the four-state run.
 
-Release run A, at f696149, signed off all six configurations too, but the
-project's checks did not run there (its `verify.mk` had lost their
-targets), so it is not the release.
+Release 1.0 was commit ce54664 (release run B, run 16, 6,055 s). Its views'
+clock tree path arcs leave out the partitions' own trees, and at it the
+project's checks missed flat setup at FE's classifier inputs (-35.1 ps at
+1.04 ns, -55.6 ps at 1.00 ns), flat hold on eight record-queue entries
+(-1.5 ps at FF), FE's register skew (59.0 ps), ROW's SRAM lead (46.6 ps),
+the partitions' register means (33.3 ps apart), the flat insertion (up to
+627.6 ps) and sink window (158.4 ps), the slew at clock tree pins (up to
+310.1 ps at TT) and FE's utilization (68.9%). Release run A, at f696149,
+signed off all six configurations too, but the project's checks did not run
+there (its `verify.mk` had lost their targets), so it was not the release.
+Release run D, at 9b2ec0e on run 19's flow, signed off all six
+configurations in 3:14:19 and repeated run 19e's figures.
