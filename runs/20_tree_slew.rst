@@ -201,7 +201,7 @@ ps; register clock pins at TT ROW 26.5 ps, FE 41.6 ps, top 24.4 ps; static
 drop ROW 0.84%, FE 0.91%, top 1.13% (1.00 ns: 0.87%, 0.94%, 1.17%); the
 top's wire 104,630 um. The record check passed at every level against the
 figures of run 19e; they were renewed from release run E afterwards
-(below).
+(section Recorded figures).
 
 ROW's closing round::
 
@@ -281,6 +281,17 @@ What was not checked
   read (release run E), and no finer step was tried.
 - Which of ROW's branches set its early registers in release run E was
   not traced.
+
+Recorded figures
+----------------
+
+``runs/signoff.csv`` was renewed from release run E's databases with
+``signoff run signoff/LEVEL.toml --only
+placement,routing,power,slack,constrained,exceptions --record`` for
+``asd_top``, ``asd_row``, ``asd_top_eco`` and ``asd_row_eco`` (238 s for
+the top; FE's figures did not move): setup at SS ROW +21.9 ps (+7.3 ps
+before), the top +26.3 ps (+6.8 ps), at 1.00 ns ROW +0.1 ps (+0.7 ps) and
+the top +6.3 ps (+11.2 ps); the top's wire 104,634 um (105,121 um).
 
 Pictures
 --------
