@@ -565,6 +565,20 @@ proc halve_iterms {iterms} {
     [lmap point [lrange $sorted $half end] {lindex $point 0}]]
 }
 
+# Take a buffer out again and hang its loads back on `net`
+proc take_out_buffer {buffer net} {
+  set out [[$buffer findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out
+  sta::arrivals_invalid
+}
+
 # Buffer clock tree nets whose loads see too slow an edge
 # The tree builder's nets and the SRAM root net reached 100 to 118 ps of
 # slew at SS on their farthest loads, on wires that cross 100 to 150 um
@@ -575,19 +589,34 @@ proc halve_iterms {iterms} {
 # than `reach` um from the driver, on the way there. Passes go on until no
 # net is over or `passes` run out. A net whose loads lie within `span` um
 # of each other and of its driver is left as it is and named.
+# With a `cap`, a net is left unbuffered where its latest register would pass
+# it: taken as one stage of CTS_SLEW_STAGE_PS, or, with CTS_SLEW_MEASURE set,
+# measured on the estimate after the buffers go in (and taken out again
+# where it passes), the slowest net first. Taken as a stage, three of FE's
+# nets in series on the cone of its latest leaf were buffered from the root
+# down, and the slowest, at the bottom, was left at 80 ps (run 22b).
 proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8} {refresh {estimate_parasitics -placement}}} {
   set count 0
+  set inserted {}
   set left {}
   for {set pass 0} {$pass < $passes} {incr pass} {
     {*}$refresh
     set candidates [expr {$nets eq "" ? [clock_tree_nets] : $nets}]
     set repaired 0
     set next {}
+    if {$::env(CTS_SLEW_MEASURE)} {
+      set ranked {}
+      foreach net $candidates {
+        lappend ranked [list $net [load_slew $net]]
+      }
+      set candidates [lmap row [lsort -real -decreasing -index 1 $ranked] {lindex $row 0}]
+    }
     foreach net $candidates {
-      if {[$net getName] in $left || [load_slew $net] <= $target} {
+      set slew [load_slew $net]
+      if {[$net getName] in $left || $slew <= $target} {
         continue
       }
-      if {$cap ne ""} {
+      if {$cap ne "" && !$::env(CTS_SLEW_MEASURE)} {
         set latest [cone_latest $net]
         if {$latest + $::env(CTS_SLEW_STAGE_PS) > $cap} {
           puts [format "clock: %s leaves %s at %.1f ps, since its latest register at %.1f ps would pass %.1f ps" \
@@ -634,7 +663,24 @@ proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8}
         set new_net [[lindex $group 0] getNet]
         $new_net setSigType CLOCK
         lappend next $new_net
+        lappend inserted [[driver_iterm $new_net] getInst]
         incr count
+      }
+      if {$cap ne "" && $::env(CTS_SLEW_MEASURE)} {
+        {*}$refresh
+        set latest [cone_latest $net]
+        if {$latest > $cap} {
+          puts [format "clock: %s leaves %s at %.1f ps, since buffered its latest register came to %.1f ps, past %.1f ps" \
+            $name [$net getName] $slew $latest $cap]
+          foreach buffer [lrange $inserted end-[expr {[llength $groups] - 1}] end] {
+            take_out_buffer $buffer $net
+            incr count -1
+          }
+          set next [lrange $next 0 end-[llength $groups]]
+          {*}$refresh
+          lappend left [$net getName]
+          continue
+        }
       }
       lappend next $net
       incr repaired

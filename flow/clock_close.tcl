@@ -542,3 +542,103 @@ proc sram_lead_vt {macros lead window} {
     $start $lead $window [llength $swaps] [llength $cells] $now [join $swaps ", "]]
   return $now
 }
+
+# Tree nets whose loads see more than `limit` ps at SS on extracted parasitics
+# Returns {net slew ...}, worst first.
+proc slow_tree_nets {limit} {
+  set over {}
+  foreach net [clock_tree_nets] {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set slew [load_slew_of [$driver getInst]]
+    if {$slew > $limit} {
+      lappend over [list $net $slew]
+    }
+  }
+  return [concat {*}[lsort -real -decreasing -index 1 $over]]
+}
+
+# Speed up the drivers of slow tree nets by threshold swaps, in place
+# Routed, the tree's nets came out slower than the placed estimate had them:
+# one ROW net read 26.3 ps placed and 61.2 ps at SS routed, over 33.7 um of
+# M3 (release run G), and FE's reached 73.6 to 130.0 ps. A driver over
+# `limit` takes its faster twins, R to L to SL, while the slew at its loads
+# falls and the slew at its own input stays within `limit` or where it was.
+# The twins share the footprint, so no wire changes. The balance by
+# threshold swaps (clockvt) runs after this and keeps the slew that it finds.
+proc speed_tree_drivers {limit} {
+  set swaps {}
+  foreach {net slew} [slow_tree_nets $limit] {
+    set inst [[driver_iterm $net] getInst]
+    set input [get_pins [$inst getName]/A]
+    while {[set twin [faster_twin $inst]] ne ""} {
+      set master [$inst getMaster]
+      set input_before [pin_slew $input]
+      set before [load_slew_of $inst]
+      $inst swapMaster $twin
+      sta::arrivals_invalid
+      if {[load_slew_of $inst] < $before - 0.5 && [pin_slew $input] <= max($input_before, $limit)} {
+        lappend swaps [format "%s %s %.1f to %.1f ps" [$inst getName] [$twin getName] $slew [load_slew_of $inst]]
+      } else {
+        $inst swapMaster $master
+        sta::arrivals_invalid
+        break
+      }
+    }
+  }
+  puts "clock: [llength $swaps] threshold swaps on the drivers of tree nets over $limit ps at SS"
+  foreach swap $swaps {
+    puts "clock:   $swap"
+  }
+  return [llength $swaps]
+}
+
+# Upsize the drivers of tree nets still over `limit`, at their threshold
+# Each larger buffer in `sizes` is tried and the one that gives the lowest
+# slew at the loads stays, where it gains at least 1 ps and keeps the slew
+# at its own input within `limit` or where it was. A larger buffer has other
+# pins, so its nets are routed again; FE's round, whose new nets did not
+# route (runs 13 and 15), changes a few cells here at most.
+proc size_tree_drivers {limit sizes} {
+  set resized {}
+  foreach {net slew} [slow_tree_nets $limit] {
+    set inst [[driver_iterm $net] getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> size flavour]} {
+      continue
+    }
+    set larger [lrange $sizes [expr {[lsearch -exact $sizes $size] + 1}] end]
+    if {[lsearch -exact $sizes $size] < 0 || [llength $larger] == 0} {
+      continue
+    }
+    set input [get_pins [$inst getName]/A]
+    set input_before [pin_slew $input]
+    set best $master
+    set best_slew [load_slew_of $inst]
+    foreach candidate $larger {
+      set other [[ord::get_db] findMaster ${candidate}_ASAP7_75t_$flavour]
+      if {$other eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $other
+      sta::arrivals_invalid
+      set after [load_slew_of $inst]
+      if {$after < $best_slew - 1.0 && [pin_slew $input] <= max($input_before, $limit)} {
+        set best $other
+        set best_slew $after
+      }
+    }
+    $inst swapMaster $best
+    sta::arrivals_invalid
+    if {$best ne $master} {
+      lappend resized [format "%s %s %.1f to %.1f ps" [$inst getName] [$best getName] $slew $best_slew]
+    }
+  }
+  puts "clock: [llength $resized] drivers of tree nets over $limit ps at SS upsized"
+  foreach line $resized {
+    puts "clock:   $line"
+  }
+  return [llength $resized]
+}

@@ -56,8 +56,8 @@ foreach net [$block getNets] {
 remove_fillers
 set repairs $::env(ECO_REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {clock clockvt sramvt partitions design vt skewvt drive setup hold holdvt}} {
-    error "eco: unknown repair $repair in ECO_REPAIRS (clock, clockvt, sramvt, partitions, design, vt, skewvt, drive, setup, hold or holdvt)"
+  if {$repair ni {clock clockslew clockvt sramvt partitions design vt skewvt drive setup hold holdvt}} {
+    error "eco: unknown repair $repair in ECO_REPAIRS (clock, clockslew, clockvt, sramvt, partitions, design, vt, skewvt, drive, setup, hold or holdvt)"
   }
 }
 
@@ -272,6 +272,12 @@ proc swap_hold_cells {margin} {
 # ps without a new wire, which suits a level whose new nets do not route
 # (FE, runs 13 and 15) and a second round on extracted parasitics (ROW).
 # Setup and hold are then repaired against the balanced tree.
+if {"clockslew" in $repairs} {
+  source flow/clock.tcl
+  source flow/clock_close.tcl
+  record "clockslew: [speed_tree_drivers $::env(CLOSE_CLOCK_SLEW_PS)] threshold swaps on drivers of tree nets over $::env(CLOSE_CLOCK_SLEW_PS) ps at SS"
+  record_timing "after tree slew threshold swaps (as read)"
+}
 if {"clockvt" in $repairs} {
   source flow/clock.tcl
   source flow/clock_close.tcl
@@ -374,6 +380,14 @@ if {"holdvt" in $repairs} {
   record_timing "after hold swaps (as read)"
 }
 global_route -start_incremental
+
+# Upsize the drivers of tree nets that the threshold swaps left slow
+# The larger cells have other pins, so their nets route inside the
+# incremental route.
+if {"clockslew" in $repairs} {
+  record "clockslew: [size_tree_drivers $::env(CLOSE_CLOCK_SLEW_PS) $::env(CLOSE_CLOCK_SIZES)] drivers of tree nets over $::env(CLOSE_CLOCK_SLEW_PS) ps at SS upsized"
+  record_timing "after tree slew upsizing (as read)"
+}
 
 # Pad early clock branches
 # Routed, FE's gate branches arrived 7 to 36 ps later than the placed tree's

@@ -43,6 +43,18 @@ PLACE_TIMING_DRIVEN := 1
 PLACE_ROUTABILITY := 0
 ROUTING_LAYERS := M2-M6
 CLOCK_LAYERS   := M4-M6
+# Clock tree
+# FE's three slowest tree nets (130.0, 94.4 and 73.6 ps at SS routed, release
+# run G) lay on the cone of its latest leaf, 385.1 to 385.7 ps on the placed
+# estimate, and the tree stage left them unbuffered, since one buffer (taken
+# as 20 ps) would pass the latest leaf mean by more than the 15 ps allowance.
+# Three nets lie in series on that cone, and with room for one or two stages
+# the nets above took the slowest one's cone past the cap and left it at
+# 80 ps on the estimate (runs 22a and 22b). FE measures each buffer's effect
+# on the estimate, the slowest net first, and allows 30 ps: release run G's
+# flat insertion ended at 550.8 ps against the specification's 595 ps.
+CTS_SLEW_ALLOWANCE_PS := 30
+CTS_SLEW_MEASURE := 1
 
 # Closing ECO
 # One round of swaps in place: SLVT where setup or slew misses and on the
@@ -52,8 +64,9 @@ CLOCK_LAYERS   := M4-M6
 # incremental global route congested (run 13). The global route stage
 # repairs slew and hold with margins that leave these swaps little to do.
 # The round first narrows the register spread by threshold swaps on the
-# tree's buffers (60.7 ps on the check's figure in release run E).
-CLOSE_REPAIRS := clockvt vt skewvt drive holdvt
+# tree's buffers (60.7 ps on the check's figure in release run E), after
+# speeding up the drivers of tree nets that routing left slow.
+CLOSE_REPAIRS := clockslew clockvt vt skewvt drive holdvt
 CLOSE_ROUNDS := 1
 
 # Repair

@@ -69,6 +69,8 @@ PICTURE_RESOLUTION := 0.05
 # narrows the register spread and sets the SRAM lead by threshold swaps on
 # the tree, in place, on the first round's extracted parasitics: padded in
 # whole cells, the registers spread over 39.3 ps and the lead was 23.6 ps
-# on the check's figure in release run E.
+# on the check's figure in release run E. It first speeds up the drivers of
+# tree nets that routing left slow: one ROW net read 61.2 ps at SS routed
+# against 26.3 ps placed (release run G).
 CLOSE_ROUNDS := 2
-CLOSE_REPAIRS_2 := clockvt sramvt holdvt
+CLOSE_REPAIRS_2 := clockslew clockvt sramvt holdvt

@@ -51,6 +51,8 @@ CTS_SLEW_BUFFER := BUFx12_ASAP7_75t_L
 # 16.6 ps and more (run 19e), so a partition may come that much later.
 CTS_SLEW_ALLOWANCE_PS := 15
 CTS_SLEW_STAGE_PS := 20
+# Measure a buffer's effect on its latest register in place of the stage (1)
+CTS_SLEW_MEASURE := 0
 PARTITION_LATENCY :=
 # The partitions' strap pitches, empty where a level's grid has none
 # Left undefined at the top, they came from the environment that the calling
@@ -61,7 +63,7 @@ M5_STRAP_PITCH :=
 M6_STRAP_PITCH :=
 CLOCK_TARGET_PS := 0
 CTS_INPUTS :=
-CTS_SETTINGS     = $(PARTITION_LATENCY) $(CLOCK_TARGET_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_OPTIONS) $(HOLD_BUFFER_PERCENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_SIZES) $(CTS_DELAY_CELL) $(CTS_BALANCE_WINDOW) $(CTS_SPREAD_LIMIT) $(CTS_LEAF_SPAN) $(CTS_LEAF_DIAMETER) $(CTS_LEAF_SIZE) $(CTS_LEAF_BUFFER) $(SRAM_MASTERS) $(SRAM_LEAD_PS) $(SRAM_LEAF_BUFFER) $(CTS_SLEW_TARGET) $(CTS_SLEW_SPAN) $(CTS_SLEW_REACH) $(CTS_SLEW_BUFFER) $(CTS_SLEW_ALLOWANCE_PS) $(CTS_SLEW_STAGE_PS)
+CTS_SETTINGS     = $(PARTITION_LATENCY) $(CLOCK_TARGET_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_OPTIONS) $(HOLD_BUFFER_PERCENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_SIZES) $(CTS_DELAY_CELL) $(CTS_BALANCE_WINDOW) $(CTS_SPREAD_LIMIT) $(CTS_LEAF_SPAN) $(CTS_LEAF_DIAMETER) $(CTS_LEAF_SIZE) $(CTS_LEAF_BUFFER) $(SRAM_MASTERS) $(SRAM_LEAD_PS) $(SRAM_LEAF_BUFFER) $(CTS_SLEW_TARGET) $(CTS_SLEW_SPAN) $(CTS_SLEW_REACH) $(CTS_SLEW_BUFFER) $(CTS_SLEW_ALLOWANCE_PS) $(CTS_SLEW_STAGE_PS) $(CTS_SLEW_MEASURE)
 
 # Routing
 ROUTING_ADJUSTMENT := 0.25
@@ -103,6 +105,13 @@ CLOSE_HOLD_MARGIN = $(HOLD_MARGIN)
 CLOSE_CLOCK_WINDOW := 25
 # The skew repair (skewvt) pulls registers later than this many ps after the mean at SS
 CLOSE_SKEW_PS := 40
+# The closing round's tree slew repair (clockslew): drivers of tree nets whose
+# loads see more than this at SS on extracted parasitics take faster
+# thresholds in place, then larger sizes from this list. Sign-off's limit is
+# 60 ps at every corner, and a routed tree net read up to 130.0 ps at SS
+# (release run G).
+CLOSE_CLOCK_SLEW_PS := 50
+CLOSE_CLOCK_SIZES := BUFx4 BUFx8 BUFx12 BUFx16f BUFx24
 ECO_NAME := eco
 ECO_PERIOD_PS := 1000
 ECO_REPAIRS := setup hold
