@@ -65,8 +65,12 @@ CTS_SLEW_MEASURE := 1
 # repairs slew and hold with margins that leave these swaps little to do.
 # The round first narrows the register spread by threshold swaps on the
 # tree's buffers (60.7 ps on the check's figure in release run E), after
-# speeding up the drivers of tree nets that routing left slow.
+# speeding up the drivers of tree nets that routing left slow, by threshold
+# only: upsizing five of them routed nine of their nets and 57 others again,
+# and hold at FF went from +3.9 ps on the round's estimate to -10.0 ps on 25
+# of the egress classifier's input registers (release run H's first try).
 CLOSE_REPAIRS := clockslew clockvt vt skewvt drive holdvt
+CLOSE_CLOCK_SIZES :=
 CLOSE_ROUNDS := 1
 
 # Repair
