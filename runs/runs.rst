@@ -102,4 +102,20 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 21   release G, FE ECO      5111fdd  ECO to GDS    +5.3      0         +5.0       -          0      5,095
 21   release G, top         5111fdd  GDS           +17.1     0         +10.0      0          0      1,463
 21   release G, top ECO     5111fdd  ECO to GDS    +14.2     0         +10.0      -          0      1,463
+22a  FE tree, stage, 25 ps  -        tree stage    -         -         -          -          -      -
+22b  FE tree, stage, 45 ps  -        tree stage    -         -         -          -          -      -
+22c  FE tree, measured      -        tree stage    -         -         -          -          -      -
+22d  ROW, clockslew         -        GDS           +16.5     0         +3.2       0          0      -
+22e  top round, no NDR      -        ECO route     -         -         -          -          42     -
+22   release H, ROW         77d3e5e  GDS           +26.2     0         +4.5       0          0      3,379
+22   release H, ROW ECO     77d3e5e  ECO to GDS    +0.8      0         +4.9       -          0      3,382
+22   release H, FE          e704ecc  GDS           +5.6      0         +5.0       0          0      5,084
+22   release H, FE ECO      e704ecc  ECO to GDS    +5.5      0         +4.2       -          0      5,084
+22   release H, top close   e704ecc  GDS           -10.7     -10.7     +10.0      0          0      -
+22   release I, ROW         e704ecc  GDS           +16.5     0         +2.8       0          0      3,397
+22   release I, FE          e704ecc  GDS           +4.2      0         +2.6       0          0      5,084
+22   release I, top         e704ecc  GDS           +19.1     0         +10.0      0          0      1,465
+22   release I, ROW ECO     e704ecc  ECO to GDS    +0.4      0         +4.5       -          0      3,401
+22   release I, FE ECO      e704ecc  ECO to GDS    +5.0      0         +1.8       -          0      5,084
+22   release I, top ECO     e704ecc  ECO to GDS    +8.8      0         +10.0      -          0      1,465
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

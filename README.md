@@ -7,7 +7,7 @@ a host whose incoming count is out of proportion to its outgoing count. It
 takes one ingress and one egress descriptor in every cycle at 962 MHz
 (1.04 ns), and is to reach 1.00 GHz by a timing ECO.
 
-![The detector routed in release run G (run 21): ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
+![The detector routed in release run I (run 22): ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
 
 The macro holds a ROW partition (`asd_row`, placed four times, 12 SRAM macros
 each), an FE partition (`asd_fe`, placed once) and the top (`asd_top`). The
@@ -17,53 +17,51 @@ what the chip team needs to place and time the macro in `doc/integration.rst`.
 
 ## Status
 
-Release 1.2 is made at commit 5111fdd (section Release): there, one
-`make -j3 signoff` from a clean checkout (release run G, run 21) signs off
+Release 1.3 is made at commit e704ecc (section Release): there, one
+`make -j3 signoff` from a clean checkout (release run I, run 22) signs off
 every level in both revisions, and `make handoff handoff-eco` wrote both
-revisions' views from it. It replaces release 1.1 (a394dde, release run E,
-run 20).
+revisions' views from it. It replaces release 1.2 (5111fdd, release run G,
+run 21).
 
-Since release 1.1 (run 21, `runs/21_tree_threshold.rst`), ROW's second
-closing round and FE's closing round narrow the register spread by
-threshold swaps on the tree's buffers in place, and ROW's sets the SRAM
-lead by threshold swaps on its branch, read midway between the early and
-late arrival as the project's check reads it. In release run G every clock
-tree target of the project's check is met: register skew 23.8 ps in each
-ROW and 26.7 ps in FE flat at SS (39.3 and 60.5 ps in release run E), the
-SRAM lead 27.1 to 28.2 ps flat (22.6 to 23.3 ps), the partitions' register
-means 2.7 ps apart with the top's own, insertion 492.0 to 550.8 ps and a
-sink window of 58.9 ps. Flat timing is met in both revisions. The project's
-checks still miss on the slew at FE's clock tree pins (5 pins over 60 ps at
-TT), on one pin in each ROW at SS (61.2 ps, none at TT), and on FE's
-utilization. Release run F (commit c52a3b1) signed off ROW and FE in both
-revisions and stopped in the top's first closing round, whose second
-routing session met a pin without an access point; 5111fdd handles that
-there as in the round's own session, and release run G's top, built on
-partitions whose tree stage came out differently, routed its round clean
-in its own session. The figures below are release run G's unless the run
-column names another; figures that rest on the partitions' timing views or
-on the SRAMs' typical-only model are estimates.
+Since release 1.2 (run 22, `runs/22_tree_slew_drivers.rst`), FE's tree
+stage measures each slew buffer's effect on its latest register and
+buffers the slowest nets first, and the partitions' closing rounds take
+the drivers of slow tree nets to faster thresholds in place (ROW's also
+upsizes them). In release run I the slew at every clock tree pin is met at
+TT at every level (worst ROW 54.3 ps, FE 54.9 ps, top 51.8 ps, against
+126.4 ps in FE in release run G) and at SS in ROW (56.4 ps, 61.2 ps in
+release run G) and the top; FE still has two pins over 60 ps at SS
+(60.2 ps, 22 pins up to 130.0 ps in release run G). Every clock tree
+target of the project's check is met, flat timing is met in both
+revisions, and FE's utilization is still missed. Release run H (77d3e5e,
+resumed at e704ecc) signed off ROW and FE in both revisions; at 77d3e5e
+FE's round also upsized slow nets' drivers, and their new routes took hold
+at FF to -10.0 ps, which e704ecc removed. Its top's first closing round left
+setup at -10.7 ps at one record-queue gate enable, and it was stopped
+before the top's sign-off. The figures below are release run I's unless
+the run column names another; figures that rest on the partitions' timing
+views or on the SRAMs' typical-only model are estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run G (21), clean clone; release runs E and D (20) and release 1.0 (16): all PASS; release run F (21): ROW and FE PASS, the top stopped in its closing round |
+| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run I (22), clean clone; release runs G (21), E and D (20) and release 1.0 (16): all PASS; release run H (22): ROW and FE PASS, stopped before the top's sign-off |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
-| Setup at SS | met | ROW +16.5 ps, FE +7.4 ps, top +17.1 ps (sign-off); flat +7.5 ps | ROW +0.4 ps, FE +5.3 ps, top +14.2 ps (sign-off); flat +1.5 ps | release run G |
-| Hold at SS, TT and FF | met | ROW +5.0 ps, FE +5.0 ps, top +10.0 ps (sign-off); flat +5.0 ps at FF | ROW +5.0 ps, FE +5.0 ps, top +10.0 ps; flat +5.0 ps at FF | release run G |
-| Clock pin slew at TT | at most 60 ps | ROW 25.7 ps, FE 41.6 ps, top 26.9 ps (sign-off); every tree pin (`make clock-slew`): ROW 56.4 ps, FE 126.4 ps on 5 pins over, top 46.4 ps; at SS ROW 61.2 ps (1 over), FE 130.0 ps (22 over), top 50.1 ps | as the base | release run G |
-| Register skew in a partition | at most 35 ps | ROW 23.8 ps, FE 26.7 ps at SS, flat (39.3 and 60.5 ps in release run E) | as the base | release run G |
-| SRAM clock lead | 25 to 30 ps at SS | 27.8 ps alone, 27.1 to 28.2 ps flat (22.6 to 23.3 ps in release run E) | as the base | release run G |
-| Skew between partitions | at most 15 ps | register means 530.8 to 533.5 ps flat at SS, 2.7 ps apart with the top's own | as the base | release run G |
-| Insertion delay | at most 595 ps, sinks within 100 ps | 492.0 to 550.8 ps flat at SS, window 58.9 ps | as the base | release run G |
-| SLVT share | at most 28% | ROW 0.4%, FE 0.9%, top 0.0% | threshold swaps in place only, to SLVT or RVT | release run G |
-| Utilization | ROW 53%, FE 58% | ROW 55.6%, FE 68.8% | as the base | release run G |
-| ECO changes | at most 4% of instances added or moved | - | ROW 0.00%, FE 0.00%, top 0.00% | release run G |
-| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | release run G |
-| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | release run G |
-| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.93%, top 1.13% | ROW 0.87%, FE 0.97%, top 1.17% | release run G |
-| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | release run G |
+| Setup at SS | met | ROW +16.5 ps, FE +4.2 ps, top +19.1 ps (sign-off); flat +4.1 ps | ROW +0.4 ps, FE +5.0 ps, top +8.8 ps (sign-off); flat +1.6 ps | release run I |
+| Hold at SS, TT and FF | met | ROW +2.8 ps, FE +2.6 ps, top +10.0 ps (sign-off); flat +5.0 ps at FF | ROW +4.5 ps, FE +1.8 ps, top +10.0 ps; flat +5.0 ps at FF | release run I |
+| Clock pin slew at TT | at most 60 ps | ROW 25.7 ps, FE 36.2 ps, top 28.2 ps (sign-off); every tree pin (`make clock-slew`): ROW 54.3 ps, FE 54.9 ps, top 51.8 ps, none over; at SS ROW 56.4 ps, FE 60.2 ps (2 over), top 55.7 ps | as the base | release run I |
+| Register skew in a partition | at most 35 ps | ROW 26.9 ps, FE 25.8 ps at SS, flat | as the base | release run I |
+| SRAM clock lead | 25 to 30 ps at SS | 28.0 ps alone, 27.8 to 28.5 ps flat | as the base | release run I |
+| Skew between partitions | at most 15 ps | register means 551.3 to 556.9 ps flat at SS, 5.7 ps apart with the top's own | as the base | release run I |
+| Insertion delay | at most 595 ps, sinks within 100 ps | 511.5 to 571.7 ps flat at SS, window 60.2 ps | as the base | release run I |
+| SLVT share | at most 28% | ROW 0.4%, FE 0.9%, top 0.0% | threshold swaps in place only, to SLVT or RVT | release run I |
+| Utilization | ROW 53%, FE 58% | ROW 55.6%, FE 68.6% | as the base | release run I |
+| ECO changes | at most 4% of instances added or moved | - | ROW 0.24%, FE 0.00%, top 0.00% | release run I |
+| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | release run I |
+| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | release run I |
+| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.92%, top 1.13% | ROW 0.87%, FE 0.96%, top 1.17% | release run I |
+| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | release run I |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | RTL frozen | 15, 16 |
 | Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | RTL frozen | CI at 3209884 |
 
@@ -120,7 +118,9 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 `build/` can be a link to a scratch disk. Every result is rebuilt from the
 committed files, and a stage runs again only when the content of its inputs
 changes. The thread counts are fixed (four, eight for routing), but runs do
-not repeat byte for byte at every level: in release runs A and B, ROW came
+not repeat byte for byte at every level: the installed OpenROAD's
+`optimize_mirroring` does not repeat on the same input (ROW's tree stage
+mirrored one cell differently in release runs E and G, run 22); in release runs A and B, ROW came
 out the same as run 15, while FE's tree stage mirrored one instance
 differently from run 15 and FE's detailed route differed between the two
 runs (run 16). In runs 17b, 18b and 18c, ROW's databases and FE's timing
@@ -148,7 +148,11 @@ swaps the tree's buffers to the next slower or faster threshold until the
 registers lie within `CLOSE_CLOCK_WINDOW` (25 ps at SS), and `sramvt` swaps
 the SRAM branch's cells until its lead lies within 2.5 ps of 27.5 ps,
 read midway between the early and late arrival as the project's check
-reads it (`flow/clock_close.tcl`). FE is closed with these
+reads it (`flow/clock_close.tcl`). Since run 22, `clockslew` takes the
+driver of every tree net whose loads see more than `CLOSE_CLOCK_SLEW_PS`
+(50 ps at SS) on extracted parasitics to its faster thresholds in place,
+ahead of `clockvt`, and then to the size from `CLOSE_CLOCK_SIZES` that gives
+the lowest slew, whose nets route again; FE sets no sizes. FE is closed with these
 alone, since routing new cells' nets in its routed database did not
 converge (run 15). Only new and resized cells are placed, and only the nets
 whose pins changed are routed again. Its
@@ -158,8 +162,8 @@ changed. `signoff/NAME_eco.toml` signs the revision off against the base's
 database, frozen but for sizes, threshold swaps and buffers.
 
 `CLOSE_REPAIRS_2` names a second closing round's repairs. ROW's and the
-top's second rounds only swap cells in place (`clockvt sramvt holdvt` in
-ROW, on the first round's extracted parasitics, and `drive holdvt` at the
+top's second rounds only swap or size cells in place (`clockslew clockvt
+sramvt holdvt` in ROW, on the first round's extracted parasitics, and `drive holdvt` at the
 top), since buffering in a second round stopped the incremental
 global route with RSZ-0074 three times (run 16). The top's closing rounds
 repair hold to 10 ps (`CLOSE_HOLD_MARGIN`), and its 1.00 ns round keeps a
@@ -194,7 +198,12 @@ placed estimate (`CTS_SLEW_TARGET`) has its loads cut in two across the
 longer side of their box, and each half gets a buffer at its centre, as
 long as the registers below stay within 15 ps of the latest leaf mean
 (`CTS_SLEW_ALLOWANCE_PS`), so that the balanced tree comes at most that
-much later. The SRAM branch's root net is buffered the same way, each SRAM
+much later. Taken as one 20 ps stage, that bound left FE's three slowest
+nets, which lie in series on the cone of its latest leaf, unbuffered (run
+22), so FE measures instead (`CTS_SLEW_MEASURE`): the slowest net first
+gets its buffers, the estimate is taken again, and the buffers come out
+where the latest register below passes the latest leaf mean by more than
+30 ps. The SRAM branch's root net is buffered the same way, each SRAM
 has a BUFx16f leaf, and the closing rounds bring the SRAM lead into its
 window by threshold swaps on the branch in place where a whole delay cell
 would overshoot. The top's closing round drives each partition
@@ -227,13 +236,15 @@ Every miss of `signoff` and of the project's own checks stands in
   capacitance than estimated and its gate branches arrive up to 34.5 ps
   later than at global route (run 15). Since run 21 FE's closing round
   balances the registers by threshold swaps on the tree's buffers in place
-  (26.7 ps flat at SS in release run G, against 60.5 ps in release run E);
-  at TT and FF they still spread 34.2 and 40.3 ps, which no target judges.
+  (26.7 ps flat at SS in release run G, 25.8 ps in release run I, against
+  60.5 ps in release run E). It balances at SS only; alone, FE's registers
+  spread 24.2 ps at TT and 26.7 ps at FF in release run I (34.3 and
+  40.3 ps in release run F), which no target judges.
 - FE's closing round changes no wire: routing the nets of 67 new hold and
   slew buffers in FE's routed database did not converge (569 violations
   after 11 passes, run 15), so FE's last hold, setup and slew misses are met
   by threshold swaps in place.
-- FE's utilization (68.8% against 58% in release runs E and G): its registers and logic alone fill
+- FE's utilization (68.6% against 58% in release run I, 68.8% in release runs E and G): its registers and logic alone fill
   56.0% of the core that the frozen outline gives it, and its tree, hold,
   repair and port buffers add 12.7 points (run 16), so the target cannot be
   met inside that outline.
@@ -241,29 +252,45 @@ Every miss of `signoff` and of the project's own checks stands in
   registers 150 um from their leaf buffer, behind branch buffers that run
   west and back east along the partition (165.8 um of average sink wire on
   that tree against 3.6 to 106.3 um on FE's others), and its branch nets
-  span up to 140 um of the 336 um strip. They carry FE's 5 clock tree pins
-  over 60 ps at TT (22 at SS). Three tries have missed: buffering them in
-  the tree stage took FE's latest registers 102 ps later (run 20a); a
-  closing round that gave eight such nets wires of twice the width and
-  spacing did not converge in the detailed route (3,273 violations, run
-  21b); the tree builder's buffer distance of 40 um left the same nets
-  over (run 21c). Moving such registers to a nearer leaf of the same tree
-  was not tried.
+  span up to 140 um of the 336 um strip. In release run G they carried FE's
+  5 clock tree pins over 60 ps at TT (22 at SS, up to 130.0 ps). Three
+  tries missed: buffering them in the tree stage without a bound took FE's
+  latest registers 102 ps later (run 20a); wires of twice the width and
+  spacing did not converge in the detailed route (run 21b); the tree
+  builder's buffer distance of 40 um left the same nets over (run 21c).
+  Since run 22 FE's tree stage measures each slew buffer's effect, the
+  slowest net first, and its closing round swaps slow nets' drivers to
+  faster thresholds: two pins are left over at SS in release run I
+  (60.2 ps, at the far loads of a 127 um net that its wire sets; 54.9 ps
+  at TT), on FE's latest registers 9.5 ps later on the placed tree.
+  Upsizing the drivers in FE's round took hold to -10.0 ps after its
+  reroute (release run H's first try).
 - ROW's tree stage does not repeat between builds: from the same placed
-  database, release runs E, F and G built three different ROW trees, while
-  the stage run again on release run E's placed database in a scratch
-  clone wrote release run E's database byte for byte (run 21). Release run
-  G's ROW tree is the one of run 20d, with one clock tree pin at 61.2 ps
-  at SS (56.4 ps at TT) in each ROW; release runs E and F had none over.
-  The cause was not traced.
+  database, release runs E, F and G built three different ROW trees. Their
+  logs agree up to the stage's last `optimize_mirroring`, and release run
+  G's database differs from release run E's in the orientation of one cell
+  (run 22): the installed OpenROAD's mirroring pass does not repeat on the
+  same input. The routes follow from it, and in release run G one clock
+  tree net in each ROW came out at 61.2 ps at SS; since run 22 ROW's second
+  closing round speeds up and upsizes the drivers of such nets (61.2 to
+  56.4 ps on release run G's ROW, run 22d).
 - The top's first closing round in release run F (run 21): after a pin
   without an access point (DRT-1231) at a scan enable pin of the record
   queue, its route left 296 violations, and the new session 42, all
   spacing to VSS on M1 and M2 at the top's partition clock nets, which keep
   twice the spacing, at the stem's cluster of delay cells and at two leaf
   buffers with a pad cell below them. Routing those nets again did not
-  clear them. Release run G's top routed its round clean; the top's round
-  has no way yet out of such a state.
+  clear them, nor did routing them without the spacing rule (run 22e).
+  Release run G's top routed its round clean; the top's round has no way
+  yet out of such a state.
+- The record queue's output gate enable, reached from `mr_ready` through an
+  OR3x2 behind a 53-load buffer, is the top's worst setup endpoint (+17.9 ps
+  flat at SS in release run I). In release run H the top's first closing
+  round left it at -10.7 ps after routing (the round's estimate had every
+  endpoint at +7.9 ps or better; the OR3x2 took 150.6 ps against 140.0 ps before the round), and the
+  second round, which swaps cells in place only, left it there (run 22).
+  The gate's clock pin arrived 177.9 ps before the registers' mean at SS there,
+  from which the port's budget counts. Not repaired at its cause.
 - In run 18c the placer put every statistics counter in the north logic
   region, beside the record queue, where runs 14 to 17 had them on both
   sides of FE; why it did so was not traced. The south logic region holds
@@ -275,7 +302,7 @@ Every miss of `signoff` and of the project's own checks stands in
   and the top's databases came out equal between builds, and FE's
   databases differed while its timing views and LEF were byte for byte the
   same (run 18). In release runs F and G FE's closing rounds gave the same
-  figures, and ROW's tree stage differed (above).
+  figures, and ROW's tree stage differed (above, `optimize_mirroring`).
 - Release 1.1's and 1.2's views give each clock tree path arc the
   latency with the partitions' own trees (`flow/abstract.tcl`, since run
   19): `write_timing_model` had written the arrival at a partition's clock
@@ -297,12 +324,13 @@ Every miss of `signoff` and of the project's own checks stands in
 
 ## Release
 
-Release 1.2 is commit 5111fdd. At that commit, `make -j3 signoff` in a
-fresh clone with an empty build folder (release run G, run 21) built both
+Release 1.3 is commit e704ecc. At that commit, `make -j3 signoff` in a
+fresh clone with an empty build folder (release run I, run 22) built both
 revisions of every level to GDS and gave `SIGNOFF PASS` with
 `signoff run --release` on all six configurations (`asd_row`, `asd_fe`,
-`asd_top` and their `_eco` revisions) in 9,901 s (2:45:01), and `make handoff` and
-`make handoff-eco` wrote both revisions' views from it, which
+`asd_top` and their `_eco` revisions) in 10,439 s (2:53:59), beside
+release run H for its first 2:16, and `make handoff` and `make
+handoff-eco` wrote both revisions' views from it, which
 `checks/pin_order.py` passes. The make ended with status 2, because the
 project's own checks miss.
 
@@ -311,16 +339,24 @@ bars. In the clean clone the lock check is not applicable, since the lock
 lies outside the repository; `signoff lock` in the working copy passes.
 
 Not signed off, each with its figure, cause and tries in `signoff/pending`
-and `runs/`: the slew at FE's clock tree pins (5 pins over 60 ps at TT, up
-to 126.4 ps, and 22 at SS) and at one pin of each ROW at SS (61.2 ps, none
-at TT); FE's utilization (68.8% against 58%, which the frozen outline
-cannot meet). Figures from the SRAMs' typical-only model are estimates.
-Met by the project's checks: flat timing in both revisions at SS and FF in
-both modes, every clock tree target (register skew in each partition, the
-SRAM lead, the partitions' register means, flat insertion and sink window)
-in both revisions, the slew at every clock tree pin of the top, SLVT,
-ROW's utilization, outline, channels, layers, ECO changes, scan shift and
-the four-state run.
+and `runs/`: the slew at two of FE's clock tree pins at SS (60.2 ps against
+60 ps; 54.9 ps at TT, where the specification sets the limit, and none
+over there) and FE's utilization (68.6% against 58%, which the frozen
+outline cannot meet). Figures from the SRAMs' typical-only model are
+estimates. Met by the project's checks: flat timing in both revisions at SS
+and FF in both modes, every clock tree target (register skew in each
+partition, the SRAM lead, the partitions' register means, flat insertion
+and sink window) in both revisions, the slew at every clock tree pin of ROW
+and the top at every corner and of FE at TT and FF, SLVT, ROW's
+utilization, outline, channels, layers, ECO changes, scan shift and the
+four-state run.
+
+Release 1.2 was commit 5111fdd (release run G, run 21, 9,901 s); at it the
+project's checks missed the slew at FE's clock tree pins (5 pins over 60 ps
+at TT, 22 at SS, up to 130.0 ps) and at one pin of each ROW at SS
+(61.2 ps), and FE's utilization. Release run H, at 77d3e5e and resumed at
+e704ecc, signed off ROW and FE in both revisions and was stopped before
+the top's sign-off (run 22).
 
 Release 1.1 was commit a394dde (release run E, run 20, 9,418 s); at it the
 project's checks missed FE's register skew (60.5 ps flat), ROW's register
