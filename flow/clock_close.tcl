@@ -600,11 +600,16 @@ proc speed_tree_drivers {limit} {
 # slew at the loads stays, where it gains at least 1 ps and keeps the slew
 # at its own input within `limit` or where it was. A larger buffer has other
 # pins, so its nets are routed again; FE's round, whose new nets did not
-# route (runs 13 and 15), changes a few cells here at most.
-proc size_tree_drivers {limit sizes} {
+# route (runs 13 and 15), changes a few cells here at most. Drivers in
+# `skip`, which have moved, are left alone, since their nets' parasitics
+# are still those of the old place.
+proc size_tree_drivers {limit sizes {skip {}}} {
   set resized {}
   foreach {net slew} [slow_tree_nets $limit] {
     set inst [[driver_iterm $net] getInst]
+    if {[$inst getName] in $skip} {
+      continue
+    }
     set master [$inst getMaster]
     if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> size flavour]} {
       continue
@@ -641,4 +646,104 @@ proc size_tree_drivers {limit sizes} {
     puts "clock:   $line"
   }
   return [llength $resized]
+}
+
+# Half-perimeter of a set of points {x y ...}, in dbu
+proc points_span {points} {
+  set xs {}
+  set ys {}
+  foreach {x y} $points {
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Whether a point lies on a block (an SRAM or a partition)
+proc on_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Move the drivers of slow tree nets towards their loads
+# The tree stage puts a slew buffer at most CTS_SLEW_REACH um from its
+# driver, and passes the rest of the way to the buffer's output net where the
+# placed estimate keeps it under its target. Routed, four of those output
+# nets in release run I's FE read 57.1 to 64.0 ps at SS, on wires of 85 um
+# that already ran on M6, while the nets that feed the buffers read 22.8 ps:
+# the wire sets the edge there, and no faster or larger driver cured it
+# (release runs H and I). A buffer whose output net is over `limit` ps at SS
+# is moved along the line to its loads' centre, to the point where its input
+# net and its output net span the least, the larger of the two half-
+# perimeters counted, where that shortens the longer net by at least a
+# quarter and the point lies off the blocks. Its nets are then routed again;
+# the detailed placement after the repairs legalises the buffer.
+if {![info exists ::moved_tree_drivers]} {
+  set ::moved_tree_drivers {}
+}
+proc move_tree_drivers {limit} {
+  set moves {}
+  foreach {net slew} [slow_tree_nets $limit] {
+    set inst [[driver_iterm $net] getInst]
+    set input [$inst findITerm A]
+    set output [driver_iterm $net]
+    set in_net [$input getNet]
+    if {$in_net eq "NULL" || [set source [driver_iterm $in_net]] eq ""} {
+      continue
+    }
+    set in_points {}
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend in_points $x $y
+      }
+    }
+    set out_points {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend out_points $x $y
+        lappend loads $iterm
+      }
+    }
+    lassign [$output getAvgXY] ok px py
+    lassign [centre $loads] cx cy
+    set before [expr {max([points_span [concat $in_points $px $py]], [points_span [concat $out_points $px $py]])}]
+    set best $before
+    set best_point ""
+    for {set step 1} {$step <= 50} {incr step} {
+      set x [expr {round($px + ($cx - $px) * $step / 50.0)}]
+      set y [expr {round($py + ($cy - $py) * $step / 50.0)}]
+      set span [expr {max([points_span [concat $in_points $x $y]], [points_span [concat $out_points $x $y]])}]
+      if {$span < $best && ![on_block $x $y]} {
+        set best $span
+        set best_point [list $x $y]
+      }
+    }
+    if {$best_point eq "" || $best > 0.75 * $before} {
+      puts [format "clock: %s stays, %.1f ps at SS, longer net %.1f um" [$inst getName] $slew [expr {$before / 1000.0}]]
+      continue
+    }
+    lassign $best_point x y
+    lappend ::moved_tree_drivers [$inst getName]
+    lassign [$inst getLocation] ix iy
+    $inst setLocation [expr {$ix + $x - $px}] [expr {$iy + $y - $py}]
+    $inst setPlacementStatus PLACED
+    lappend moves [format "%s %.1f ps at SS, moved %.1f um, longer net %.1f to %.1f um" [$inst getName] $slew \
+      [expr {(abs($x - $px) + abs($y - $py)) / 1000.0}] [expr {$before / 1000.0}] [expr {$best / 1000.0}]]
+  }
+  sta::arrivals_invalid
+  puts "clock: [llength $moves] drivers of tree nets over $limit ps at SS moved towards their loads"
+  foreach line $moves {
+    puts "clock:   $line"
+  }
+  return [llength $moves]
 }

@@ -56,8 +56,8 @@ foreach net [$block getNets] {
 remove_fillers
 set repairs $::env(ECO_REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {clock clockslew clockvt sramvt partitions design vt skewvt drive setup hold holdvt}} {
-    error "eco: unknown repair $repair in ECO_REPAIRS (clock, clockslew, clockvt, sramvt, partitions, design, vt, skewvt, drive, setup, hold or holdvt)"
+  if {$repair ni {clock clockmove clockslew clockvt sramvt partitions design vt skewvt drive setup hold holdvt}} {
+    error "eco: unknown repair $repair in ECO_REPAIRS (clock, clockmove, clockslew, clockvt, sramvt, partitions, design, vt, skewvt, drive, setup, hold or holdvt)"
   }
 }
 
@@ -381,11 +381,22 @@ if {"holdvt" in $repairs} {
 }
 global_route -start_incremental
 
+# Move the drivers of slow tree nets towards their loads
+# Their nets route inside the incremental route. FE takes this, with
+# clockslew, in a first round of its own, so that its second round balances
+# the tree and repairs hold on the moved tree's extracted parasitics.
+if {"clockmove" in $repairs} {
+  source flow/clock.tcl
+  source flow/clock_close.tcl
+  record "clockmove: [move_tree_drivers $::env(CLOSE_CLOCK_SLEW_PS)] drivers of tree nets over $::env(CLOSE_CLOCK_SLEW_PS) ps at SS moved"
+}
+
 # Upsize the drivers of tree nets that the threshold swaps left slow
+# and that did not move
 # The larger cells have other pins, so their nets route inside the
 # incremental route.
 if {"clockslew" in $repairs} {
-  record "clockslew: [size_tree_drivers $::env(CLOSE_CLOCK_SLEW_PS) $::env(CLOSE_CLOCK_SIZES)] drivers of tree nets over $::env(CLOSE_CLOCK_SLEW_PS) ps at SS upsized"
+  record "clockslew: [size_tree_drivers $::env(CLOSE_CLOCK_SLEW_PS) $::env(CLOSE_CLOCK_SIZES) $::moved_tree_drivers] drivers of tree nets over $::env(CLOSE_CLOCK_SLEW_PS) ps at SS upsized"
   record_timing "after tree slew upsizing (as read)"
 }
 
@@ -488,7 +499,7 @@ if {"design" in $repairs} {
 set_case_analysis 0 [get_ports scan_en]
 record_timing "after the edits (as read, new nets estimated)"
 
-# Legalise the new and resized cells only
+# Legalise the new, resized and moved cells only
 # Every other cell is locked for the step and set back to PLACED after it.
 set locked {}
 foreach inst [$block getInsts] {
@@ -496,7 +507,8 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
     continue
   }
-  if {[lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+  lassign [dict get $before $name] master location
+  if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

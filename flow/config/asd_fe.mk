@@ -57,21 +57,29 @@ CTS_SLEW_ALLOWANCE_PS := 30
 CTS_SLEW_MEASURE := 1
 
 # Closing ECO
-# One round of swaps in place: SLVT where setup or slew misses and on the
-# delay cells ahead of registers that routing made late, RVT on hold misses. Routing the nets of new cells did not converge on FE: 67 hold and
-# slew buffers left 569 violations after 11 passes (run 15), 111 clock delay
-# cells and 150 others 185 (run 13), and 125 hold buffers left the
-# incremental global route congested (run 13). The global route stage
-# repairs slew and hold with margins that leave these swaps little to do.
-# The round first narrows the register spread by threshold swaps on the
-# tree's buffers (60.7 ps on the check's figure in release run E), after
-# speeding up the drivers of tree nets that routing left slow, by threshold
-# only: upsizing five of them routed nine of their nets and 57 others again,
-# and hold at FF went from +3.9 ps on the round's estimate to -10.0 ps on 25
-# of the egress classifier's input registers (release run H's first try).
-CLOSE_REPAIRS := clockslew clockvt vt skewvt drive holdvt
+# Swaps in place: SLVT where setup or slew misses and on the delay cells
+# ahead of registers that routing made late, RVT on hold misses. Routing the
+# nets of new cells did not converge on FE: 67 hold and slew buffers left
+# 569 violations after 11 passes (run 15), 111 clock delay cells and 150
+# others 185 (run 13), and 125 hold buffers left the incremental global
+# route congested (run 13). The global route stage repairs slew and hold
+# with margins that leave these swaps little to do.
+# The slow tree nets are repaired in a first round of their own (run 23):
+# their drivers take faster thresholds in place, and a driver whose loads
+# lie on one side moves towards them, so that its input and output nets
+# share the way; the round routes the moved drivers' nets again. No driver
+# is upsized: in release run H's first try, five upsized drivers took hold
+# at FF from +3.9 ps on the round's estimate to -10.0 ps once their nets and
+# 57 others were routed again, and in run 23b three took it to -15.6 ps, as
+# the router sent one of their nets 25 um out of its way, and the second
+# round's swaps left -5.9 ps. The second round narrows the register spread
+# by threshold swaps on the tree's buffers (60.7 ps on the check's figure in
+# release run E), then swaps for setup, skew, slew and hold, on the first
+# round's extracted parasitics.
+CLOSE_REPAIRS := clockslew clockmove
+CLOSE_REPAIRS_2 := clockvt vt skewvt drive holdvt
 CLOSE_CLOCK_SIZES :=
-CLOSE_ROUNDS := 1
+CLOSE_ROUNDS := 2
 
 # Repair
 SETUP_MARGIN := 0.0
