@@ -565,6 +565,39 @@ proc halve_iterms {iterms} {
     [lmap point [lrange $sorted $half end] {lindex $point 0}]]
 }
 
+# Give each load to the nearer of two buffer places
+# The halves are cut at the median of the longer side, and a half's buffer
+# stands at most CTS_SLEW_REACH um from the driver: in release run I's FE,
+# a leaf buffer 18 um from the west half's buffer fell in the east half,
+# whose buffer stood 56 um away, and its net read 64.0 ps at SS routed
+# (60.1 ps after the closing round's threshold swap). Where a half would
+# be left empty, the halves stay as they were.
+proc nearest_groups {groups places} {
+  set nearest [lrepeat [llength $places] {}]
+  foreach iterm [concat {*}$groups] {
+    lassign [$iterm getAvgXY] ok x y
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach place $places {
+      lassign $place px py
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lset nearest $best [concat [lindex $nearest $best] [list $iterm]]
+  }
+  foreach group $nearest {
+    if {[llength $group] == 0} {
+      return $groups
+    }
+  }
+  return $nearest
+}
+
 # Take a buffer out again and hang its loads back on `net`
 proc take_out_buffer {buffer net} {
   set out [[$buffer findITerm Y] getNet]
@@ -647,6 +680,7 @@ proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8}
         }
         set groups [list $loads]
       }
+      set places {}
       foreach group $groups {
         lassign [centre $group] x y
         set distance [expr {abs($x - $dx) + abs($y - $dy)}]
@@ -656,6 +690,13 @@ proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8}
           set x [expr {round($dx + ($x - $dx) * $share)}]
           set y [expr {round($dy + ($y - $dy) * $share)}]
         }
+        lappend places [list $x $y]
+      }
+      if {$::env(CTS_SLEW_NEAREST) && [llength $groups] == 2} {
+        set groups [nearest_groups $groups $places]
+      }
+      foreach group $groups place $places {
+        lassign $place x y
         set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
         set buffer_name ${name}_$count
         insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $buffer_name \

@@ -55,6 +55,7 @@ CLOCK_LAYERS   := M4-M6
 # flat insertion ended at 550.8 ps against the specification's 595 ps.
 CTS_SLEW_ALLOWANCE_PS := 30
 CTS_SLEW_MEASURE := 1
+CTS_SLEW_NEAREST := 1
 
 # Closing ECO
 # Swaps in place: SLVT where setup or slew misses and on the delay cells
