@@ -118,4 +118,10 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 22   release I, ROW ECO     e704ecc  ECO to GDS    +0.4      0         +4.5       -          0      3,401
 22   release I, FE ECO      e704ecc  ECO to GDS    +5.0      0         +1.8       -          0      5,084
 22   release I, top ECO     e704ecc  ECO to GDS    +8.8      0         +10.0      -          0      1,465
+23a  FE round, move         -        ECO route     +4.5      0         -3.8       -          0      -
+23b  FE round, upsizing     -        ECO route     +4.4      0         -5.9       -          0      -
+23c  FE round, sibling      -        ECO route     +12.5     0         -0.8       -          0      -
+23d  FE tree, nearest       39cb3df  finish        +10.1     0         +5.3       -          0      -
+23   release J              333b1d3  -             -         -         -          -          -      -
+23   release K              39cb3df  -             -         -         -          -          -      -
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

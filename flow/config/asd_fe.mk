@@ -72,11 +72,11 @@ CTS_SLEW_NEAREST := 1
 # is upsized: in release run H's first try, five upsized drivers took hold
 # at FF from +3.9 ps on the round's estimate to -10.0 ps once their nets and
 # 57 others were routed again, and in run 23b three took it to -15.6 ps, as
-# the router sent one of their nets 25 um out of its way, and the second
-# round's swaps left -5.9 ps. The second round narrows the register spread
-# by threshold swaps on the tree's buffers (60.7 ps on the check's figure in
-# release run E), then swaps for setup, skew, slew and hold, on the first
-# round's extracted parasitics.
+# one of their nets came back with 143 um of wire against 110 um, most of
+# it on M4 in place of M6, and the second round's swaps left -5.9 ps. The
+# second round narrows the register spread by threshold swaps on the tree's
+# buffers (60.7 ps on the check's figure in release run E), then swaps for
+# setup, skew, slew and hold, on the first round's extracted parasitics.
 CLOSE_REPAIRS := clockslew clockmove
 CLOSE_REPAIRS_2 := clockvt vt skewvt drive holdvt
 CLOSE_CLOCK_SIZES :=

@@ -152,7 +152,15 @@ reads it (`flow/clock_close.tcl`). Since run 22, `clockslew` takes the
 driver of every tree net whose loads see more than `CLOSE_CLOCK_SLEW_PS`
 (50 ps at SS) on extracted parasitics to its faster thresholds in place,
 ahead of `clockvt`, and then to the size from `CLOSE_CLOCK_SIZES` that gives
-the lowest slew, whose nets route again; FE sets no sizes. FE is closed with these
+the lowest slew, whose nets route again; FE sets no sizes. Since run 23,
+`clockmove` moves the driver of a tree net still over that limit along the
+line to its loads' centre, to the point where its input and output nets
+span the least, where that shortens the longer of them by a quarter or
+more, and routes both nets again. FE takes `clockslew clockmove` in a first
+round of its own, and its second round balances the tree and repairs hold
+by swaps on that round's extracted parasitics; in FE's routed database a
+rerouted clock net can come out slower than the wire it replaced (run 23),
+so FE upsizes no driver and adds no cell. FE is closed with these
 alone, since routing new cells' nets in its routed database did not
 converge (run 15). Only new and resized cells are placed, and only the nets
 whose pins changed are routed again. Its
@@ -203,7 +211,11 @@ nets, which lie in series on the cone of its latest leaf, unbuffered (run
 22), so FE measures instead (`CTS_SLEW_MEASURE`): the slowest net first
 gets its buffers, the estimate is taken again, and the buffers come out
 where the latest register below passes the latest leaf mean by more than
-30 ps. The SRAM branch's root net is buffered the same way, each SRAM
+30 ps. Since run 23, FE also gives each load of a net that it cuts in two
+to the nearer of the two buffers' places (`CTS_SLEW_NEAREST`): cut at the
+median, one half had taken a leaf buffer that stood 18 um from the other
+half's buffer 56 um back to its own, and that net read 64.0 ps at SS
+routed. The SRAM branch's root net is buffered the same way, each SRAM
 has a BUFx16f leaf, and the closing rounds bring the SRAM lead into its
 window by threshold swaps on the branch in place where a whole delay cell
 would overshoot. The top's closing round drives each partition
