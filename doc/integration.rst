@@ -9,10 +9,9 @@ gives what you need to place the macro, connect its supplies, clock and
 ports, and time it in your chip. What the ports do is given in the interface
 description, and how the macro is built inside in the specification.
 
-Every level signs off in both revisions in release 1.3 (README, Status), and
+Every level signs off in both revisions in release 1.4 (README, Status), and
 the views are written from its release run; the project's own checks still
-miss on the slew at two of FE's clock tree pins at SS and on FE's
-utilization (section What is open).
+miss on FE's utilization (section What is open).
 
 Outline and orientation
 -----------------------
@@ -67,11 +66,10 @@ each net repeat every 5.4 um, the first ``VSS`` strap at x = 0.632 um and
 the first ``VDD`` strap at x = 3.232 um (base views of run 14). Under them
 the top's grid runs M8 straps at the same pitch and M7 straps at 5.4 um,
 laid over each partition so that a pair straddles the middle of its M6
-supply pins (specification, section Power). Sign-off of release run I (run
-22) reads the top's static drop within its 2% share (1.13% on the worse
-rail; 1.13% on VDD and 1.03% on VSS in run 15), and each partition's within
-its 1% (ROW 0.84%, FE 0.92%); in the 1.00 ns revision 1.17%, 0.87% and
-0.96%.
+supply pins (specification, section Power). Sign-off of release run L (run
+23) reads the top's static drop within its 2% share (1.13% on VDD and 1.03%
+on VSS), and each partition's within its 1% (ROW 0.84%, FE 0.90% on the
+worse rail); in the 1.00 ns revision 1.17%, 0.87% and 0.94%.
 
 Because M9 is obstructed over the macro, your grid must join the straps from
 above, through V9. Sign-off feeds a block over its pins on their highest
@@ -83,8 +81,8 @@ The drop limit of 3% on each rail belongs to the macro and starts at these
 straps. It is shared as 1% inside a partition and 2% in the top, with 1.5 mW
 assumed for each of the 48 SRAM macros (specification, section Power). The
 drop in your grid up to the straps is not part of it. Sign-off of release
-run I gives the macro 350.2 mW at TT in the sustained workload (350.5 mW in
-run 15), and 361.1 mW in the 1.00 ns revision, with the partitions' power
+run L gives the macro 350.2 mW at TT in the sustained workload (the same in
+release run I, 350.5 mW in run 15), and 361.1 mW in the 1.00 ns revision, with the partitions' power
 taken from their own sign-off runs.
 
 Clocks
@@ -155,6 +153,17 @@ Corner  ``clk_core`` min, max (ps)  ``clk_cfg`` min, max (ps)
 SS      491.6, 564.6                238.8, 260.3
 TT      367.9, 431.6                175.6, 190.2
 FF      296.3, 358.9                139.0, 149.3
+======  ==========================  ==========================
+
+and the 1.00 ns revision's views the same. Release 1.4's views (``make
+handoff`` on release run L, run 23) read:
+
+======  ==========================  ==========================
+Corner  ``clk_core`` min, max (ps)  ``clk_cfg`` min, max (ps)
+======  ==========================  ==========================
+SS      486.2, 560.9                243.1, 269.4
+TT      364.8, 426.3                178.7, 196.2
+FF      294.9, 353.9                141.4, 153.5
 ======  ==========================  ==========================
 
 and the 1.00 ns revision's views the same.
@@ -347,22 +356,23 @@ What is open
 Every miss of sign-off and of the project's own checks is listed, with its
 figure, in ``signoff/pending``, and the README lists the remaining open items
 (README, Open items). The last clock tree path arcs above are release
-1.3's (commit e704ecc, release run I, run 22), where sign-off passes at
+1.4's (commit a2296ac, release run L, run 23), where sign-off passes at
 every level in both revisions, and so are the drop and power figures; the
 other figures of this description are release 1.0's (commit ce54664, runs
 15 and 16) unless a run is named. The pin order and the outline are the
-same in all four releases. Since release 1.0, the top's port buffers of the
+same in all five releases. Since release 1.0, the top's port buffers of the
 descriptor and flag pins stand beside their pins (run 18), each ROW's clock
 leaf stands in a window of rows at its pin in the channel beside FE (run
 19), every level's tree stage buffers the clock tree nets whose loads see a
 slow edge (run 20), the partitions' closing rounds balance their registers
-and set ROW's SRAM lead by threshold swaps on the tree (run 21), and they
-speed up the drivers of slow tree nets (run 22). In release 1.3 flat timing
-is met in both revisions, every partition's register skew and SRAM lead is
-met, the partitions' register means lie 5.7 ps apart with the top's own,
-the flat insertion lies between 511.5 and 571.7 ps at SS with a sink window
-of 60.2 ps, and the slew at every clock tree pin is met at TT; two of FE's
-tree pins miss at SS, at 60.2 ps (``signoff/pending``).
+and set ROW's SRAM lead by threshold swaps on the tree (run 21), they
+speed up the drivers of slow tree nets (run 22), and FE's tree stage and
+closing round shorten its slowest tree nets (run 23). In release 1.4 flat
+timing is met in both revisions, every partition's register skew and SRAM
+lead is met, the partitions' register means lie 8.9 ps apart with the
+top's own, the flat insertion lies between 502.4 and 564.4 ps at SS with a
+sink window of 62.1 ps, and the slew at every clock tree pin is met at SS,
+TT and FF.
 In release 1.0 the open items that bear on integration are the clock
 insertion of the top's own registers (above 595 ps at SS), the sink window
 (158 ps flat at SS against 100 ps), and flat setup at FE's descriptor inputs, which

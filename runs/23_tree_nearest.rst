@@ -184,11 +184,99 @@ figures were collected, so no figure from release run K is given here:
 release run L repeats the build from a clean clone, and its record
 follows.
 
+Release run L
+-------------
+
+Release run L built a2296ac, whose design and flow are 39cb3df's, from a
+clean clone with an empty build folder: ``make -j3 signoff`` took 10,960 s
+(3:02:40) at 16.0 GB of peak memory, beside a CI run for its first 10
+minutes, and ended with status 2, because the project's checks miss FE's
+utilization. Sign-off's own lines::
+
+    SIGNOFF PASS asd_row_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS asd_row: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS asd_fe: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS asd_fe_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS asd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS asd_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+FE's tree stage, routing and closing rounds repeated run 23d's figures:
+the first round moved ``clk_core_slew_36569`` and ended at setup +10.0 ps
+and hold +0.6 ps at FF, the second made 91 threshold swaps and ended at
++10.1 and +5.3 ps. ROW's rounds ended at +16.5 and +3.2 ps (360 hold
+buffers in the first), and the top's at +5.5 and +10.0 ps (54 cells added
+in the first, nothing in the second). The global route left no overflow
+and the detailed route no violation at any level.
+
+The project's checks on the base revision::
+
+    PASS four_state: no unknown control output after reset
+    PASS scan_shift: every chain of asd_row asd_fe asd_top
+    flat_timing: PASS, 0 of 11 items failed
+    clock_tree: PASS, 0 of 43 items failed
+    clock_slew: PASS, 0 of 24 items failed
+    FAIL  asd_fe utilization    68.8% of 7441 um2 (target 58% +/- 3): cells 5097, macros 0, taps 21 um2
+    targets: FAIL, 1 of 10 items failed
+
+and on the 1.00 ns revision the ECO counts (ROW 65 added of 27,036 cells,
+0.24%; FE and the top none), flat timing (11 of 11) and the clock tree
+(43 of 43) pass.
+
+====================================  =====================  =====================
+Figure                                release run I          release run L
+====================================  =====================  =====================
+setup at SS, sign-off, ROW, FE, top   +16.5, +4.2, +19.1 ps  +16.5, +10.1, +5.8 ps
+hold, sign-off, ROW, FE, top          +2.8, +2.6, +10.0 ps   +2.8, +5.3, +10.0 ps
+setup at SS at 1.00 ns, ROW, FE, top  +0.4, +5.0, +8.8 ps    +0.4, +4.7, +12.1 ps
+flat setup at SS, 1.04 and 1.00 ns    +4.1, +1.6 ps          +4.9, +1.4 ps
+flat hold at FF                       +5.0 ps                +5.0 ps
+tree pin slew at SS, ROW, FE, top     56.4, 60.2, 55.7 ps    56.4, 50.9, 44.9 ps
+tree pins over 60 ps at SS            2 (FE)                 none
+tree pin slew at TT, ROW, FE, top     54.3, 54.9, 51.8 ps    54.3, 45.4, 41.1 ps
+FE register skew, flat at SS          25.8 ps                24.2 ps
+partition register means, flat at SS  5.7 ps apart           8.9 ps apart
+flat insertion at SS                  511.5 to 571.7 ps      502.4 to 564.4 ps
+flat sink window at SS                60.2 ps                62.1 ps
+static IR, ROW, FE, top               0.84, 0.92, 1.13%      0.84, 0.90, 1.13%
+FE utilization                        68.6%                  68.8%
+====================================  =====================  =====================
+
+The top's worst setup endpoint at 1.04 ns is now ``mr_data[169]`` from
+``mr_ready`` (+5.8 ps in sign-off, +4.9 ps flat), where release run I had
++19.1 ps; the path was not read further.
+
+Hand-off and pictures
+---------------------
+
+``make handoff handoff-eco`` in release run L's clone wrote both
+revisions' views, one corner per session, and ``checks/pin_order.py``
+passed on both LEFs (4 of 4 items each). The top's clock tree path arcs
+for a rising edge read 486.2 and 560.9 ps on ``clk_core`` at SS (491.6
+and 564.6 ps in release run I), and the same in both revisions.
+
+Written by ``make LEVEL=... final-picture`` on release run L:
+``runs/pictures/asd_top_route_23.png`` (the top's cells and routing without
+its supply grid), ``asd_top_clock_23.png``, ``asd_row_clock_23.png`` and
+``asd_fe_clock_23.png`` (each level's clock tree), and the README picture
+``asd_top_small.png``.
+
+Recorded figures
+----------------
+
+``runs/signoff.csv`` was renewed from release run L's databases with
+``signoff run signoff/LEVEL.toml --only
+placement,routing,power,slack,constrained,exceptions --record`` for all six
+configurations, one after the other: setup at SS FE +10.1 ps (+4.2 ps
+before) and the top +5.8 ps (+19.1 ps), at 1.00 ns FE +4.7 ps (+5.0 ps)
+and the top +12.1 ps (+8.8 ps); hold FE +5.3 ps in both revisions (+2.6
+and +1.8 ps); FE's cell area 5,097.1 um2 (5,083.8 um2) and wire 302,009 um
+(301,339 um); ROW's figures are unchanged.
+
 What was not checked
 --------------------
 
 - Run 23d started from release run I's placed FE; ROW and the top were not
-  built in the scratch clone. Release run K builds every level afresh.
+  built in the scratch clone. Release run L built every level afresh.
 - The tree stage's clock wire estimate (19.3 ohm and 0.172 fF per um) was
   not brought to the routed figures above (FE's median wire has about
   twice its resistance-capacitance product); nothing in the flow was
@@ -197,3 +285,10 @@ What was not checked
   traced inside the router.
 - ``clockmove`` and ``CTS_SLEW_NEAREST`` are set in FE only; ROW and the top
   keep the rules with which release run I signed them off.
+- The project's clock slew check runs on the base revision only; the slew
+  at the tree pins of the 1.00 ns revision (ROW's ECO added 65 cells, FE's
+  and the top's swapped 34 and 10 in place) was not measured. Sign-off's
+  clocks check, which judges register clock pins, passes there.
+- Release runs K and L both ran at 39cb3df's design and flow; only
+  release run L's figures were read, so whether the two builds came out the
+  same was not checked.

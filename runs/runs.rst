@@ -124,4 +124,10 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 23d  FE tree, nearest       39cb3df  finish        +10.1     0         +5.3       -          0      -
 23   release J              333b1d3  -             -         -         -          -          -      -
 23   release K              39cb3df  -             -         -         -          -          -      -
+23   release L, ROW         a2296ac  GDS           +16.5     0         +2.8       0          0      3,397
+23   release L, FE          a2296ac  GDS           +10.1     0         +5.3       0          0      5,097
+23   release L, top         a2296ac  GDS           +5.8      0         +10.0      0          0      1,464
+23   release L, ROW ECO     a2296ac  ECO to GDS    +0.4      0         +4.5       -          0      3,401
+23   release L, FE ECO      a2296ac  ECO to GDS    +4.7      0         +5.3       -          0      5,097
+23   release L, top ECO     a2296ac  ECO to GDS    +12.1     0         +10.0      -          0      1,464
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

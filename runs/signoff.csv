@@ -3,34 +3,34 @@ asd_fe,bench_cycles,15886
 asd_fe,bench_egress_per_cycle,1
 asd_fe,bench_flag_latency_cycles,13
 asd_fe,bench_ingress_per_cycle,1
-asd_fe,cell_area_um2,5083.78
+asd_fe,cell_area_um2,5097.05
 asd_fe,core_area_um2,7441.17
 asd_fe,die_area_um2,8188.13
 asd_fe,excepted_endpoints,0
 asd_fe,exceptions,2
-asd_fe,hold_slack_ns,0.002619
+asd_fe,hold_slack_ns,0.005286
 asd_fe,period_ns,1.04
-asd_fe,power_mw,7.84814
-asd_fe,setup_slack_ns,0.00416
+asd_fe,power_mw,7.87589
+asd_fe,setup_slack_ns,0.01011
 asd_fe,synth_cells,20481
 asd_fe,timed_endpoints,33956
-asd_fe,wire_length_um,301339
+asd_fe,wire_length_um,302009
 asd_fe_eco,bench_cycles,15886
 asd_fe_eco,bench_egress_per_cycle,1
 asd_fe_eco,bench_flag_latency_cycles,13
 asd_fe_eco,bench_ingress_per_cycle,1
-asd_fe_eco,cell_area_um2,5083.78
+asd_fe_eco,cell_area_um2,5097.05
 asd_fe_eco,core_area_um2,7441.17
 asd_fe_eco,die_area_um2,8188.13
 asd_fe_eco,excepted_endpoints,0
 asd_fe_eco,exceptions,2
-asd_fe_eco,hold_slack_ns,0.001819
+asd_fe_eco,hold_slack_ns,0.005286
 asd_fe_eco,period_ns,1
-asd_fe_eco,power_mw,8.16059
-asd_fe_eco,setup_slack_ns,0.005035
+asd_fe_eco,power_mw,8.1898
+asd_fe_eco,setup_slack_ns,0.004666
 asd_fe_eco,synth_cells,20481
 asd_fe_eco,timed_endpoints,33956
-asd_fe_eco,wire_length_um,301339
+asd_fe_eco,wire_length_um,302009
 asd_row,bench_cycles,15886
 asd_row,bench_egress_per_cycle,1
 asd_row,bench_flag_latency_cycles,13
@@ -67,33 +67,33 @@ asd_top,bench_cycles,15886
 asd_top,bench_egress_per_cycle,1
 asd_top,bench_flag_latency_cycles,13
 asd_top,bench_ingress_per_cycle,1
-asd_top,cell_area_um2,1465.06
+asd_top,cell_area_um2,1464.49
 asd_top,core_area_um2,74368.5
 asd_top,die_area_um2,75322.9
 asd_top,excepted_endpoints,830
 asd_top,exceptions,20
-asd_top,hold_slack_ns,0.010043
+asd_top,hold_slack_ns,0.010003
 asd_top,max_delays_ns,11.04
 asd_top,period_ns,1.04
-asd_top,power_mw,350.183
-asd_top,setup_slack_ns,0.01915
+asd_top,power_mw,350.215
+asd_top,setup_slack_ns,0.005837
 asd_top,synth_cells,6887
 asd_top,timed_endpoints,13112
-asd_top,wire_length_um,104537
+asd_top,wire_length_um,104615
 asd_top_eco,bench_cycles,15886
 asd_top_eco,bench_egress_per_cycle,1
 asd_top_eco,bench_flag_latency_cycles,13
 asd_top_eco,bench_ingress_per_cycle,1
-asd_top_eco,cell_area_um2,1465.06
+asd_top_eco,cell_area_um2,1464.49
 asd_top_eco,core_area_um2,74368.5
 asd_top_eco,die_area_um2,75322.9
 asd_top_eco,excepted_endpoints,830
 asd_top_eco,exceptions,20
-asd_top_eco,hold_slack_ns,0.010043
+asd_top_eco,hold_slack_ns,0.010003
 asd_top_eco,max_delays_ns,11
 asd_top_eco,period_ns,1
-asd_top_eco,power_mw,361.077
-asd_top_eco,setup_slack_ns,0.008772
+asd_top_eco,power_mw,361.111
+asd_top_eco,setup_slack_ns,0.012123
 asd_top_eco,synth_cells,6887
 asd_top_eco,timed_endpoints,13112
-asd_top_eco,wire_length_um,104537
+asd_top_eco,wire_length_um,104615

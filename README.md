@@ -7,7 +7,7 @@ a host whose incoming count is out of proportion to its outgoing count. It
 takes one ingress and one egress descriptor in every cycle at 962 MHz
 (1.04 ns), and is to reach 1.00 GHz by a timing ECO.
 
-![The detector routed in release run I (run 22): ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
+![The detector routed in release run L (run 23): ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
 
 The macro holds a ROW partition (`asd_row`, placed four times, 12 SRAM macros
 each), an FE partition (`asd_fe`, placed once) and the top (`asd_top`). The
@@ -17,51 +17,46 @@ what the chip team needs to place and time the macro in `doc/integration.rst`.
 
 ## Status
 
-Release 1.3 is made at commit e704ecc (section Release): there, one
-`make -j3 signoff` from a clean checkout (release run I, run 22) signs off
+Release 1.4 is made at commit a2296ac (section Release): there, one
+`make -j3 signoff` from a clean checkout (release run L, run 23) signs off
 every level in both revisions, and `make handoff handoff-eco` wrote both
-revisions' views from it. It replaces release 1.2 (5111fdd, release run G,
-run 21).
+revisions' views from it. It replaces release 1.3 (e704ecc, release run I,
+run 22).
 
-Since release 1.2 (run 22, `runs/22_tree_slew_drivers.rst`), FE's tree
-stage measures each slew buffer's effect on its latest register and
-buffers the slowest nets first, and the partitions' closing rounds take
-the drivers of slow tree nets to faster thresholds in place (ROW's also
-upsizes them). In release run I the slew at every clock tree pin is met at
-TT at every level (worst ROW 54.3 ps, FE 54.9 ps, top 51.8 ps, against
-126.4 ps in FE in release run G) and at SS in ROW (56.4 ps, 61.2 ps in
-release run G) and the top; FE still has two pins over 60 ps at SS
-(60.2 ps, 22 pins up to 130.0 ps in release run G). Every clock tree
-target of the project's check is met, flat timing is met in both
-revisions, and FE's utilization is still missed. Release run H (77d3e5e,
-resumed at e704ecc) signed off ROW and FE in both revisions; at 77d3e5e
-FE's round also upsized slow nets' drivers, and their new routes took hold
-at FF to -10.0 ps, which e704ecc removed. Its top's first closing round left
-setup at -10.7 ps at one record-queue gate enable, and it was stopped
-before the top's sign-off. The figures below are release run I's unless
+Since release 1.3 (run 23, `runs/23_tree_nearest.rst`), FE's tree stage
+gives each load of a net that it cuts in two to the nearer of the two slew
+buffers, and FE's closing round moves the drivers of slow tree nets towards
+their loads. In release run L the slew at every clock tree pin is met at
+every level and every corner (worst at SS ROW 56.4 ps, FE 50.9 ps, top
+44.9 ps; FE had two pins at 60.2 ps in release run I), every clock tree
+target of the project's check is met, and flat timing is met in both
+revisions. FE's utilization (68.8% against 58%) is the one miss of the
+project's checks. Release run K, at 39cb3df with the same design and flow,
+also signed off all six configurations, but its machine was replaced before
+its figures were collected. The figures below are release run L's unless
 the run column names another; figures that rest on the partitions' timing
 views or on the SRAMs' typical-only model are estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run I (22), clean clone; release runs G (21), E and D (20) and release 1.0 (16): all PASS; release run H (22): ROW and FE PASS, stopped before the top's sign-off |
+| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run L (23), clean clone; release runs K (23), I (22), G (21), E and D (20) and release 1.0 (16): all PASS |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
-| Setup at SS | met | ROW +16.5 ps, FE +4.2 ps, top +19.1 ps (sign-off); flat +4.1 ps | ROW +0.4 ps, FE +5.0 ps, top +8.8 ps (sign-off); flat +1.6 ps | release run I |
-| Hold at SS, TT and FF | met | ROW +2.8 ps, FE +2.6 ps, top +10.0 ps (sign-off); flat +5.0 ps at FF | ROW +4.5 ps, FE +1.8 ps, top +10.0 ps; flat +5.0 ps at FF | release run I |
-| Clock pin slew at TT | at most 60 ps | ROW 25.7 ps, FE 36.2 ps, top 28.2 ps (sign-off); every tree pin (`make clock-slew`): ROW 54.3 ps, FE 54.9 ps, top 51.8 ps, none over; at SS ROW 56.4 ps, FE 60.2 ps (2 over), top 55.7 ps | as the base | release run I |
-| Register skew in a partition | at most 35 ps | ROW 26.9 ps, FE 25.8 ps at SS, flat | as the base | release run I |
-| SRAM clock lead | 25 to 30 ps at SS | 28.0 ps alone, 27.8 to 28.5 ps flat | as the base | release run I |
-| Skew between partitions | at most 15 ps | register means 551.3 to 556.9 ps flat at SS, 5.7 ps apart with the top's own | as the base | release run I |
-| Insertion delay | at most 595 ps, sinks within 100 ps | 511.5 to 571.7 ps flat at SS, window 60.2 ps | as the base | release run I |
-| SLVT share | at most 28% | ROW 0.4%, FE 0.9%, top 0.0% | threshold swaps in place only, to SLVT or RVT | release run I |
-| Utilization | ROW 53%, FE 58% | ROW 55.6%, FE 68.6% | as the base | release run I |
-| ECO changes | at most 4% of instances added or moved | - | ROW 0.24%, FE 0.00%, top 0.00% | release run I |
-| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | release run I |
-| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | release run I |
-| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.92%, top 1.13% | ROW 0.87%, FE 0.96%, top 1.17% | release run I |
-| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | release run I |
+| Setup at SS | met | ROW +16.5 ps, FE +10.1 ps, top +5.8 ps (sign-off); flat +4.9 ps | ROW +0.4 ps, FE +4.7 ps, top +12.1 ps (sign-off); flat +1.4 ps | release run L |
+| Hold at SS, TT and FF | met | ROW +2.8 ps, FE +5.3 ps, top +10.0 ps (sign-off); flat +5.0 ps at FF | ROW +4.5 ps, FE +5.3 ps, top +10.0 ps; flat +5.0 ps at FF | release run L |
+| Clock pin slew at TT | at most 60 ps | ROW 25.7 ps, FE 33.8 ps, top 24.1 ps (sign-off); every tree pin (`make clock-slew`): ROW 54.3 ps, FE 45.4 ps, top 41.1 ps, flat 54.3 ps, none over; at SS ROW 56.4 ps, FE 50.9 ps, top 44.9 ps, none over | sign-off as the base; every tree pin not measured | release run L |
+| Register skew in a partition | at most 35 ps | ROW 26.9 ps, FE 24.2 ps at SS, flat | as the base | release run L |
+| SRAM clock lead | 25 to 30 ps at SS | 28.0 ps alone, 27.1 to 28.5 ps flat | as the base | release run L |
+| Skew between partitions | at most 15 ps | register means 540.8 to 549.7 ps flat at SS, 8.9 ps apart with the top's own | as the base | release run L |
+| Insertion delay | at most 595 ps, sinks within 100 ps | 502.4 to 564.4 ps flat at SS, window 62.1 ps | as the base | release run L |
+| SLVT share | at most 28% | ROW 0.4%, FE 0.7%, top 0.1% | threshold swaps in place only, to SLVT or RVT | release run L |
+| Utilization | ROW 53%, FE 58% | ROW 55.6%, FE 68.8% | as the base | release run L |
+| ECO changes | at most 4% of instances added or moved | - | ROW 0.24%, FE 0.00%, top 0.00% | release run L |
+| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | release run L |
+| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | release run L |
+| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.90%, top 1.13% | ROW 0.87%, FE 0.94%, top 1.17% | release run L |
+| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | release run L |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | RTL frozen | 15, 16 |
 | Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | RTL frozen | CI at 3209884 |
 
@@ -248,16 +243,17 @@ Every miss of `signoff` and of the project's own checks stands in
   capacitance than estimated and its gate branches arrive up to 34.5 ps
   later than at global route (run 15). Since run 21 FE's closing round
   balances the registers by threshold swaps on the tree's buffers in place
-  (26.7 ps flat at SS in release run G, 25.8 ps in release run I, against
+  (26.7 ps flat at SS in release run G, 24.2 ps in release run L, against
   60.5 ps in release run E). It balances at SS only; alone, FE's registers
-  spread 24.2 ps at TT and 26.7 ps at FF in release run I (34.3 and
-  40.3 ps in release run F), which no target judges.
+  spread 22.1 ps at TT and 22.0 ps at FF in release run L (24.2 and
+  26.7 ps in release run I, 34.3 and 40.3 ps in release run F), which no
+  target judges.
 - FE's closing round changes no wire: routing the nets of 67 new hold and
   slew buffers in FE's routed database did not converge (569 violations
   after 11 passes, run 15), so FE's last hold, setup and slew misses are met
   by threshold swaps in place.
-- FE's utilization (68.6% against 58% in release run I, 68.8% in release runs E and G): its registers and logic alone fill
-  56.0% of the core that the frozen outline gives it, and its tree, hold,
+- FE's utilization (68.8% against 58% in release run L, 68.6% in release
+  run I): its registers and logic alone fill 56.0% of the core that the frozen outline gives it, and its tree, hold,
   repair and port buffers add 12.7 points (run 16), so the target cannot be
   met inside that outline.
 - FE's `clk_core_regs` tree: the tree builder hangs some of FE's ungated
@@ -272,11 +268,21 @@ Every miss of `signoff` and of the project's own checks stands in
   builder's buffer distance of 40 um left the same nets over (run 21c).
   Since run 22 FE's tree stage measures each slew buffer's effect, the
   slowest net first, and its closing round swaps slow nets' drivers to
-  faster thresholds: two pins are left over at SS in release run I
-  (60.2 ps, at the far loads of a 127 um net that its wire sets; 54.9 ps
-  at TT), on FE's latest registers 9.5 ps later on the placed tree.
-  Upsizing the drivers in FE's round took hold to -10.0 ps after its
-  reroute (release run H's first try).
+  faster thresholds, which left two pins at 60.2 ps at SS in release run I.
+  Since run 23 the tree stage gives each load of a net that it cuts in two
+  to the nearer buffer, and the closing round moves a driver whose loads
+  lie on one side: release run L has no pin over at any corner (50.9 ps at
+  SS). The tree stays long, and upsizing the drivers in FE's round took
+  hold at FF to -10.0 ps (release run H's first try) and -15.6 ps
+  (run 23b) after their nets' reroute.
+- Clock wire in the partitions: routed, FE's clock nets carry a median
+  31.4 ohm and 0.206 fF per um, ROW's 26.4 ohm and 0.163 fF, where the tree
+  stage estimates 19.3 ohm and 0.172 fF (run 23, on release run I), so the
+  placed tree read FE's four slowest nets 11 to 23 ps faster than they routed.
+  The estimate was not changed, since a new one rebuilds every level's
+  tree. A clock net that FE's closing round routes again can come back
+  longer and on a lower layer (143 um, mostly M4, against 110 um on M6 in
+  run 23b); why the router leaves M6 there was not traced.
 - ROW's tree stage does not repeat between builds: from the same placed
   database, release runs E, F and G built three different ROW trees. Their
   logs agree up to the stage's last `optimize_mirroring`, and release run
@@ -296,8 +302,10 @@ Every miss of `signoff` and of the project's own checks stands in
   Release run G's top routed its round clean; the top's round has no way
   yet out of such a state.
 - The record queue's output gate enable, reached from `mr_ready` through an
-  OR3x2 behind a 53-load buffer, is the top's worst setup endpoint (+17.9 ps
-  flat at SS in release run I). In release run H the top's first closing
+  OR3x2 behind a 53-load buffer, was the top's worst setup endpoint in
+  release run I (+17.9 ps flat at SS); in release run L the worst is
+  `mr_data[169]`, also from `mr_ready` (+5.8 ps in sign-off, +4.9 ps
+  flat), not read further. In release run H the top's first closing
   round left it at -10.7 ps after routing (the round's estimate had every
   endpoint at +7.9 ps or better; the OR3x2 took 150.6 ps against 140.0 ps before the round), and the
   second round, which swaps cells in place only, left it there (run 22).
@@ -336,32 +344,35 @@ Every miss of `signoff` and of the project's own checks stands in
 
 ## Release
 
-Release 1.3 is commit e704ecc. At that commit, `make -j3 signoff` in a
-fresh clone with an empty build folder (release run I, run 22) built both
+Release 1.4 is commit a2296ac. At that commit, `make -j3 signoff` in a
+fresh clone with an empty build folder (release run L, run 23) built both
 revisions of every level to GDS and gave `SIGNOFF PASS` with
 `signoff run --release` on all six configurations (`asd_row`, `asd_fe`,
-`asd_top` and their `_eco` revisions) in 10,439 s (2:53:59), beside
-release run H for its first 2:16, and `make handoff` and `make
-handoff-eco` wrote both revisions' views from it, which
+`asd_top` and their `_eco` revisions) in 10,960 s (3:02:40), and `make
+handoff` and `make handoff-eco` wrote both revisions' views from it, which
 `checks/pin_order.py` passes. The make ended with status 2, because the
-project's own checks miss.
+project's own checks miss FE's utilization.
 
 Signed off: every level in both revisions, by `signoff`, with the release
 bars. In the clean clone the lock check is not applicable, since the lock
 lies outside the repository; `signoff lock` in the working copy passes.
 
-Not signed off, each with its figure, cause and tries in `signoff/pending`
-and `runs/`: the slew at two of FE's clock tree pins at SS (60.2 ps against
-60 ps; 54.9 ps at TT, where the specification sets the limit, and none
-over there) and FE's utilization (68.6% against 58%, which the frozen
-outline cannot meet). Figures from the SRAMs' typical-only model are
-estimates. Met by the project's checks: flat timing in both revisions at SS
-and FF in both modes, every clock tree target (register skew in each
-partition, the SRAM lead, the partitions' register means, flat insertion
-and sink window) in both revisions, the slew at every clock tree pin of ROW
-and the top at every corner and of FE at TT and FF, SLVT, ROW's
-utilization, outline, channels, layers, ECO changes, scan shift and the
-four-state run.
+Not signed off, with its figure, cause and tries in `signoff/pending` and
+`runs/`: FE's utilization (68.8% against 58%, which the frozen outline
+cannot meet). Figures from the SRAMs' typical-only model are estimates.
+Met by the project's checks: flat timing in both revisions at SS and FF in
+both modes, every clock tree target (register skew in each partition, the
+SRAM lead, the partitions' register means, flat insertion and sink window)
+in both revisions, the slew at every clock tree pin of every level and of
+the top flat at SS, TT and FF in both modes, SLVT, ROW's utilization,
+outline, channels, layers, ECO changes, scan shift and the four-state run.
+
+Release 1.3 was commit e704ecc (release run I, run 22, 10,439 s); at it
+the project's checks missed the slew at two of FE's clock tree pins at SS
+(60.2 ps) and FE's utilization. Release run K, at 39cb3df with release
+1.4's design and flow, gave `SIGNOFF PASS` on all six configurations, and
+its build was lost with its machine before its figures were collected
+(run 23).
 
 Release 1.2 was commit 5111fdd (release run G, run 21, 9,901 s); at it the
 project's checks missed the slew at FE's clock tree pins (5 pins over 60 ps
