@@ -255,7 +255,10 @@ Every miss of `signoff` and of the project's own checks stands in
 - FE's utilization (68.8% against 58% in release run L, 68.6% in release
   run I): its registers and logic alone fill 56.0% of the core that the frozen outline gives it, and its tree, hold,
   repair and port buffers add 12.7 points (run 16), so the target cannot be
-  met inside that outline.
+  met inside that outline. The specification sizes the outline from FE's
+  synthesised area at 58% (section Floorplan), which the floorplan meets;
+  `make targets` holds the routed cells to the same figure, and that
+  reading is kept.
 - FE's `clk_core_regs` tree: the tree builder hangs some of FE's ungated
   registers 150 um from their leaf buffer, behind branch buffers that run
   west and back east along the partition (165.8 um of average sink wire on
