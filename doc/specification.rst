@@ -368,12 +368,13 @@ behind ``asd_sram_128x64`` and synchronisers behind ``asd_sync``.
 Floorplan
 ---------
 
-The die is 347 by 217 um (1.6:1). FE is a spine about 337 by 24 um across the
+The die is 347 by 217 um (1.6:1). FE is a spine about 337 by 29 um across the
 full width at mid-height, so that ingress descriptors enter its west end and
 egress descriptors its east end with no top-level logic in between but a
-port buffer on each net, which sign-off wants at every port. The top has no
-rows beside FE's ends, so those buffers stand at the die's corners, up to
-110 um from the pin (run 16). ROW0 and
+port buffer on each net, which sign-off wants at every port. Those buffers
+stand in strips of rows 4.2 um wide between the die's west and east edges
+and the partitions (since run 18). Without rows there they stood at the
+die's corners, up to 110 um from their pins (run 16). ROW0 and
 ROW1 sit above it, ROW2 and ROW3 below it, mirrored about the x axis so that
 every ROW's FE-facing pins face FE. The channels between FE and the ROWs are
 plain and about 8 um wide (at most 12 um). The top's own logic sits in two
@@ -388,13 +389,16 @@ Dimension                     Figure                    Derivation
 ============================  ========================  ====================================
 die width                     347 um                    2 x 155 (ROW) + 28 (region) + 2 x 5,
                                                         then 1.6 x height
-die height                    217 um                    at least 2 x 82 (ROW) + 24 (FE) + 2 x 8
-                                                        + 2 x 4, then width / 1.6
+die height                    217 um                    width / 1.6, which leaves 4.4 um over
+                                                        2 x 82 (ROW) + 24 (FE at RTL freeze)
+                                                        + 2 x 8 + 2 x 4
 ROW                           about 148 x 78 um         six macro columns (50.2 um) and three
                                                         32 um channels, two macros high
                                                         (67.2 um) plus the rows above and below
-FE                            about 322 x 24 um         synthesised area at 58%, with
-                                                        the rule table held twice
+FE                            about 337 x 29 um         routed area at 58%: the synthesised
+                                                        area (4,109 um2 with scan flops)
+                                                        grown by 24%, in pairs of rows,
+                                                        within the die's spare height
 ============================  ========================  ====================================
 
 A ROW's 12 macros stand in six columns of two. Each pair of columns faces one
@@ -411,8 +415,15 @@ are straight M5 wires across the channel.
 
 FE's height was first planned at about 20 um. At that height the global
 route overflowed by 42,093 tracks, because both directions' compares read the
-one rule table. With a rule table beside each classifier FE routes at 58%
-with a core 22.1 um tall (runs 04 and 06).
+one rule table. With a rule table beside each classifier FE routed at 58%
+of its synthesised area with a core 22.1 um tall (runs 04 and 06). Routed,
+with its clock tree and its hold, repair and port buffers, FE filled 68.8%
+of that core (release run L). Since run 24 its core has 98 rows (26.46 um),
+the fewest pairs of rows that hold the routed area at 58%, where the routed
+area is the synthesised area grown by 24%, as routing grew it in release
+run L. The die has room for that, since its 1.6:1 width makes it 4.4 um
+taller than two ROWs, the 24.3 um FE, the channels and the edges need. Each
+ROW pair moved out by half of FE's growth.
 
 FE registers every crossing on its own side. The key register set for ROW0
 and ROW2 sits between their pins in the west half, and the set for ROW1 and
@@ -420,18 +431,21 @@ ROW3 in the east half. Each set leaves FE twice, on the north edge for the ROW
 above and on the south edge for the ROW below, so that every key net at the
 top is a straight wire across one channel. With one pin for both ROWs, 725 top
 nets crossed FE, and the top's global route overflowed by 69,788 tracks on
-the layers that FE blocks (run 08). The descriptor and flag pins take FE's west or east edge and
-spill onto its north and south edges within about 30 um of each end, because
-one 20 um edge has too few M4 and M6 tracks for 269 pins at a two-track
-spacing. The top's ports for these buses follow the order of FE's pins
-along FE's outline, over 50 um of the die's west and east edges, so that no
-two of these nets cross where they turn round FE's ends (run 11). FE's M6 straps are kept sparse, because its horizontal buses (about
+the layers that FE blocks (run 08). The descriptor and flag pins (269 on
+the west, 257 on the east) take FE's end edges on M4 at a two-track
+spacing. FE's 22.3 um end edges were too short for them up to run 23, so
+they spilled onto its north and south edges within about 30 um of each
+end, and the top's ports for these buses were ordered along FE's outline,
+over 50 um of the die's west and east edges, so that no two of these nets
+crossed where they turned round FE's ends (run 11). That order is frozen in
+the macro's pin order. Since run 24 every one of these pins fits on FE's
+taller end edges, in the order of the macro's pins. FE's M6 straps are kept sparse, because its horizontal buses (about
 390 wires across a cut near each end) need M4 and M6.
 
 The regions were planned 14 um wide. In run 09 the record queue filled the
 north one and the top's global route overflowed there, so both regions are
 28 um wide (run 10). FE spans both ROW columns and the region, so it grew to
-337 um, at the 22.1 um core height that routed in run 09.
+337 um.
 
 Layers: partitions use M1 to M6 for signals, the top M1 to M7, and M8 and M9
 carry power only. The top's global route is given M8 at no capacity. While M7

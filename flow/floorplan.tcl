@@ -39,7 +39,11 @@ set tap_area [expr {0.108 * $row_height}]
 set width [expr {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne "" ? $::env(CORE_WIDTH) : 0}]
 set height [expr {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne "" ? $::env(CORE_HEIGHT) : 0}]
 set needed [expr {($cell_area + $macro_area) / $utilization}]
-if {$width == 0} {
+if {$height == 0 && $::env(CORE_ROWS_RULE) ne ""} {
+  set rows [exec $::env(PYTHON) flow/plan.py $::env(CORE_ROWS_RULE) $::env(ROW_PIN_FILE) $cell_area $width $::env(CORE_MARGIN_Y)]
+  set height [expr {$rows * $row_height}]
+  puts [format "floorplan: core height %.3f um, %d rows, from the routed area at %.0f%% utilization" $height $rows [expr {$utilization * 100}]]
+} elseif {$width == 0} {
   set rows [expr {$height / $row_height}]
   set width [expr {($needed + $rows * 2 * $tap_area) / ($height - $rows * $tap_area / 25.0)}]
   set width [expr {ceil($width / 0.432) * 0.432}]

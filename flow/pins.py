@@ -135,21 +135,21 @@ def fe_pins():
         at_positions(ports(rf"est{index}_ig_count"), "M5", edge, row_positions(r"est_ig_count", offset))
         at_positions(ports(rf"est{index}_eg_count"), "M5", edge, row_positions(r"est_eg_count", offset))
 
-    # Descriptors and flags on the end edges, the rest spilling onto north and south
-    # M4 holds a pin every two tracks; the spill stays west of the first key channel.
-    key_start = min(row_positions(r"key_ig_", 0.0)) - 1.0
-    key_end = max(row_positions(r"key_eg_", east_offset)) + 1.0
+    # Descriptors and flags on the end edges, in the order of the macro's pins
+    # The top's end pins face FE's across a strip, so no two of these nets cross.
+    # M4 holds a pin every two tracks.
     edge_slots = int((die_height - 2.0) / SPACING)
     west = ports(r"ig_desc_") + ports(r"fl_")
-    spill = max(0, (len(west) - edge_slots + 1) // 2)
-    spread(west[spill:len(west) - spill], "M4", "W", 1.0, die_height - 1.0)
-    spread(west[:spill], "M5", "N", 0.5, key_start)
-    spread(west[len(west) - spill:], "M5", "S", 0.5, key_start)
     east = ports(r"eg_desc_")
-    spill = max(0, (len(east) - edge_slots + 1) // 2)
-    spread(east[spill:len(east) - spill], "M4", "E", 1.0, die_height - 1.0)
-    spread(east[:spill], "M5", "N", key_end, die_width - 0.5)
-    spread(east[len(east) - spill:], "M5", "S", key_end, die_width - 0.5)
+    if max(len(west), len(east)) <= edge_slots:
+        order = end_order(os.environ["PIN_ORDER"])
+        for edge, bterms in (("W", west), ("E", east)):
+            names = {bterm.getName(): bterm for bterm in bterms}
+            if sorted(names) != sorted(order[edge]):
+                raise SystemExit(f"pins: edge {edge} of {os.environ['PIN_ORDER']} does not hold FE's {len(bterms)} end ports")
+            spread([names[name] for name in order[edge]], "M4", edge, 1.0, die_height - 1.0)
+    else:
+        spill_ends(west, east, edge_slots, row_positions, east_offset)
 
     # Configuration, records and clock in the middle, facing the top's own regions
     # Records and configuration go north to the register port and queue, events and epoch south to the statistics.
@@ -163,6 +163,32 @@ def fe_pins():
     spread(north[west_share:], "M5", "N", centre + 0.5, middle_end)
     spread(ports(r"epoch") + ports(r"row_warming") + ports(r"ev_") + ports(r"scan_in") + ports(r"scan_out") + ports(r"test_mode"),
            "M5", "S", middle_start, middle_end)
+
+
+def spill_ends(west, east, edge_slots, row_positions, east_offset):
+    """End pins in bus order, the ends of each bus spilling onto north and south."""
+    # Keep the spill clear of the first and last key channels
+    key_start = min(row_positions(r"key_ig_", 0.0)) - 1.0
+    key_end = max(row_positions(r"key_eg_", east_offset)) + 1.0
+    spill = max(0, (len(west) - edge_slots + 1) // 2)
+    spread(west[spill:len(west) - spill], "M4", "W", 1.0, die_height - 1.0)
+    spread(west[:spill], "M5", "N", 0.5, key_start)
+    spread(west[len(west) - spill:], "M5", "S", 0.5, key_start)
+    spill = max(0, (len(east) - edge_slots + 1) // 2)
+    spread(east[spill:len(east) - spill], "M4", "E", 1.0, die_height - 1.0)
+    spread(east[:spill], "M5", "N", key_end, die_width - 0.5)
+    spread(east[len(east) - spill:], "M5", "S", key_end, die_width - 0.5)
+
+
+def end_order(path):
+    """Pin names of the macro's west and east edges, south to north."""
+    with open(path) as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    order = {}
+    for edge in ("W", "E"):
+        on_edge = sorted((row for row in rows if row["edge"] == edge), key=lambda row: int(row["order"]))
+        order[edge] = [row["pin"] for row in on_edge]
+    return order
 
 
 def read_order(path):

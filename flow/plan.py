@@ -17,6 +17,17 @@ TOP_CHANNEL = 8.0
 TOP_MIN_EDGE_Y = 4.0
 TOP_ASPECT = 1.6
 
+# FE height
+# The specification sizes FE's core at 58% of its routed cells. Routing adds the
+# tree, hold, repair and port buffers to the synthesised netlist, which grew by
+# 24.0% on FE in release run L (4,109.2 um2 with scan flops to 5,097 um2 routed).
+# The rows come in pairs, and FE takes at most the height that the die's 1.6:1
+# width leaves beside the two ROWs, the channels and the edges.
+FE_UTILIZATION = 0.58
+FE_ROUTED_GROWTH = 1.240
+FE_TAP_AREA = 0.108 * 0.27
+FE_TAP_SPACING = 25.0
+
 # Grids in um
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -29,15 +40,22 @@ M6_OFFSET = 0.016
 M7_PITCH = 0.064
 M7_OFFSET = 0.016
 TOP_GRID = 0.432
+# Partitions stand on the M4 pitch in y, so that FE's end pins share the top's M4 tracks.
+TOP_GRID_Y = 0.048
 
 # Global route tiles from the die origin (GCELLGRID STEP 570 in the detailed route log)
 ROUTE_GCELL = 0.57
 GCELL_PIN_CLEARANCE = 0.036
 
 
-def snap(value, pitch, offset=0.0, up=False):
+def snap(value, pitch, offset=0.0, up=False, down=False):
     steps = (value - offset) / pitch
-    steps = math.ceil(steps - 1e-9) if up else round(steps)
+    if up:
+        steps = math.ceil(steps - 1e-9)
+    elif down:
+        steps = math.floor(steps + 1e-9)
+    else:
+        steps = round(steps)
     return round(offset + steps * pitch, 4)
 
 
@@ -101,11 +119,16 @@ def top_outline(row_die, fe_die):
     height = snap(height, TOP_GRID, up=True)
     width = snap(max(width, height * TOP_ASPECT), TOP_GRID, up=True)
     fe_x = snap((width - fe_width) / 2, TOP_GRID)
-    fe_y = snap((height - fe_height) / 2, TOP_GRID)
+    fe_y = snap((height - fe_height) / 2, TOP_GRID_Y)
     row_west = fe_x
     row_east = round(fe_x + fe_width - row_width, 3)
-    north_y = snap(fe_y + fe_height + TOP_CHANNEL, TOP_GRID)
-    south_y = snap(fe_y - TOP_CHANNEL - row_height, TOP_GRID)
+
+    # Keep the channels at their width or wider, and the edges clear
+    north_y = snap(fe_y + fe_height + TOP_CHANNEL, TOP_GRID_Y, up=True)
+    south_y = snap(fe_y - TOP_CHANNEL - row_height, TOP_GRID_Y, down=True)
+    if min(south_y, height - north_y - row_height) < TOP_MIN_EDGE_Y - 1e-6:
+        raise ValueError(f"the ROWs stand {south_y:.3f} and {height - north_y - row_height:.3f} um from the die's edges, "
+                         f"under {TOP_MIN_EDGE_Y} um")
     return {
         "die": (width, height),
         "u_fe": (fe_x, fe_y, "R0"),
@@ -114,6 +137,22 @@ def top_outline(row_die, fe_die):
         "u_row2": (row_west, south_y, "MX"),
         "u_row3": (row_east, south_y, "MX"),
     }
+
+
+def fe_core_rows(cell_area, core_width, row_die, margin_y):
+    """FE's core rows for its synthesised cell area (um2) and core width (um)."""
+    row_taps = FE_TAP_AREA * (2 + core_width / FE_TAP_SPACING)
+    needed = cell_area * FE_ROUTED_GROWTH / (FE_UTILIZATION * core_width * ROW_HEIGHT - row_taps)
+    rows = 2 * math.ceil(needed / 2 - 1e-9)
+
+    # Check the height against the die that the ROWs set
+    fe_width = 2 * row_die[0] + TOP_REGION_WIDTH
+    unchanged = top_outline(row_die, (fe_width, 2 * margin_y))["die"]
+    outline = top_outline(row_die, (fe_width, rows * ROW_HEIGHT + 2 * margin_y))
+    if outline["die"] != unchanged:
+        raise ValueError(f"FE's {rows} rows would make the die {outline['die'][0]:.3f} by {outline['die'][1]:.3f} um, "
+                         f"not {unchanged[0]:.3f} by {unchanged[1]:.3f} um")
+    return rows
 
 
 def read_pins(path):
@@ -135,6 +174,9 @@ if __name__ == "__main__":
         if os.path.isfile(sys.argv[2]):
             row_width = read_pins(sys.argv[2])["die"][0]
             print(f"{2 * row_width + TOP_REGION_WIDTH - 2 * float(sys.argv[3]):.3f}")
+    elif sys.argv[1] == "fe-core-rows":
+        row_die = read_pins(sys.argv[2])["die"]
+        print(fe_core_rows(float(sys.argv[3]), float(sys.argv[4]), row_die, float(sys.argv[5])))
     elif sys.argv[1] == "top-core":
         if os.path.isfile(sys.argv[2]) and os.path.isfile(sys.argv[3]):
             width, height = top_outline(read_pins(sys.argv[2])["die"], read_pins(sys.argv[3])["die"])["die"]

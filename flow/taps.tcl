@@ -73,6 +73,54 @@ foreach row [$block getRows] {
 }
 puts "taps: $split rows split around blockages and macros"
 
+# Drop the rows in short bands between a macro and the core's north or south edge
+# At the top those bands are 2.4 um tall since FE grew (run 24), and the grid
+# could not join their rails to M7 (PDN-0179).
+set band_limit [expr {round($::env(EDGE_BAND_LIMIT) * $dbu)}]
+set core [$block getCoreArea]
+set dropped 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $grow_x}]
+  set x1 [expr {[$box xMax] + $grow_x}]
+  set bands [list]
+  if {[$box yMin] - [$core yMin] < $band_limit} {
+    lappend bands [list [$core yMin] [$box yMin]]
+  }
+  if {[$core yMax] - [$box yMax] < $band_limit} {
+    lappend bands [list [$box yMax] [$core yMax]]
+  }
+  foreach band $bands {
+    lassign $band y0 y1
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] >= $y0 && [$row_box yMax] <= $y1 && [$row_box xMin] < $x1 && [$row_box xMax] > $x0} {
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set origin [$row_box xMin]
+        set end [$row_box xMax]
+        set y [$row_box yMin]
+        odb::dbRow_destroy $row
+        incr dropped
+        foreach piece [list [list $origin $x0] [list $x1 $end]] {
+          lassign $piece start stop
+          set first [expr {$origin + int(ceil(double($start - $origin) / $step)) * $step}]
+          set sites [expr {($stop - $first) / $step}]
+          if {$sites > 0 && $sites * $step >= $min_width} {
+            odb::dbRow_create $block ${name}_[expr {$start == $origin ? "w" : "e"}] $site $first $y $orient HORIZONTAL $sites $step
+          }
+        }
+      }
+    }
+  }
+}
+puts "taps: $dropped rows cut under or over macros within [format %.1f $::env(EDGE_BAND_LIMIT)] um of the core's edge"
+
 # Insert taps
 # The halo is wider in x, where the macro pins need room for hold buffers.
 puts "taps: halo $halo_x um beside and $halo_y um above and below each macro"

@@ -8,18 +8,21 @@ BLACKBOXES  :=
 CELL_ESTIMATE := 20000
 
 # Floorplan
-# The spine spans both ROW columns and the region between them.
-# Its height stays at the 41 double rows that routed in run 09, so the end buses keep their
-# horizontal tracks, and the wider spine starts below 58%.
+# The spine spans both ROW columns and the region between them. Its rows
+# hold the routed cells at 58%, from the synthesised area and the growth
+# that routing gave it (flow/plan.py), in the height that the die leaves.
 ROW_PIN_FILE  := build/asd_row/pins.json
 UTILIZATION   := 0.58
 CORE_MARGIN_X := 0.432
 CORE_MARGIN_Y := 1.08
 CORE_WIDTH     = $(shell $(PYTHON) flow/plan.py fe-core-width $(ROW_PIN_FILE) $(CORE_MARGIN_X))
-CORE_HEIGHT   := 22.14
+CORE_HEIGHT   :=
+CORE_ROWS_RULE := fe-core-rows
 FLOORPLAN_INPUTS := $(ROW_PIN_FILE)
 MACRO_INPUTS :=
-PIN_INPUTS := $(ROW_PIN_FILE)
+# The end pins follow the macro's own, which the chip team receives.
+PIN_ORDER := constraints/asd_top.pins.csv
+PIN_INPUTS := $(ROW_PIN_FILE) $(PIN_ORDER)
 
 # Macro halos
 MACRO_HALO_X := 1.08

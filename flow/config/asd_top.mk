@@ -37,13 +37,21 @@ PIN_INPUTS    := $(PIN_ORDER)
 
 # Macro halos
 MACRO_HALO_X := 0.54
-MACRO_HALO_Y := 0.54
+# Rows stay 0.6 um clear of a partition's north and south edges. At 0.54 the
+# first row of each south clock window began 0.558 um above its ROW, and the
+# grid could not join that row's VDD rail (PDN-0179, run 24).
+MACRO_HALO_Y := 0.6
 # The strips between the die's west and east edges and the partitions are 4.2 um wide
 # and hold the port buffers of the 526 descriptor and flag pins. At 10.8 um they had no
 # rows, so those buffers stood at the die's corners, up to 110 um from their pins, and
 # took about 130 ps of the descriptors' path (run 17). The grid runs a VSS and VDD pair
 # through each strip.
 ROW_MIN_WIDTH := 4.0
+# The bands between the ROWs and the die's north and south edges are about 2.4 um
+# tall, under one VDD and VSS pair of M8 straps (5.4 um pitch), so they have no
+# rows under or over the ROWs. With them the grid could not join their rails to
+# M7 (PDN-0179, run 24).
+EDGE_BAND_LIMIT := 5.4
 
 # Power grid
 PDN_TCL := flow/config/pdn_top.tcl

@@ -15,6 +15,11 @@ TIE_HI      := TIEHIx1_ASAP7_75t_L H
 TIE_LO      := TIELOx1_ASAP7_75t_L L
 MIN_BUFFER  := BUFx2_ASAP7_75t_L A Y
 
+# Floorplan
+# Rows between a macro and the core's north or south edge are dropped where
+# that band is narrower than this, in um.
+EDGE_BAND_LIMIT := 0
+
 # Clock tree
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
