@@ -730,8 +730,11 @@ proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8}
     if {$repaired == 0} {
       break
     }
+    # Sort the next pass's nets by name
+    # Sorted as handles they come in memory order, which can differ between builds.
     if {$nets ne ""} {
-      set nets [lsort -unique $next]
+      set block [ord::get_db_block]
+      set nets [lmap net_name [lsort -unique [lmap net $next {$net getName}]] {$block findNet $net_name}]
     }
   }
   {*}$refresh

@@ -100,7 +100,9 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_per
 }
 pull_in_strays 30 64 1
 detailed_placement -max_displacement {2000 400}
-optimize_mirroring
+if {$::env(CTS_MIRRORING)} {
+  optimize_mirroring
+}
 check_placement -verbose
 global_connect
 

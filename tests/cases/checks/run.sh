@@ -116,6 +116,30 @@ if edit_layout eco_count_mirrored build/asd_row/final.odb "$scratch/asd_row_mirr
         openroad -python -exit checks/eco_count.py build/asd_row/final.odb "$scratch/asd_row_mirrored.odb"
 fi
 
+# Two copies of ROW's build, one with a line added to its netlist and one without its eco LEF
+# The copies link to build/asd_row's files, and only the edited file is copied.
+copy_build() {
+    name="$1"
+    echo "case $name: linking build/asd_row into $scratch/$name"
+    rm -rf "$scratch/$name"
+    for revision in . eco; do
+        mkdir -p "$scratch/$name/asd_row/$revision"
+        for file in build/asd_row/$revision/final.* build/asd_row/$revision/asd_row*; do
+            [ -f "$file" ] && ln -s "$(pwd)/$file" "$scratch/$name/asd_row/$revision/"
+        done
+    done
+}
+copy_build builds_first
+copy_build builds_netlist
+rm "$scratch/builds_netlist/asd_row/final.v"
+{ cat build/asd_row/final.v; echo "// edited"; } > "$scratch/builds_netlist/asd_row/final.v"
+expect_failure compare_builds_netlist "^differs  *asd_row/final.v " \
+    python3 checks/compare_builds.py "$scratch/builds_first" "$scratch/builds_netlist" asd_row
+copy_build builds_no_lef
+rm "$scratch/builds_no_lef/asd_row/eco/asd_row.lef"
+expect_failure compare_builds_no_lef "^missing  *asd_row/eco/asd_row.lef " \
+    python3 checks/compare_builds.py "$scratch/builds_first" "$scratch/builds_no_lef" asd_row
+
 if [ "$status" -eq 0 ]; then
     echo "check cases: $passed failed as expected"
 else
