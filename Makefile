@@ -23,7 +23,7 @@ export ECO_PERIOD_PS ECO_REPAIRS CLOSE_REPAIRS CLOSE_REPAIRS_2 CLOSE_ROUNDS CLOS
 export PARTITION_LATENCY CLOCK_TARGET_PS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS HOLD_BUFFER_PERCENT CTS_ROOT_BUFFER CTS_BUFFERS CTS_DELAY_SIZES CTS_DELAY_CELL CTS_BALANCE_WINDOW CTS_SPREAD_LIMIT CTS_LEAF_SPAN CTS_LEAF_DIAMETER CTS_LEAF_SIZE CTS_LEAF_BUFFER SRAM_MASTERS SRAM_LEAD_PS SRAM_LEAD_WINDOW_PS SRAM_LEAF_BUFFER CTS_SLEW_TARGET CTS_SLEW_SPAN CTS_SLEW_REACH CTS_SLEW_BUFFER CTS_SLEW_ALLOWANCE_PS CTS_SLEW_STAGE_PS CTS_SLEW_MEASURE CTS_SLEW_NEAREST CTS_MIRRORING HOLD_MARGIN ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all synth floorplan place gplace cts route final final-report final-picture route-check report picture abstract eco eco-abstract explore ci-flow ci-checks synth-all place-all clean-level FORCE
+.PHONY: all synth floorplan place gplace cts route final final-report port-paths final-picture route-check report picture abstract eco eco-abstract explore ci-flow ci-checks synth-all place-all clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -131,6 +131,13 @@ $(BUILD)/final_report.inputs: $(BUILD)/final.odb flow/report.tcl flow/setup.tcl 
 	@$(call stamp,$(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF))
 $(BUILD)/final_report.txt: $(BUILD)/final_report.inputs
 	$(call run_stage,6_report,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef REPORT=$@ $(call openroad_stage,report))
+	@cat $@
+
+# Virtual-clock port paths of the routed top, on sign-off's parasitics
+port-paths: $(foreach corner,SS FF,$(BUILD)/port_paths_$(corner).txt)
+
+$(BUILD)/port_paths_%.txt: $(BUILD)/final.odb build/signoff/full/$(LEVEL)/parasitics/%.spef flow/port_paths.tcl flow/setup.tcl $(SDC_FUNC)
+	$(call run_stage,6_port_paths_$*,IN_DB=$(BUILD)/final.odb IN_SPEF=build/signoff/full/$(LEVEL)/parasitics/$*.spef CORNER=$* REPORT=$@ $(call openroad_stage,port_paths))
 	@cat $@
 
 # Pictures run the GUI offscreen

@@ -92,7 +92,7 @@ signoff:
 
 .PHONY: project-checks
 project-checks: layout-all
-	$(MAKE) -k --no-print-directory four-state scan-shift flat-timing clock-tree clock-slew targets eco-count eco-flat-timing eco-clock-tree
+	$(MAKE) -k --no-print-directory four-state scan-shift flat-timing clock-tree clock-slew targets eco-count eco-flat-timing eco-clock-tree eco-clock-slew
 
 # Flat timing, clock tree, clock slew and layout targets of the routed levels
 .PHONY: flat-timing clock-tree clock-slew targets
@@ -114,9 +114,9 @@ targets:
 ECO_BUILD := build/revision_eco
 
 eco-checks: layout-all
-	$(MAKE) -k --no-print-directory eco-count eco-flat-timing eco-clock-tree
+	$(MAKE) -k --no-print-directory eco-count eco-flat-timing eco-clock-tree eco-clock-slew
 
-.PHONY: eco-folder eco-count eco-flat-timing eco-clock-tree
+.PHONY: eco-folder eco-count eco-flat-timing eco-clock-tree eco-clock-slew
 eco-folder:
 	mkdir -p $(ECO_BUILD)
 	$(foreach level,asd_row asd_fe asd_top,ln -sfn ../$(level)/eco $(ECO_BUILD)/$(level) &&) true
@@ -125,7 +125,10 @@ eco-count:
 	$(foreach level,asd_row asd_fe asd_top,$(OPENROAD) -python -exit checks/eco_count.py build/$(level)/final.odb build/$(level)/eco/final.odb &&) true
 
 eco-flat-timing: eco-folder
-	$(PYTHON) checks/flat_timing.py --build $(ECO_BUILD) --period 1000 --out build/checks/flat_timing_eco
+	$(PYTHON) checks/flat_timing.py --build $(ECO_BUILD) --top-config signoff/asd_top_eco.toml --period 1000 --out build/checks/flat_timing_eco
 
 eco-clock-tree: eco-folder
-	$(PYTHON) checks/clock_tree.py --build $(ECO_BUILD) --out build/checks/clock_tree_eco
+	$(PYTHON) checks/clock_tree.py --build $(ECO_BUILD) --top-config signoff/asd_top_eco.toml --out build/checks/clock_tree_eco
+
+eco-clock-slew: eco-folder
+	$(PYTHON) checks/clock_slew.py --build $(ECO_BUILD) --top-config signoff/asd_top_eco.toml --out build/checks/clock_slew_eco

@@ -90,6 +90,7 @@ def judge(pin, corner):
 def main():
     parser = argparse.ArgumentParser(description="Measure the slew at every pin of the clock tree of each level, corner and mode.")
     parser.add_argument("--build", default="build", help="folder that holds LEVEL/final.v and LEVEL/final.spef")
+    parser.add_argument("--top-config", default="signoff/asd_top.toml", help="sign-off configuration that names the partitions' views for the top alone")
     parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL.MODE=FILE", help="constraints in place of the committed ones")
     parser.add_argument("--levels", default=",".join(PLACES), help="flat is the top with the partitions' netlists and parasitics")
     parser.add_argument("--corners", default=",".join(CORNERS))
@@ -99,7 +100,7 @@ def main():
     args = parser.parse_args()
 
     overrides = dict(entry.partition("=")[::2] for entry in args.sdc)
-    inputs = Inputs(args.build, overrides)
+    inputs = Inputs(args.build, overrides, top_config=args.top_config)
     places = args.levels.split(",")
     corners = args.corners.split(",")
     modes = args.modes.split(",")

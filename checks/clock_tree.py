@@ -57,6 +57,7 @@ def statistics(values):
 def main():
     parser = argparse.ArgumentParser(description="Measure clk_core insertion and skew at every flip-flop and register file clock pin.")
     parser.add_argument("--build", default="build", help="folder that holds LEVEL/final.v and LEVEL/final.spef")
+    parser.add_argument("--top-config", default="signoff/asd_top.toml", help="sign-off configuration that names the partitions' views for the top alone")
     parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL.func=FILE", help="constraints in place of the committed ones")
     parser.add_argument("--levels", default="asd_top,asd_row,asd_fe", help="asd_top is timed flat, a partition alone")
     parser.add_argument("--out", default="build/checks/clock_tree")
@@ -64,7 +65,7 @@ def main():
     args = parser.parse_args()
 
     overrides = dict(entry.partition("=")[::2] for entry in args.sdc)
-    inputs = Inputs(args.build, overrides)
+    inputs = Inputs(args.build, overrides, top_config=args.top_config)
     levels = args.levels.split(",")
     if not set(levels) <= {"asd_top", "asd_row", "asd_fe"}:
         parser.error("levels are asd_top, asd_row and asd_fe")

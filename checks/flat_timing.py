@@ -76,10 +76,11 @@ class MissingInput(Exception):
 class Inputs:
     """Where the final files of each level are, with any overrides."""
 
-    def __init__(self, build="build", sdc_overrides=None, period=None):
+    def __init__(self, build="build", sdc_overrides=None, period=None, top_config="signoff/asd_top.toml"):
         self.build = build
         self.sdc_overrides = sdc_overrides or {}
         self.period = period
+        self.top_config = top_config
         self.library_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 
     def file(self, path):
@@ -107,7 +108,7 @@ class Inputs:
 
     def partition_library(self, level, corner):
         """A partition's timing view for the top alone, as the top's sign-off configuration names it."""
-        config = "signoff/asd_top.toml"
+        config = self.top_config
         with open(os.path.join(ROOT, config), "rb") as handle:
             macros = tomllib.load(handle).get("macro", [])
         for macro in macros:
@@ -269,6 +270,7 @@ def parse_figures(session):
 def main():
     parser = argparse.ArgumentParser(description="Time the detector flat, with every partition's netlist and parasitics.")
     parser.add_argument("--build", default="build", help="folder that holds LEVEL/final.v and LEVEL/final.spef")
+    parser.add_argument("--top-config", default="signoff/asd_top.toml", help="sign-off configuration that names the partitions' views for the top alone")
     parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL.MODE=FILE", help="constraints in place of the committed ones")
     parser.add_argument("--period", type=float, help="clk_core period in ps, for the ECO revision")
     parser.add_argument("--modes", default=",".join(MODES))
@@ -281,7 +283,7 @@ def main():
     for entry in args.sdc:
         key, _, path = entry.partition("=")
         overrides[key] = path
-    inputs = Inputs(args.build, overrides, args.period)
+    inputs = Inputs(args.build, overrides, args.period, args.top_config)
     modes = args.modes.split(",")
     corners = args.corners.split(",")
     if not set(modes) <= set(MODES) or not set(corners) <= {"SS", "FF"}:
