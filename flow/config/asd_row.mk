@@ -53,11 +53,6 @@ CTS_OPTIONS := -no_insertion_delay
 # 87.5 ps of clock slew at TT (run 15, first pass), so ROW's leaves are split
 # from 25 um.
 CTS_LEAF_SPAN := 25
-# The tree stage leaves out optimize_mirroring. From one placed database the
-# installed OpenROAD's pass flipped cells differently between runs, so ROW's
-# databases did not repeat (run 25). It shortened the placed wire by 1.6% and
-# moved the worst setup and hold slack by less than 1.1 ps.
-CTS_MIRRORING := 0
 
 # Repair
 SETUP_MARGIN := 0.0

@@ -71,8 +71,13 @@ M5_STRAP_PITCH :=
 M6_STRAP_PITCH :=
 CLOCK_TARGET_PS := 0
 CTS_INPUTS :=
-# The tree stage ends with optimize_mirroring, unless this is 0.
-CTS_MIRRORING := 1
+# The tree stage leaves out optimize_mirroring. The installed OpenROAD's pass
+# does not repeat on the same input: it oriented one cell differently in FE's
+# tree stage between release runs A and B (run 16), in ROW's between release
+# runs E and G (run 22) and between release run L and run 25. On ROW it
+# shortened the placed wire by 1.6% and moved the worst setup and hold slack
+# by less than 1.1 ps (run 25). Set to 1 to run it.
+CTS_MIRRORING := 0
 CTS_SETTINGS     = $(PARTITION_LATENCY) $(CLOCK_TARGET_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_OPTIONS) $(HOLD_BUFFER_PERCENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_SIZES) $(CTS_DELAY_CELL) $(CTS_BALANCE_WINDOW) $(CTS_SPREAD_LIMIT) $(CTS_LEAF_SPAN) $(CTS_LEAF_DIAMETER) $(CTS_LEAF_SIZE) $(CTS_LEAF_BUFFER) $(SRAM_MASTERS) $(SRAM_LEAD_PS) $(SRAM_LEAF_BUFFER) $(CTS_SLEW_TARGET) $(CTS_SLEW_SPAN) $(CTS_SLEW_REACH) $(CTS_SLEW_BUFFER) $(CTS_SLEW_ALLOWANCE_PS) $(CTS_SLEW_STAGE_PS) $(CTS_SLEW_MEASURE) $(CTS_SLEW_NEAREST) $(CTS_MIRRORING)
 
 # Routing
