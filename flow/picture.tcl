@@ -101,9 +101,29 @@ proc save_picture {path args} {
   puts "picture: $path"
 }
 
+# Save a picture and its crops along the die's length
+# A long level is also saved in PICTURE_CROPS pieces, each with 2 um of its
+# neighbours, at the finer PICTURE_CROP_RESOLUTION: PATH_1.png and on.
+proc save_with_crops {path labels area resolution} {
+  add_labels $labels $resolution
+  save_picture $path -area $area -resolution $resolution
+  set crops $::env(PICTURE_CROPS)
+  if {$crops eq "" || $crops < 2} {
+    return
+  }
+  lassign $area x0 y0 x1 y1
+  set step [expr {($x1 - $x0) / $crops}]
+  set crop_resolution $::env(PICTURE_CROP_RESOLUTION)
+  add_labels $labels $crop_resolution
+  for {set i 0} {$i < $crops} {incr i} {
+    set left [expr {max($x0, $x0 + $i * $step - 2.0)}]
+    set right [expr {min($x1, $x0 + ($i + 1) * $step + 2.0)}]
+    save_picture "[file rootname $path]_[expr {$i + 1}].png" -area [list $left $y0 $right $y1] -resolution $crop_resolution
+  }
+}
+
 # Save the placed and routed cells
-add_labels $labels $resolution
-save_picture $::env(OUT_PNG) -area $area -resolution $resolution
+save_with_crops $::env(OUT_PNG) $labels $area $resolution
 
 # Save the README picture
 if {$::env(SMALL_PNG) ne ""} {
@@ -136,6 +156,5 @@ if {$::env(CLOCK_PNG) ne ""} {
     }
   }
   puts "picture: $drivers clock drivers"
-  add_labels $labels $resolution
-  save_picture $::env(CLOCK_PNG) -area $area -resolution $resolution
+  save_with_crops $::env(CLOCK_PNG) $labels $area $resolution
 }

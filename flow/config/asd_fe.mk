@@ -103,6 +103,10 @@ ROUTING_ADJUSTMENT := 0.10
 
 # Pictures in um per pixel
 PICTURE_RESOLUTION := 0.08
+# FE is about twelve times as long as it is tall: its routed pictures come in
+# three pieces as well, at twice the resolution.
+PICTURE_CROPS := 3
+PICTURE_CROP_RESOLUTION := 0.04
 
 # ROW pins come from the ROW's own flow
 # The ROW is made without this make's command-line settings, which belong to FE.

@@ -97,6 +97,9 @@ PYTHON_EXE ?= python3
 # Pictures
 PICTURE_SMALL_WIDTH :=
 PICTURE_MARK_CELLS :=
+# A routed level's pictures are also saved in this many pieces along its length, if 2 or more.
+PICTURE_CROPS := 0
+PICTURE_CROP_RESOLUTION :=
 
 # Timing ECO
 # One round on the routed level. Repairs: design (slew, capacitance and
