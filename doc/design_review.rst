@@ -76,9 +76,13 @@ First review
      - Descriptor and flag pins spill onto FE's north and south edges within
        30 um of each end, and FE's M6 straps are sparse. Not enough: the
        rule table's 2,048 bits also ran the spine (run 04), so FE now keeps
-       a copy of the table beside each direction's classifier.
-     - run 04 (42,093 tracks of overflow), run 06 (no overflow at 58%) and
-       run 08 (FE routed with no violation at a 10% layer adjustment)
+       a copy of the table beside each direction's classifier. Since run 24
+       FE's core is 26.46 um tall (98 rows, from its routed area at 58%),
+       and its 269 west and 257 east pins all stand on its ends, in the
+       macro's own pin order, with none spilled.
+     - run 04 (42,093 tracks of overflow), run 06 (no overflow at 58%),
+       run 08 (FE routed with no violation at a 10% layer adjustment) and
+       run 24 (taller FE, no overflow, no router violation)
    * - B3
      - Registers at 500 to 580 ps and SRAM clock pins 40 to 60 ps earlier
        spread over 140 ps against the 100 ps skew limit.

@@ -140,6 +140,13 @@ rm "$scratch/builds_no_lef/asd_row/eco/asd_row.lef"
 expect_failure compare_builds_no_lef "^missing  *asd_row/eco/asd_row.lef " \
     python3 checks/compare_builds.py "$scratch/builds_first" "$scratch/builds_no_lef" asd_row
 
+# ROW's LEF with the first RECT of one pin moved 0.048 um in y
+echo "case lef_pins_moved: moving pin cfg_apply in a copy of build/asd_row/asd_row.lef"
+awk '/^  PIN cfg_apply$/ {inside = 1} inside && $1 == "RECT" && !moved {$3 += 0.048; $5 += 0.048; moved = 1; $0 = "        " $0} {print}' \
+    build/asd_row/asd_row.lef > "$scratch/asd_row_moved.lef"
+expect_failure lef_pins_moved "^differs  *pin cfg_apply: shapes" \
+    python3 checks/compare_lef_pins.py --macro asd_row build/asd_row/asd_row.lef "$scratch/asd_row_moved.lef"
+
 if [ "$status" -eq 0 ]; then
     echo "check cases: $passed failed as expected"
 else
