@@ -56,7 +56,14 @@ CLOCK_LAYERS   := M4-M6
 # 80 ps on the estimate (runs 22a and 22b). FE measures each buffer's effect
 # on the estimate, the slowest net first, and allows 30 ps: release run G's
 # flat insertion ended at 550.8 ps against the specification's 595 ps.
-CTS_SLEW_ALLOWANCE_PS := 30
+# In the taller FE of run 24 the stage left clknet_leaf_13_clk_core_regs (a
+# BUFx8 leaf buffer feeding its leaf's split buffers over 103 um) at 51.7 ps
+# on the estimate, as buffered its latest register came to 367.5 ps, 0.4 ps
+# past a 30 ps allowance; routed it read 66.9 ps at SS and 61.6 ps after the
+# closing round's threshold swap, over the 60 ps of the project's slew check.
+# FE's registers now end at 378.3 ps placed (426.0 ps in release run L), so
+# it allows 35 ps.
+CTS_SLEW_ALLOWANCE_PS := 35
 CTS_SLEW_MEASURE := 1
 CTS_SLEW_NEAREST := 1
 
