@@ -56,14 +56,14 @@ CLOCK_LAYERS   := M4-M6
 # 80 ps on the estimate (runs 22a and 22b). FE measures each buffer's effect
 # on the estimate, the slowest net first, and allows 30 ps: release run G's
 # flat insertion ended at 550.8 ps against the specification's 595 ps.
-# In the taller FE of run 24 the stage left clknet_leaf_13_clk_core_regs (a
-# BUFx8 leaf buffer feeding its leaf's split buffers over 103 um) at 51.7 ps
-# on the estimate, as buffered its latest register came to 367.5 ps, 0.4 ps
-# past a 30 ps allowance; routed it read 66.9 ps at SS and 61.6 ps after the
-# closing round's threshold swap, over the 60 ps of the project's slew check.
-# FE's registers now end at 378.3 ps placed (426.0 ps in release run L), so
-# it allows 35 ps.
-CTS_SLEW_ALLOWANCE_PS := 35
+# In the taller FE of run 24, at 30 ps the stage left leaf 13's net of
+# clk_core_regs at 51.7 ps on the estimate (61.6 ps at SS routed, over the
+# project's 60 ps), and at 35 ps it cut that net's parent in two and left the
+# west half, whose slew buffer at x = 61.4 um reaches leaf 13's buffer at
+# 159.9 um, at 57.0 ps, as buffering it took its registers 12 ps past the
+# bound. At 50 ps every tree net of the stage ends at 45 ps or less and the
+# registers end at 394.6 ps placed, 31 ps earlier than release run L's.
+CTS_SLEW_ALLOWANCE_PS := 50
 CTS_SLEW_MEASURE := 1
 CTS_SLEW_NEAREST := 1
 
