@@ -3,83 +3,83 @@ asd_fe,bench_cycles,15886
 asd_fe,bench_egress_per_cycle,1
 asd_fe,bench_flag_latency_cycles,13
 asd_fe,bench_ingress_per_cycle,1
-asd_fe,cell_area_um2,5097.05
-asd_fe,core_area_um2,7441.17
-asd_fe,die_area_um2,8188.13
+asd_fe,cell_area_um2,5085.02
+asd_fe,core_area_um2,8893.1
+asd_fe,die_area_um2,9643.8
 asd_fe,excepted_endpoints,0
 asd_fe,exceptions,2
-asd_fe,hold_slack_ns,0.005286
+asd_fe,hold_slack_ns,0.004956
 asd_fe,period_ns,1.04
-asd_fe,power_mw,7.87589
-asd_fe,setup_slack_ns,0.01011
+asd_fe,power_mw,7.716
+asd_fe,setup_slack_ns,0.012862
 asd_fe,synth_cells,20481
 asd_fe,timed_endpoints,33956
-asd_fe,wire_length_um,302009
+asd_fe,wire_length_um,284548
 asd_fe_eco,bench_cycles,15886
 asd_fe_eco,bench_egress_per_cycle,1
 asd_fe_eco,bench_flag_latency_cycles,13
 asd_fe_eco,bench_ingress_per_cycle,1
-asd_fe_eco,cell_area_um2,5097.05
-asd_fe_eco,core_area_um2,7441.17
-asd_fe_eco,die_area_um2,8188.13
+asd_fe_eco,cell_area_um2,5085.02
+asd_fe_eco,core_area_um2,8893.1
+asd_fe_eco,die_area_um2,9643.8
 asd_fe_eco,excepted_endpoints,0
 asd_fe_eco,exceptions,2
-asd_fe_eco,hold_slack_ns,0.005286
+asd_fe_eco,hold_slack_ns,0.004786
 asd_fe_eco,period_ns,1
-asd_fe_eco,power_mw,8.1898
-asd_fe_eco,setup_slack_ns,0.004666
+asd_fe_eco,power_mw,8.02367
+asd_fe_eco,setup_slack_ns,0.006262
 asd_fe_eco,synth_cells,20481
 asd_fe_eco,timed_endpoints,33956
-asd_fe_eco,wire_length_um,302009
+asd_fe_eco,wire_length_um,284548
 asd_row,bench_cycles,15886
 asd_row,bench_egress_per_cycle,1
 asd_row,bench_flag_latency_cycles,13
 asd_row,bench_ingress_per_cycle,1
-asd_row,cell_area_um2,3396.69
+asd_row,cell_area_um2,3392.45
 asd_row,core_area_um2,12291.1
 asd_row,die_area_um2,12694.2
 asd_row,excepted_endpoints,0
 asd_row,exceptions,2
-asd_row,hold_slack_ns,0.002847
+asd_row,hold_slack_ns,0.0041
 asd_row,period_ns,1.04
-asd_row,power_mw,85.252
-asd_row,setup_slack_ns,0.016542
+asd_row,power_mw,85.3045
+asd_row,setup_slack_ns,0.027956
 asd_row,synth_cells,23061
 asd_row,timed_endpoints,15122
-asd_row,wire_length_um,191849
+asd_row,wire_length_um,192551
 asd_row_eco,bench_cycles,15886
 asd_row_eco,bench_egress_per_cycle,1
 asd_row_eco,bench_flag_latency_cycles,13
 asd_row_eco,bench_ingress_per_cycle,1
-asd_row_eco,cell_area_um2,3401.43
+asd_row_eco,cell_area_um2,3396.24
 asd_row_eco,core_area_um2,12291.1
 asd_row_eco,die_area_um2,12694.2
 asd_row_eco,excepted_endpoints,0
 asd_row_eco,exceptions,2
-asd_row_eco,hold_slack_ns,0.004456
+asd_row_eco,hold_slack_ns,0.004918
 asd_row_eco,period_ns,1
-asd_row_eco,power_mw,87.8844
-asd_row_eco,setup_slack_ns,0.000377
+asd_row_eco,power_mw,87.937
+asd_row_eco,setup_slack_ns,0.000735
 asd_row_eco,synth_cells,23061
 asd_row_eco,timed_endpoints,15122
-asd_row_eco,wire_length_um,192108
+asd_row_eco,wire_length_um,192689
 asd_top,bench_cycles,15886
 asd_top,bench_egress_per_cycle,1
 asd_top,bench_flag_latency_cycles,13
 asd_top,bench_ingress_per_cycle,1
-asd_top,cell_area_um2,1464.49
+asd_top,cell_area_um2,1473.72
 asd_top,core_area_um2,74368.5
 asd_top,die_area_um2,75322.9
 asd_top,excepted_endpoints,830
 asd_top,exceptions,20
-asd_top,hold_slack_ns,0.010003
+asd_top,hold_slack_ns,0.010039
 asd_top,max_delays_ns,11.04
 asd_top,period_ns,1.04
 asd_top,power_mw,350.215
-asd_top,setup_slack_ns,0.005837
+asd_top,setup_slack_ns,0.016021
 asd_top,synth_cells,6887
 asd_top,timed_endpoints,13112
-asd_top,wire_length_um,104615
+asd_top,wire_length_um,118401
 asd_top_eco,bench_cycles,15886
 asd_top_eco,bench_egress_per_cycle,1
 asd_top_eco,bench_flag_latency_cycles,13

@@ -98,12 +98,16 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 | `make handoff-eco` | the same for the 1.00 ns revision in `build/handoff/eco/`, from the ECO's databases |
 | `make -j3 signoff` | both revisions of every level to GDS, then `signoff run --release` on each and the project's checks below; ROW and FE are built side by side, and each level is signed off as soon as its layout is there (a top's run after its partitions' runs) |
 | `make LEVEL=asd_row final-report` | setup and hold of the routed level on its extracted parasitics |
-| `make LEVEL=asd_top final-picture` | pictures of the routed level without its supply grid: cells and routing (`final.png`), the clock tree (`final_clock.png`) and, for the top, the README picture (`final_small.png`) |
+| `make LEVEL=asd_top final-picture` | pictures of the routed level without its supply grid: cells and routing (`final.png`), the clock tree (`final_clock.png`), for the top the README picture (`final_small.png`), and for FE both pictures again in three pieces along its length (`final_1.png` to `final_3.png`, `final_clock_1.png` to `final_clock_3.png`) |
+| `make LEVEL=asd_top port-paths` | after `make signoff`: the sign-off path from an `ig_` and an `eg_` port and to an `fl_` port against `clk_pipe`, at SS and FF on sign-off's parasitics, with the virtual clock's latency (`build/asd_top/port_paths_SS.txt`, `_FF.txt`) |
 | `python3 tests/cases/generate.py` | the testbench vectors, from the reference model |
 | `make four-state` | four-state Icarus run of the RTL from unknown registers after both resets |
 | `make scan-shift` | scan shift through every chain of the ROW, FE and top netlists |
 | `make flat-timing` | the top with the partitions' netlists and parasitics, at SS and FF in both modes, against each level alone |
 | `make clock-tree` | insertion delay, skew and SRAM lead at SS, TT and FF |
+| `python3 checks/compare_builds.py BUILD_A BUILD_B asd_row` | the SHA-256 of a level's final databases, netlist, parasitics, GDS and views in both revisions, compared between two build folders |
+| `python3 checks/compare_lef_pins.py OLD.lef NEW.lef` | the macro's outline and every pin's direction, use, layer and shapes, compared between two LEF files |
+| `openroad -python -exit checks/cell_area.py build/asd_fe/final.odb` | a level's cell area by kind: taps, clock tree, hold, port and repair buffers, registers and logic |
 | `make clock-slew` | slew at every pin of each clock tree, at SS, TT and FF in both modes, for each level alone and the top flat |
 | `make targets` | SLVT share, utilization, outline, channels and layers of the routed levels |
 | `make LEVEL=asd_row eco eco-abstract` | the 1.00 ns revision of a level: one timing ECO round on its routed database, to GDS and views in `build/asd_row/eco/` |
