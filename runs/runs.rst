@@ -130,4 +130,14 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 23   release L, ROW ECO     a2296ac  ECO to GDS    +0.4      0         +4.5       -          0      3,401
 23   release L, FE ECO      a2296ac  ECO to GDS    +4.7      0         +5.3       -          0      5,097
 23   release L, top ECO     a2296ac  ECO to GDS    +12.1     0         +10.0      -          0      1,464
+24a  FE tree, 30 ps         d5cc21b  GDS           +21.0     0         +4.4       0          0      5,055
+24b  FE tree, 35 ps         a1d812d  tree stage    -         -         -          -          -      -
+24c  FE tree, 50 ps         0626355  GDS           +12.9     0         +5.1       0          0      5,085
+24   ROW, no mirroring      0626355  GDS           +28.0     0         +4.1       0          0      3,392
+24   top on 24a's FE        0626355  GDS           +16.0     0         +10.0      0          0      1,474
+24d  top grid, halo, band   48ca52a  floorplan     -         -         -          -          -      -
+25a  ROW tree twice         1ba1398  tree stage    -         -         -          -          -      -
+25c  ROW tree, both fixes   67ac105  tree stage    +4.3      0         +5.0       -          -      -
+25d  ROW dplace twice       1ba1398  placement     -         -         -          -          -      -
+25e  FE route twice         1ba1398  detailed      -         -         -          -          -      -
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

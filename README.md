@@ -23,6 +23,19 @@ every level in both revisions, and `make handoff handoff-eco` wrote both
 revisions' views from it. It replaces release 1.3 (e704ecc, release run I,
 run 22).
 
+Since release 1.4, main builds a taller FE (run 24, `runs/24_fe_spare_height.rst`):
+FE takes the height that the die's 1.6:1 width leaves unused, 98 rows
+(26.46 um) that hold its routed cells at 58%, and the ROW pairs move out by
+half the growth; the macro's outline and pins stay as released. FE's
+routed utilization is 57.5% (68.8% in release run L). Builds repeat at
+their fixed thread counts (run 25, `runs/25_repeatable_builds.rst`): no
+tree stage runs `optimize_mirroring`, and the tree stage's slew repair
+takes its nets by name. On run 24's build the project's slew check fails
+at 3 clock tree pins: ROW 65.2 ps at SS on a net that crosses an SRAM pair
+and was routed round it, and FE 60.9 ps at SS on one pin (section Open
+items). Release run M, `make -j3 signoff` from a clean checkout at
+7f2d6a8, had not ended when this was written; release 1.5 is not made.
+
 Since release 1.3 (run 23, `runs/23_tree_nearest.rst`), FE's tree stage
 gives each load of a net that it cuts in two to the nearer of the two slew
 buffers, and FE's closing round moves the drivers of slow tree nets towards
@@ -45,16 +58,16 @@ views or on the SRAMs' typical-only model are estimates.
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
 | Setup at SS | met | ROW +16.5 ps, FE +10.1 ps, top +5.8 ps (sign-off); flat +4.9 ps | ROW +0.4 ps, FE +4.7 ps, top +12.1 ps (sign-off); flat +1.4 ps | release run L |
 | Hold at SS, TT and FF | met | ROW +2.8 ps, FE +5.3 ps, top +10.0 ps (sign-off); flat +5.0 ps at FF | ROW +4.5 ps, FE +5.3 ps, top +10.0 ps; flat +5.0 ps at FF | release run L |
-| Clock pin slew at TT | at most 60 ps | ROW 25.7 ps, FE 33.8 ps, top 24.1 ps (sign-off); every tree pin (`make clock-slew`): ROW 54.3 ps, FE 45.4 ps, top 41.1 ps, flat 54.3 ps, none over; at SS ROW 56.4 ps, FE 50.9 ps, top 44.9 ps, none over | sign-off as the base; every tree pin not measured | release run L |
+| Clock pin slew at TT | at most 60 ps | ROW 25.7 ps, FE 33.8 ps, top 24.1 ps (sign-off); every tree pin (`make clock-slew`): ROW 54.3 ps, FE 45.4 ps, top 41.1 ps, flat 54.3 ps, none over; at SS ROW 56.4 ps, FE 50.9 ps, top 44.9 ps, none over. Run 24 (partitions alone): ROW 63.6 ps at TT and 65.2 ps at SS on 2 pins, FE 55.7 ps at TT and 60.9 ps at SS on 1 pin: not met | sign-off as the base; every tree pin measured by `make eco-clock-slew` since run 24, not yet on a built revision | release run L, 24 |
 | Register skew in a partition | at most 35 ps | ROW 26.9 ps, FE 24.2 ps at SS, flat | as the base | release run L |
 | SRAM clock lead | 25 to 30 ps at SS | 28.0 ps alone, 27.1 to 28.5 ps flat | as the base | release run L |
 | Skew between partitions | at most 15 ps | register means 540.8 to 549.7 ps flat at SS, 8.9 ps apart with the top's own | as the base | release run L |
 | Insertion delay | at most 595 ps, sinks within 100 ps | 502.4 to 564.4 ps flat at SS, window 62.1 ps | as the base | release run L |
 | SLVT share | at most 28% | ROW 0.4%, FE 0.7%, top 0.1% | threshold swaps in place only, to SLVT or RVT | release run L |
-| Utilization | ROW 53%, FE 58% | ROW 55.6%, FE 68.8% | as the base | release run L |
+| Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 57.5% (`make targets`, 0 of 10 failed); release run L: ROW 55.6%, FE 68.8% | as the base | 24 |
 | ECO changes | at most 4% of instances added or moved | - | ROW 0.24%, FE 0.00%, top 0.00% | release run L |
-| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1 | frozen | release run L |
-| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um | frozen | release run L |
+| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1; FE 337.0 x 28.6 um (9,643.8 um2, at most 9,700) since run 24 | frozen | release run L, 24 |
+| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um; 8.00 and 8.02 um in run 24 | frozen | release run L, 24 |
 | Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.90%, top 1.13% | ROW 0.87%, FE 0.94%, top 1.17% | release run L |
 | Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | release run L |
 | Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | RTL frozen | 15, 16 |
@@ -116,16 +129,24 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 
 `build/` can be a link to a scratch disk. Every result is rebuilt from the
 committed files, and a stage runs again only when the content of its inputs
-changes. The thread counts are fixed (four, eight for routing), but runs do
-not repeat byte for byte at every level: the installed OpenROAD's
-`optimize_mirroring` does not repeat on the same input (ROW's tree stage
-mirrored one cell differently in release runs E and G, run 22); in release runs A and B, ROW came
-out the same as run 15, while FE's tree stage mirrored one instance
-differently from run 15 and FE's detailed route differed between the two
-runs (run 16). In runs 17b, 18b and 18c, ROW's databases and FE's timing
-views and LEF came out byte for byte the same, and in runs 18a to 18c the
-top's databases up to its filled route, while FE's databases differed, so
-each build is signed off afresh.
+changes. The thread counts are fixed (four, eight for routing), and at
+them a stage repeats on the same input: since run 25 no tree stage runs the
+installed OpenROAD's `optimize_mirroring`, which had oriented a cell
+differently between builds of one placed database (FE in run 16, ROW in
+runs 22 and 25; `CTS_MIRRORING` in `flow/config/common.mk`), and the tree
+stage's slew repair takes each pass's nets by name, not in memory order.
+ROW's tree stage and FE's detailed route each came out byte for byte the
+same twice (run 25). `checks/compare_builds.py` compares two build folders'
+final databases and views.
+
+FE's height comes from its routed area (`CORE_ROWS_RULE := fe-core-rows`,
+`flow/plan.py`): the fewest pairs of rows that hold its synthesised cells,
+grown by what routing added in release run L (24.0%), at 58%, checked
+against the die that the ROWs set (98 rows since run 24). FE's end pins
+follow the macro's pin order file. At the top, rows stay 0.6 um clear of a
+partition's north and south edges (`MACRO_HALO_Y`), and no row stands
+under or over a partition in the 2.4 um bands to the die's edges
+(`EDGE_BAND_LIMIT`), where the grid could not join them (PDN-0179, run 24).
 
 Every level is closed by ECO rounds at its own period (stage `5_4_close`,
 `CLOSE_ROUNDS` of them, one or two, report `build/LEVEL/close_report.txt`)
@@ -256,13 +277,19 @@ Every miss of `signoff` and of the project's own checks stands in
   slew buffers in FE's routed database did not converge (569 violations
   after 11 passes, run 15), so FE's last hold, setup and slew misses are met
   by threshold swaps in place.
-- FE's utilization (68.8% against 58% in release run L, 68.6% in release
-  run I): its registers and logic alone fill 56.0% of the core that the frozen outline gives it, and its tree, hold,
-  repair and port buffers add 12.7 points (run 16), so the target cannot be
-  met inside that outline. The specification sizes the outline from FE's
-  synthesised area at 58% (section Floorplan), which the floorplan meets;
-  `make targets` holds the routed cells to the same figure, and that
-  reading is kept.
+- The slew at 3 clock tree pins on run 24's build (`signoff/pending`).
+  ROW's `net3814` is driven by the slew buffer `clk_core_slew_53818`,
+  which the tree stage legalised from its loads' centre, inside an SRAM
+  pair (x = 94.7 to 111.4 um), to the pair's east edge, while two of its
+  four loads stand west of the pair; the SRAMs block M1 to M4, and the
+  router took the net round their south end. It reads 65.2 ps at SS and
+  63.6 ps at TT after the closing rounds' swap and upsizing. Release run L's
+  ROW had no tree net across an SRAM pair; ROW's cells moved once
+  `optimize_mirroring` went (run 25). Not repaired at its cause: the tree
+  stage's cut should keep each half of a net on one side of an SRAM column.
+  FE's `clk_core_gate_delay_95_16684/A` reads 60.9 ps at SS and 55.7 ps at
+  TT, not read further. FE's utilization (68.8% in release run L) is met
+  since run 24 (57.5%).
 - FE's `clk_core_regs` tree: the tree builder hangs some of FE's ungated
   registers 150 um from their leaf buffer, behind branch buffers that run
   west and back east along the partition (165.8 um of average sink wire on
@@ -279,7 +306,9 @@ Every miss of `signoff` and of the project's own checks stands in
   Since run 23 the tree stage gives each load of a net that it cuts in two
   to the nearer buffer, and the closing round moves a driver whose loads
   lie on one side: release run L has no pin over at any corner (50.9 ps at
-  SS). The tree stays long, and upsizing the drivers in FE's round took
+  SS). In the taller FE of run 24 the stage allows 50 ps for its slew
+  buffers, as at 30 and 35 ps it left one net unbuffered that routed over
+  60 ps at SS (run 24). The tree stays long, and upsizing the drivers in FE's round took
   hold at FF to -10.0 ps (release run H's first try) and -15.6 ps
   (run 23b) after their nets' reroute.
 - Clock wire in the partitions: routed, FE's clock nets carry a median
@@ -290,15 +319,14 @@ Every miss of `signoff` and of the project's own checks stands in
   tree. A clock net that FE's closing round routes again can come back
   longer and on a lower layer (143 um, mostly M4, against 110 um on M6 in
   run 23b); why the router leaves M6 there was not traced.
-- ROW's tree stage does not repeat between builds: from the same placed
-  database, release runs E, F and G built three different ROW trees. Their
-  logs agree up to the stage's last `optimize_mirroring`, and release run
-  G's database differs from release run E's in the orientation of one cell
-  (run 22): the installed OpenROAD's mirroring pass does not repeat on the
-  same input. The routes follow from it, and in release run G one clock
-  tree net in each ROW came out at 61.2 ps at SS; since run 22 ROW's second
-  closing round speeds up and upsizes the drivers of such nets (61.2 to
-  56.4 ps on release run G's ROW, run 22d).
+- The installed OpenROAD's `optimize_mirroring` does not repeat on the
+  same input: release runs E, F and G built three different ROW trees from
+  one placed database (run 22), and release run L's ROW tree differs from
+  run 25's in the orientation of one cell. Since run 25 no tree stage runs
+  it (`CTS_MIRRORING` 0), at 1.6% more placed wire on ROW; seven runs of the
+  pass alone on one database did not bring the difference out, and the
+  cause inside it was not traced. The detailed placement's own pass is kept,
+  as it repeated (run 25d).
 - The top's first closing round in release run F (run 21): after a pin
   without an access point (DRT-1231) at a scan enable pin of the record
   queue, its route left 296 violations, and the new session 42, all
@@ -325,11 +353,10 @@ Every miss of `signoff` and of the project's own checks stands in
   E's top: all 442 cells of `u_stats` and all 32 of `u_epoch` lie north of
   FE. Three tries to hold them in the south logic region, as the
   specification plans, failed at global placement or global route (run 14).
-- Runs do not repeat byte for byte at FE (run 16). In runs 17 and 18 ROW's
-  and the top's databases came out equal between builds, and FE's
-  databases differed while its timing views and LEF were byte for byte the
-  same (run 18). In release runs F and G FE's closing rounds gave the same
-  figures, and ROW's tree stage differed (above, `optimize_mirroring`).
+- Repeats of whole builds since run 25: `checks/compare_builds.py` is to
+  compare run 24's build with release run M's, which had not ended when
+  this was written. Repeats at another thread count or on another machine
+  were not tried.
 - Release 1.1's and 1.2's views give each clock tree path arc the
   latency with the partitions' own trees (`flow/abstract.tcl`, since run
   19): `write_timing_model` had written the arrival at a partition's clock
@@ -346,8 +373,13 @@ Every miss of `signoff` and of the project's own checks stands in
 - The flow's final report reads the constraints before the parasitics, so its
   port budgets count from another reference register than sign-off's.
 - The virtual-clock budgets of the `ig_*`, `eg_*` and `fl_*` ports are timed
-  in the top's sign-off in func mode; the latency of the virtual clock on the
-  built tree was not read out separately.
+  in the top's sign-off in func mode. `make LEVEL=asd_top port-paths` reads
+  out one path of each bus against `clk_pipe` with the virtual clock's
+  latency: on release run L's top, `ig_desc_header[152]` +206.3 ps,
+  `eg_desc_header` +215.7 ps and `fl_flag` +157.0 ps at SS, and
+  `ig_desc_header[108]` +51.7 ps, `eg_desc_header[55]` +58.0 ps and
+  `fl_class[0]` +64.0 ps at FF, the same as sign-off's, with the virtual
+  clock's latency at 595.0 ps at SS and 329.0 ps at FF.
 
 ## Release
 
