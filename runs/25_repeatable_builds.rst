@@ -97,6 +97,20 @@ final database as release run L did, so it is left as it is. The
 detailed placement's own ``optimize_mirroring`` repeated in 25d and is
 kept.
 
+Checks of this run
+------------------
+
+``checks/compare_builds.py`` compares the SHA-256 of a level's final
+database, DEF, netlist, GDS, SPEF, LEF, Liberty views and latency tables in
+both revisions between two build folders, and fails on a file that differs
+or is missing. ``checks/compare_lef_pins.py`` compares a macro's outline and
+every pin between two LEF files. ``sh tests/cases/checks/run.sh`` on run
+24's build: ``compare_builds_netlist`` (a line added to ROW's netlist),
+``compare_builds_no_lef`` (ROW's 1.00 ns LEF taken away) and
+``lef_pins_moved`` (one of ROW's pins moved 0.048 um) failed as expected,
+with 8 older cases; the two pin order cases could not run, since that
+build folder had no hand-off LEF.
+
 What went unchecked
 -------------------
 
