@@ -227,7 +227,7 @@ $(BUILD)/final.inputs: $(BUILD)/5_4_close.odb flow/finish.tcl flow/setup.tcl FOR
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call run_stage,6_finish,IN_DB=$(BUILD)/5_4_close.odb OUT_DB=$@ $(call openroad_stage,finish))
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(PARTITION_GDS)
+$(BUILD)/final.gds: $(BUILD)/final.odb $(PARTITION_GDS) flow/gds_dates.py
 	@mkdir -p $(BUILD)/stream
 	cp $(TECH_LEF) $(BUILD)/stream/tech.lef
 	$(call run_stage,6_lyt,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -235,6 +235,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(PARTITION_GDS)
 	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
 	  -rd in_files="$(GDS_FILES) $(PARTITION_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/stream/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	$(call run_stage,6_gds_dates,python3 flow/gds_dates.py $@)
 
 # Timing ECO on the routed level
 # One round from the level's final database and parasitics into $(ECO), then
@@ -262,7 +263,7 @@ $(ECO)/final.inputs: $(ECO)/5_eco.odb flow/finish.tcl flow/setup.tcl FORCE
 $(ECO)/final.odb: $(ECO)/final.inputs
 	$(call run_stage,$(ECO_NAME)_2_finish,IN_DB=$(ECO)/5_eco.odb OUT_DB=$@ $(call openroad_stage,finish))
 
-$(ECO)/final.gds: $(ECO)/final.odb $(ECO_GDS)
+$(ECO)/final.gds: $(ECO)/final.odb $(ECO_GDS) flow/gds_dates.py
 	@mkdir -p $(ECO)/stream
 	cp $(TECH_LEF) $(ECO)/stream/tech.lef
 	$(call run_stage,$(ECO_NAME)_3_lyt,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -270,6 +271,7 @@ $(ECO)/final.gds: $(ECO)/final.odb $(ECO_GDS)
 	$(call run_stage,$(ECO_NAME)_3_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO)/final.def \
 	  -rd in_files="$(GDS_FILES) $(ECO_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO)/stream/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	$(call run_stage,$(ECO_NAME)_3_gds_dates,python3 flow/gds_dates.py $@)
 
 # Abstract and timing views for the top
 # Each timing view is written in a session with its corner alone, with the

@@ -46,6 +46,27 @@ proc unroute {net} {
   }
 }
 
+# The signal nets named in a router's violation report, each once, sorted by name
+# Supply nets (VDD, VSS) are special and are left as they are.
+proc violation_nets {text} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set name [string map {\\ ""} $name]
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL"} {
+      error "eco: the router's report names net $name, which is not in the database"
+    }
+    if {![$net isSpecial] && [lsearch -exact $names $name] < 0} {
+      lappend names $name
+    }
+  }
+  return [lmap name [lsort $names] {$block findNet $name}]
+}
+
 # One detailed route, which returns the router's message if it stopped
 proc route_changed {report} {
   utl::teeStringBegin

@@ -28,4 +28,19 @@ write_verilog -remove_cells $::env(FILL_CELLS) $out.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out.spef
+
+# The extraction's date left out of the parasitics
+# The writer stamps the file with the time of writing, so two builds of one
+# commit wrote parasitics that differed in that line only (run 26).
+set channel [open $out.spef r]
+fconfigure $channel -translation binary
+set text [read $channel]
+close $channel
+if {![regsub {\n\*DATE "[^"\n]*"\n} $text "\n*DATE \"not recorded\"\n" text]} {
+  error "finish: no *DATE line in $out.spef"
+}
+set channel [open $out.spef w]
+fconfigure $channel -translation binary
+puts -nonewline $channel $text
+close $channel
 puts "finish: $::env(OUT_DB), $out.def, $out.v, $out.spef"
