@@ -136,8 +136,11 @@ differently between builds of one placed database (FE in run 16, ROW in
 runs 22 and 25; `CTS_MIRRORING` in `flow/config/common.mk`), and the tree
 stage's slew repair takes each pass's nets by name, not in memory order.
 ROW's tree stage and FE's detailed route each came out byte for byte the
-same twice (run 25). `checks/compare_builds.py` compares two build folders'
-final databases and views.
+same twice (run 25). Since run 26 the stream files carry one fixed date
+(2000-01-01, `flow/gds_dates.py`) and the parasitics `*DATE "not
+recorded"`, where the writers had put the time of writing.
+`checks/compare_builds.py` compares two build folders' final databases and
+views.
 
 FE's height comes from its routed area (`CORE_ROWS_RULE := fe-core-rows`,
 `flow/plan.py`): the fewest pairs of rows that hold its synthesised cells,
@@ -249,7 +252,13 @@ left 66 violations that three more passes in its session kept, and a new
 session routed the same database clean (run 18). A pin without an access
 point (DRT-1231) has its net's wire taken away and the router run again, in
 the round's own session and in the new one (`route_in_detail` in
-`flow/eco_common.tcl`, run 21).
+`flow/eco_common.tcl`, run 21). Since run 26, where the new session still
+leaves violations, the signal nets named in them lose their wires and one
+further new session routes the round again, and only then does the round
+fail: in release run M the top's first closing round on run 24's views
+left two spacing violations between VDD and a trunk net at a ROW leaf
+buffer after 64 iterations of the new session, and the further session
+ended with none (run 26).
 
 ## RTL freeze
 
