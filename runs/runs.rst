@@ -140,4 +140,19 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 25c  ROW tree, both fixes   67ac105  tree stage    +4.3      0         +5.0       -          -      -
 25d  ROW dplace twice       1ba1398  placement     -         -         -          -          -      -
 25e  FE route twice         1ba1398  detailed      -         -         -          -          -      -
+26   release M, ROW         7f2d6a8  GDS           +28.0     0         +4.1       0          0      3,392
+26   release M, FE          7f2d6a8  GDS           +12.9     0         +5.0       0          0      5,085
+26   release M, ROW ECO     7f2d6a8  ECO to GDS    +0.7      0         +4.9       -          0      3,396
+26   release M, FE ECO      7f2d6a8  ECO to GDS    +6.3      0         +4.8       -          0      5,085
+26   release M, top         7f2d6a8  close round   -         -         -          -          2      -
+26a  top round, session 2   cef8055  ECO route     +24.2     0         +9.5       -          0      -
+26b  ROW groute twice       cef8055  global route  -         -         -          -          -      -
+26c  top on 24c views       cef8055  GDS           +7.1      0         +10.0      0          0      1,466
+26c  top ECO on 24c views   cef8055  ECO to GDS    +5.2      0         +10.0      -          0      1,466
+26   release N, ROW         bc8b1c2  GDS           +28.0     0         +4.1       0          0      3,392
+26   release N, FE          bc8b1c2  GDS           +12.9     0         +5.0       0          0      5,085
+26   release N, top         bc8b1c2  GDS           +7.1      0         +10.0      0          0      1,466
+26   release N, ROW ECO     bc8b1c2  ECO to GDS    +0.7      0         +4.9       -          0      3,396
+26   release N, FE ECO      bc8b1c2  ECO to GDS    +6.3      0         +4.8       -          0      5,085
+26   release N, top ECO     bc8b1c2  ECO to GDS    +5.2      0         +10.0      -          0      1,466
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

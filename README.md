@@ -28,13 +28,17 @@ FE takes the height that the die's 1.6:1 width leaves unused, 98 rows
 (26.46 um) that hold its routed cells at 58%, and the ROW pairs move out by
 half the growth; the macro's outline and pins stay as released. FE's
 routed utilization is 57.5% (68.8% in release run L). Builds repeat at
-their fixed thread counts (run 25, `runs/25_repeatable_builds.rst`): no
-tree stage runs `optimize_mirroring`, and the tree stage's slew repair
-takes its nets by name. On run 24's build the project's slew check fails
-at 3 clock tree pins: ROW 65.2 ps at SS on a net that crosses an SRAM pair
-and was routed round it, and FE 60.9 ps at SS on one pin (section Open
-items). Release run M, `make -j3 signoff` from a clean checkout at
-7f2d6a8, had not ended when this was written; release 1.5 is not made.
+their fixed thread counts (runs 25 and 26, `runs/25_repeatable_builds.rst`,
+`runs/26_top_reroute.rst`): no tree stage runs `optimize_mirroring`, the
+tree stage's slew repair takes its nets by name, and stream files and
+parasitics carry no time of writing. Release run N, `make -j3 signoff` from
+a clean checkout at bc8b1c2 (run 26), took 14,156 s (3:55:56) and gave `SIGNOFF PASS` with `signoff run --release` on all six configurations (top setup +7.1 ps at 1.04 ns and +5.2 ps at 1.00 ns, hold +10.0 ps, 350.3 and 361.2 mW, static drop 1.04% and 1.07%), and ended with status 2. Its project checks
+miss the slew at clock tree pins of every level (ROW 65.2 ps, FE 60.9 ps
+and the top 79.3 ps at SS, against 60 ps) and, flat, the insertion
+(637.8 ps at SS, against 595 ps) and sink window (138.2 ps at SS and
+105.7 ps at TT, against 100 ps), where the top's own tree crosses FE
+(section Open items). Release 1.4 meets those, so release run N is not
+made release 1.5, and release 1.4 stays the release.
 
 Since release 1.3 (run 23, `runs/23_tree_nearest.rst`), FE's tree stage
 gives each load of a net that it cuts in two to the nearer of the two slew
@@ -52,17 +56,17 @@ views or on the SRAMs' typical-only model are estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run L (23), clean clone; release runs K (23), I (22), G (21), E and D (20) and release 1.0 (16): all PASS |
+| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run L (23), clean clone; release run N (26, main's design, not released): all six PASS; release runs K (23), I (22), G (21), E and D (20) and release 1.0 (16): all PASS |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
 | Setup at SS | met | ROW +16.5 ps, FE +10.1 ps, top +5.8 ps (sign-off); flat +4.9 ps | ROW +0.4 ps, FE +4.7 ps, top +12.1 ps (sign-off); flat +1.4 ps | release run L |
 | Hold at SS, TT and FF | met | ROW +2.8 ps, FE +5.3 ps, top +10.0 ps (sign-off); flat +5.0 ps at FF | ROW +4.5 ps, FE +5.3 ps, top +10.0 ps; flat +5.0 ps at FF | release run L |
-| Clock pin slew at TT | at most 60 ps | ROW 25.7 ps, FE 33.8 ps, top 24.1 ps (sign-off); every tree pin (`make clock-slew`): ROW 54.3 ps, FE 45.4 ps, top 41.1 ps, flat 54.3 ps, none over; at SS ROW 56.4 ps, FE 50.9 ps, top 44.9 ps, none over. Run 24 (partitions alone): ROW 63.6 ps at TT and 65.2 ps at SS on 2 pins, FE 55.7 ps at TT and 60.9 ps at SS on 1 pin: not met | sign-off as the base; every tree pin measured by `make eco-clock-slew` since run 24, not yet on a built revision | release run L, 24 |
+| Clock pin slew at TT | at most 60 ps | ROW 25.7 ps, FE 33.8 ps, top 24.1 ps (sign-off); every tree pin (`make clock-slew`): ROW 54.3 ps, FE 45.4 ps, top 41.1 ps, flat 54.3 ps, none over; at SS ROW 56.4 ps, FE 50.9 ps, top 44.9 ps, none over. Release run N (main's design): ROW 63.6 ps at TT and 65.2 ps at SS on 2 pins, FE 55.7 ps at TT and 60.9 ps at SS on 1 pin, top 69.8 ps at TT and 79.3 ps at SS on 4 and 8 pins: not met | sign-off as the base; every tree pin (`make eco-clock-slew`) in release run N: as the base, not met | release run L, N (26) |
 | Register skew in a partition | at most 35 ps | ROW 26.9 ps, FE 24.2 ps at SS, flat | as the base | release run L |
 | SRAM clock lead | 25 to 30 ps at SS | 28.0 ps alone, 27.1 to 28.5 ps flat | as the base | release run L |
 | Skew between partitions | at most 15 ps | register means 540.8 to 549.7 ps flat at SS, 8.9 ps apart with the top's own | as the base | release run L |
-| Insertion delay | at most 595 ps, sinks within 100 ps | 502.4 to 564.4 ps flat at SS, window 62.1 ps | as the base | release run L |
+| Insertion delay | at most 595 ps, sinks within 100 ps | 502.4 to 564.4 ps flat at SS, window 62.1 ps; release run N (main's design): 499.6 to 637.8 ps, window 138.2 ps at SS and 105.7 ps at TT, not met | as the base | release run L, N (26) |
 | SLVT share | at most 28% | ROW 0.4%, FE 0.7%, top 0.1% | threshold swaps in place only, to SLVT or RVT | release run L |
 | Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 57.5% (`make targets`, 0 of 10 failed); release run L: ROW 55.6%, FE 68.8% | as the base | 24 |
 | ECO changes | at most 4% of instances added or moved | - | ROW 0.24%, FE 0.00%, top 0.00% | release run L |
@@ -286,19 +290,28 @@ Every miss of `signoff` and of the project's own checks stands in
   slew buffers in FE's routed database did not converge (569 violations
   after 11 passes, run 15), so FE's last hold, setup and slew misses are met
   by threshold swaps in place.
-- The slew at 3 clock tree pins on run 24's build (`signoff/pending`).
-  ROW's `net3814` is driven by the slew buffer `clk_core_slew_53818`,
-  which the tree stage legalised from its loads' centre, inside an SRAM
-  pair (x = 94.7 to 111.4 um), to the pair's east edge, while two of its
-  four loads stand west of the pair; the SRAMs block M1 to M4, and the
-  router took the net round their south end. It reads 65.2 ps at SS and
-  63.6 ps at TT after the closing rounds' swap and upsizing. Release run L's
-  ROW had no tree net across an SRAM pair; ROW's cells moved once
-  `optimize_mirroring` went (run 25). Not repaired at its cause: the tree
-  stage's cut should keep each half of a net on one side of an SRAM column.
-  FE's `clk_core_gate_delay_95_16684/A` reads 60.9 ps at SS and 55.7 ps at
-  TT, not read further. FE's utilization (68.8% in release run L) is met
-  since run 24 (57.5%).
+- The slew at clock tree pins and the flat insertion and sink window in
+  release run N (`signoff/pending`, run 26). ROW's `net3814` is driven by
+  the slew buffer `clk_core_slew_53818`, which the tree stage legalised
+  from its loads' centre, inside an SRAM pair (x = 94.7 to 111.4 um), to
+  the pair's east edge, while two of its four loads stand west of the pair;
+  the SRAMs block M1 to M4, and the router took the net round their south
+  end. It reads 65.2 ps at SS and 63.6 ps at TT after the closing rounds'
+  swap and upsizing. Release run L's ROW had no tree net across an SRAM
+  pair; ROW's cells moved once `optimize_mirroring` went (run 25). FE's
+  `clk_core_gate_delay_95_16684/A` reads 60.9 ps at SS (55.7 ps at TT), at
+  the end of a 75 um net from the slew buffer `clk_core_slew_46421` to its
+  one load. At the top, the tree builder's leaf net `clknet_leaf_3_clk_core`,
+  driven from south of FE, reaches the delay buffer `delaybuf_1_clk_core`
+  north of FE, whose net comes back south across it: the leaf net routes
+  119.7 um for loads 31 um apart, reads 79.3 ps at SS at the buffer's input,
+  and the top's own registers spread 517.6 to 637.8 ps at SS (120.2 ps),
+  which takes the flat insertion past 595 ps and the sink window to
+  138.2 ps. In release run L the top's slowest tree pin read 44.9 ps and
+  its registers met both targets. Not repaired at their cause: tree stages
+  that keep each net on one side of an SRAM column (ROW) or of FE (the
+  top's own tree). FE's utilization (68.8% in release run L) is met since
+  run 24 (57.5%).
 - FE's `clk_core_regs` tree: the tree builder hangs some of FE's ungated
   registers 150 um from their leaf buffer, behind branch buffers that run
   west and back east along the partition (165.8 um of average sink wire on
@@ -343,8 +356,9 @@ Every miss of `signoff` and of the project's own checks stands in
   twice the spacing, at the stem's cluster of delay cells and at two leaf
   buffers with a pad cell below them. Routing those nets again did not
   clear them, nor did routing them without the spacing rule (run 22e).
-  Release run G's top routed its round clean; the top's round has no way
-  yet out of such a state.
+  Release run G's top routed its round clean. Since run 26 a round whose
+  new session leaves violations unroutes the nets named in them and routes
+  once more in a further session, which cleared release run M's two.
 - The record queue's output gate enable, reached from `mr_ready` through an
   OR3x2 behind a 53-load buffer, was the top's worst setup endpoint in
   release run I (+17.9 ps flat at SS); in release run L the worst is
@@ -362,10 +376,19 @@ Every miss of `signoff` and of the project's own checks stands in
   E's top: all 442 cells of `u_stats` and all 32 of `u_epoch` lie north of
   FE. Three tries to hold them in the south logic region, as the
   specification plans, failed at global placement or global route (run 14).
-- Repeats of whole builds since run 25: `checks/compare_builds.py` is to
-  compare run 24's build with release run M's, which had not ended when
-  this was written. Repeats at another thread count or on another machine
-  were not tried.
+- Repeats of whole builds (run 26): release run M (clean clone at
+  7f2d6a8) and release run N (clean clone at bc8b1c2) gave ROW's and FE's
+  final databases, DEF, netlists, LEF, Liberty views and latency tables in
+  both revisions byte for byte alike (`checks/compare_builds.py`, 24 of 24
+  files at each level), and their stream files and parasitics too once
+  release run M's dates were set as bc8b1c2's flow sets them. Release run
+  M's top stopped in its first closing round, so the top was compared with
+  run 26's working build instead (all 17 files that both have are the same: the top's final database, DEF, netlist, GDS, parasitics, LEF, Liberty views and latency tables, and its 1.00 ns revision's database, DEF, netlist, GDS and parasitics; `make signoff` writes no 1.00 ns views of the top). Two clean builds of one
+  commit were not made, nor repeats at another thread count or on another
+  machine. The global route stage's database of run 24's working build
+  differed from release run M's in object ids alone, while its DEF and
+  guides agreed and two more runs of the stage gave release run M's; what
+  differed in that session was not traced.
 - Release 1.1's and 1.2's views give each clock tree path arc the
   latency with the partitions' own trees (`flow/abstract.tcl`, since run
   19): `write_timing_model` had written the arrival at a partition's clock
@@ -384,11 +407,9 @@ Every miss of `signoff` and of the project's own checks stands in
 - The virtual-clock budgets of the `ig_*`, `eg_*` and `fl_*` ports are timed
   in the top's sign-off in func mode. `make LEVEL=asd_top port-paths` reads
   out one path of each bus against `clk_pipe` with the virtual clock's
-  latency: on release run L's top, `ig_desc_header[152]` +206.3 ps,
-  `eg_desc_header` +215.7 ps and `fl_flag` +157.0 ps at SS, and
-  `ig_desc_header[108]` +51.7 ps, `eg_desc_header[55]` +58.0 ps and
-  `fl_class[0]` +64.0 ps at FF, the same as sign-off's, with the virtual
-  clock's latency at 595.0 ps at SS and 329.0 ps at FF.
+  latency: on release run N's top, `ig_desc_header[230]` +217.5 ps, `eg_desc_header[178]` +239.7 ps and `fl_flag` +178.5 ps at SS, and `ig_desc_header[150]` +56.3 ps, `eg_desc_header[105]` +52.4 ps and `fl_tag[0]` +62.5 ps at FF, with the virtual
+  clock's latency at 595.0 ps at SS and 329.0 ps at FF (release run L's top:
+  +206.3, +215.7 and +157.0 ps at SS, +51.7, +58.0 and +64.0 ps at FF).
 
 ## Release
 
@@ -414,6 +435,16 @@ SRAM lead, the partitions' register means, flat insertion and sink window)
 in both revisions, the slew at every clock tree pin of every level and of
 the top flat at SS, TT and FF in both modes, SLVT, ROW's utilization,
 outline, channels, layers, ECO changes, scan shift and the four-state run.
+
+Release run N, at bc8b1c2 with the taller FE of run 24 and the flow of
+run 26, was not made release 1.5: `make -j3 signoff` in a fresh clone with
+an empty build folder (release run N, run 26) took 14,156 s (3:55:56), gave `SIGNOFF PASS` with `signoff run --release` on all six configurations, and ended with status 2. The project's checks miss the slew at clock
+tree pins of every level and the flat insertion and sink window at SS (and
+the window at TT), which release 1.4 meets (section Open items,
+`signoff/pending`); FE's utilization, release 1.4's miss, is met there.
+`make handoff` was not run on it. Release run M, at 7f2d6a8, signed off
+ROW and FE in both revisions and stopped in the top's first closing round
+with two routing violations (run 26).
 
 Release 1.3 was commit e704ecc (release run I, run 22, 10,439 s); at it
 the project's checks missed the slew at two of FE's clock tree pins at SS
