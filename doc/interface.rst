@@ -65,7 +65,10 @@ Mitigation records
 ------------------
 
 Each flagged ingress event offers one 176-bit record (specification, section
-Estimates and flag) to an 8-entry queue in the cycle its flag is presented.
+Estimates and flag) to an 8-entry queue in the cycle its flag is presented,
+cycle *c* + 13 for a descriptor presented in cycle *c*. The queue takes the
+record at the edge that ends that cycle, so ``mr_valid`` shows it from cycle
+*c* + 14 at the earliest.
 ``mr_valid`` is 1 while the queue holds a record, and ``mr_data`` then shows the
 oldest one. A record is transferred at each rising edge of ``clk_core`` at
 which ``mr_valid`` and ``mr_ready`` are both 1. A record that arrives when the
@@ -139,7 +142,8 @@ Bit    Name                Access  Reset  Function
 mask [63:32]. ``RULE_CONTROL`` holds the enable in bit 0, the direction in bit 1
 (0 ingress, 1 egress) and the class in bits [5:4]. A write to
 ``RULE_CONTROL[r]`` copies the staging register and the written control into
-rule *r* in one clk_core cycle. Staging words keep their value after an apply.
+rule *r* in one clk_core cycle. Staging words of rules and of secrets keep
+their value after an apply.
 
 ``THRESHOLD[c]`` holds *S* in bits [3:0], *M* in bits [7:4] and *OFFSET* in bits
 [31:16]. The reset value never flags, since ``15 * 0 + 65535`` exceeds every
@@ -157,7 +161,8 @@ reset you clear ``CORE_RESET`` first and then stage every entry again from its
 first word.
 
 A ``SECRET_APPLY`` write while no rule is enabled takes effect at once and the
-row does not warm, even while another row still warms. Once a rule is enabled, an apply makes the row warm for 14
+row does not warm, even while another row still warms. If that row is itself
+warming, it warms on to the end of that warming. Once a rule is enabled, an apply makes the row warm for 14
 epochs (specification, section Secrets and warming), and an apply while any
 row warms is refused and sets ``SECRET_REFUSED``.
 

@@ -298,12 +298,13 @@ Port                    Width  Dir   Function
 ``cfg_stage_write``     1      in    write one word of the secret staging register
 ``cfg_stage_word``      2      in    which word (bits 32w+31 to 32w)
 ``cfg_wdata``           32     in    the word
-``cfg_apply``           1      in    apply the staged secret to this row
+``cfg_apply``           1      in    apply the secret staged in earlier cycles to this row
 ======================  =====  ====  ================================================
 
 The key of stage 3 is registered at stage 4, and the estimates of an ingress
 event leave their output register at stage 9. The estimates are undefined for
-cycles without a valid ingress event.
+cycles without a valid ingress event. A ROW takes keys from the second edge at
+which ``core_reset`` is 0, whatever ``key_epoch`` did during the reset.
 
 ``asd_fe``:
 
