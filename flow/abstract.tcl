@@ -18,14 +18,15 @@ foreach lib [concat $::env(${view}_LIBS) $::env(MACRO_LIBS_${view})] {
 }
 
 # Time without the clock port's driver, which write_timing_model would count into every arc
-# The ECO revision's views are timed at its own period.
+# The ECO revision's views are timed at its own period, and the parasitics are
+# read first, since the constraints pick their reference register when read.
 set ::clock_tree_built 1
 set ::writing_timing_model 1
 if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
   set ::core_period $::env(CORE_PERIOD)
 }
-read_constraints $::env(SDC_FUNC)
 read_spef $::env(IN_SPEF)
+read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name $::env(LEVEL)_$view $::env(OUT_FILE)
 puts "abstract: $::env(OUT_FILE) at $view"

@@ -8,11 +8,13 @@ foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS_SS)] {
   read_liberty $lib
 }
 
-# Read the mode's constraints on the routed tree at the revision's period
+# Read the parasitics, then the mode's constraints on the routed tree at the revision's period
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read, so the wires must be there.
+read_spef $::env(IN_SPEF)
 set ::clock_tree_built 1
 set ::core_period $::env(CORE_PERIOD)
 read_constraints $::env(SDC)
-read_spef $::env(IN_SPEF)
 
 # Write them out resolved
 # The committed files take each budget from the sign-off command's own helper,

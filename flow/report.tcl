@@ -5,15 +5,19 @@ read_db $::env(IN_DB)
 read_timing_views
 
 # Time the routed level against its tree and extracted parasitics
+# The parasitics come first, since the port budgets' reference register is
+# chosen when the constraints are read.
 set routed [expr {[info exists ::env(IN_SPEF)] && $::env(IN_SPEF) ne ""}]
 if {$routed} {
   set ::clock_tree_built 1
 }
+if {$routed} {
+  read_spef -corner ss $::env(IN_SPEF)
+  read_spef -corner ff $::env(IN_SPEF)
+}
 read_constraints $::env(SDC_FUNC)
 if {$routed} {
   set_propagated_clock [all_clocks]
-  read_spef -corner ss $::env(IN_SPEF)
-  read_spef -corner ff $::env(IN_SPEF)
 } else {
   set_wire_parasitics
   estimate_parasitics -placement
