@@ -92,7 +92,7 @@ signoff:
 
 .PHONY: project-checks
 project-checks: layout-all
-	$(MAKE) -k --no-print-directory four-state scan-shift flat-timing clock-tree clock-slew targets eco-count eco-flat-timing eco-clock-tree eco-clock-slew
+	$(MAKE) -k --no-print-directory four-state scan-shift flat-timing clock-tree clock-slew targets eco-count eco-targets eco-flat-timing eco-clock-tree eco-clock-slew
 
 # Flat timing, clock tree, clock slew and layout targets of the routed levels
 .PHONY: flat-timing clock-tree clock-slew targets
@@ -114,15 +114,19 @@ targets:
 ECO_BUILD := build/revision_eco
 
 eco-checks: layout-all
-	$(MAKE) -k --no-print-directory eco-count eco-flat-timing eco-clock-tree eco-clock-slew
+	$(MAKE) -k --no-print-directory eco-count eco-targets eco-flat-timing eco-clock-tree eco-clock-slew
 
-.PHONY: eco-folder eco-count eco-flat-timing eco-clock-tree eco-clock-slew
+.PHONY: eco-folder eco-count eco-targets eco-flat-timing eco-clock-tree eco-clock-slew
 eco-folder:
 	mkdir -p $(ECO_BUILD)
 	$(foreach level,asd_row asd_fe asd_top,ln -sfn ../$(level)/eco $(ECO_BUILD)/$(level) &&) true
 
 eco-count:
 	$(foreach level,asd_row asd_fe asd_top,$(OPENROAD) -python -exit checks/eco_count.py build/$(level)/final.odb build/$(level)/eco/final.odb &&) true
+
+# The revision's threshold swaps are held to the same SLVT share
+eco-targets:
+	$(OPENROAD) -python -exit checks/targets.py --only slvt $(foreach level,asd_row asd_fe asd_top,--db $(level)=build/$(level)/eco/final.odb)
 
 eco-flat-timing: eco-folder
 	$(PYTHON) checks/flat_timing.py --build $(ECO_BUILD) --top-config signoff/asd_top_eco.toml --period 1000 --out build/checks/flat_timing_eco

@@ -177,6 +177,8 @@ def check_top(level, block):
 def main():
     parser = argparse.ArgumentParser(description="Hold each routed level to the layout targets that sign-off does not measure.")
     parser.add_argument("--db", action="append", default=[], metavar="LEVEL=FILE", help="a database in place of build/LEVEL/final.odb")
+    parser.add_argument("--only", choices=("slvt", "utilization", "layers", "outline"), action="append", default=[],
+                        help="run this item only (repeatable); the 1.00 ns revision is held to its SLVT share")
     parser.add_argument("levels", nargs="*", default=list(LEVELS))
     args = parser.parse_args()
 
@@ -213,6 +215,9 @@ def main():
         checks = [check_slvt, check_utilization, check_layers]
         if level == "asd_top":
             checks.append(check_top)
+        if args.only:
+            items = {check_slvt: "slvt", check_utilization: "utilization", check_layers: "layers", check_top: "outline"}
+            checks = [check for check in checks if items[check] in args.only]
         for check in checks:
             try:
                 check(level, block)

@@ -54,6 +54,24 @@ def mirror(block, percent):
     print(f"edit_layout: mirrored {count} of {len(cells)} cells in place")
 
 
+def swap_slvt(block, percent):
+    db = block.getDataBase()
+    cells = [inst for inst in block.getInsts()
+             if inst.getMaster().getType() == "CORE" and inst.getMaster().getName().endswith(("_ASAP7_75t_L", "_ASAP7_75t_R"))]
+    wanted = round(len(cells) * percent / 100.0)
+    count = 0
+    for inst in cells:
+        if count == wanted:
+            break
+        name = inst.getMaster().getName()
+        master = db.findMaster(name[:name.rindex("_")] + "_SL")
+        if master is None:
+            continue
+        inst.swapMaster(master)
+        count += 1
+    print(f"edit_layout: swapped {count} of {len(cells)} LVT and RVT cells to SLVT")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write an edited copy of a routed database.")
     parser.add_argument("database")
@@ -61,6 +79,7 @@ def main():
     parser.add_argument("--move", nargs=2, metavar=("INSTANCE", "MICRONS"))
     parser.add_argument("--reroute", metavar="LAYER")
     parser.add_argument("--mirror", type=float, metavar="PERCENT")
+    parser.add_argument("--slvt", type=float, metavar="PERCENT")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -72,6 +91,8 @@ def main():
         reroute(block, args.reroute)
     if args.mirror:
         mirror(block, args.mirror)
+    if args.slvt:
+        swap_slvt(block, args.slvt)
     odb.write_db(db, args.output)
     print(f"edit_layout: wrote {args.output}")
 

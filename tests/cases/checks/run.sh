@@ -86,6 +86,12 @@ if edit_layout targets_top_moved build/asd_top/final.odb "$scratch/asd_top_moved
         openroad -python -exit checks/targets.py --db asd_top="$scratch/asd_top_moved.odb" asd_top
 fi
 
+# The 1.00 ns revision of ROW with 30% of its cells swapped to SLVT, against 28%
+if edit_layout eco_targets_slvt build/asd_row/eco/final.odb "$scratch/asd_row_eco_slvt.odb" --slvt 30; then
+    expect_failure eco_targets_slvt "^FAIL  asd_row SLVT  *[0-9]* of [0-9]* cells, 3[0-9]\.[0-9]%" \
+        openroad -python -exit checks/targets.py --only slvt --db asd_row="$scratch/asd_row_eco_slvt.odb" asd_row
+fi
+
 # Hand-off LEF with two descriptor pins swapped, and the register port's acknowledge on M6
 lef=build/handoff/base/asd_top.lef
 edit_lef() {
