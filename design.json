@@ -52,7 +52,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=warming"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,6 +5,7 @@ ROWS = 4
 RULES = 16
 QUEUE_DEPTH = 8
 FLAG_LATENCY = 13
+MINIMUM_STAGE = 11
 FIRST_ACCEPT_DELAY = 3
 RESET_EPOCH_PERIOD = 1024
 COUNT_MAX = (1 << 14) - 1
@@ -198,6 +199,7 @@ class Detector:
         self.counters = {}
         self.queue = []
         self.pending = {}
+        self.in_flight = {}
         self.ingress = [dict() for _ in range(ROWS)]
         self.egress = [dict() for _ in range(ROWS)]
 
@@ -291,6 +293,7 @@ class Detector:
         if self.armed():
             self.warm_row = row
             self.warm_until = self.epoch_count + WARM_EPOCHS
+            self.leave_out_in_flight(row)
 
     # Buckets
 
@@ -321,26 +324,38 @@ class Detector:
             return
         self.count(INGRESS_EVENTS + klass)
         host = host_key(header)
-        excluded = self.warm_row if self.warming() else None
-        ingress_estimates = []
-        egress_estimates = []
+        left_out = {self.warm_row} if self.warming() else set()
+        ingress_counts = []
+        egress_counts = []
         for row in range(ROWS):
             index = row_hash(self.secrets[row])(host)
-            ingress_count = self.update(self.ingress[row], index, klass, self.epoch_count)
-            egress_count = self.decayed(self.egress[row].get(index), self.epoch_count)[klass]
-            if row != excluded:
-                ingress_estimates.append(ingress_count)
-                egress_estimates.append(egress_count)
-        ingress_min = min(ingress_estimates)
-        egress_min = min(egress_estimates)
+            ingress_counts.append(self.update(self.ingress[row], index, klass, self.epoch_count))
+            egress_counts.append(self.decayed(self.egress[row].get(index), self.epoch_count)[klass])
+        ipv4 = ((header >> 52) & 0xF) == 4
+        event = (klass, tag, host, ipv4, self.epoch, self.thresholds[klass], ingress_counts, egress_counts, left_out)
+        self.in_flight = {c: e for c, e in self.in_flight.items() if c + MINIMUM_STAGE > cycle}
+        self.in_flight[cycle] = event
+        self.judge_event(cycle, event)
+
+    def judge_event(self, cycle, event):
+        klass, tag, host, ipv4, epoch, threshold, ingress_counts, egress_counts, left_out = event
+        rows = [row for row in range(ROWS) if row not in left_out]
+        ingress_min = min(ingress_counts[row] for row in rows)
+        egress_min = min(egress_counts[row] for row in rows)
         self.estimates[cycle + FLAG_LATENCY] = (klass, ingress_min, egress_min)
-        threshold = self.thresholds[klass]
         flag = judge(threshold, ingress_min, egress_min)
         record = None
         if flag:
-            ipv4 = ((header >> 52) & 0xF) == 4
-            record = make_record(host, tag, self.epoch, ingress_min, egress_min, klass, ipv4)
+            record = make_record(host, tag, epoch, ingress_min, egress_min, klass, ipv4)
         self.pending[cycle + FLAG_LATENCY] = (int(flag), klass, tag, record)
+
+    def leave_out_in_flight(self, row):
+        """Leave a row that starts to warm out of every event whose minimums are formed after the apply."""
+        applied = self.cycle - 1
+        for cycle, event in self.in_flight.items():
+            if cycle + MINIMUM_STAGE - 1 > applied:
+                event[-1].add(row)
+                self.judge_event(cycle, event)
 
     def egress_event(self, header):
         field = classification_field(header)

@@ -439,7 +439,8 @@ module asd_fe (
   assign egress_estimate[2] = est2_eg_count;
   assign egress_estimate[3] = est3_eg_count;
 
-  // Stages 10 to 13: minimum, compare, flag and record
+  // Stages 10 to 13: minimum, compare, flag and record. warming_s1 samples
+  // row_warming in every cycle, so it also serves as the current mask.
   asd_fe_flag_path u_flag_path (
     .clk_core             (clk_core),
     .reset                (reset),
@@ -450,6 +451,7 @@ module asd_fe (
     .tag                  (tag_s9),
     .ipv4                 (ipv4_s9),
     .warming              (warming_s9),
+    .current_warming      (warming_s1),
     .epoch                (epoch_s9),
     .host                 (host_s9),
     .ingress_estimate     (ingress_estimate),

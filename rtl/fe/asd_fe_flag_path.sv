@@ -10,6 +10,7 @@ module asd_fe_flag_path (
   input  logic [7:0]   tag,
   input  logic         ipv4,
   input  logic [3:0]   warming,
+  input  logic [3:0]   current_warming,
   input  logic [7:0]   epoch,
   input  logic [127:0] host,
   input  logic [13:0]  ingress_estimate [4],
@@ -86,6 +87,9 @@ module asd_fe_flag_path (
                 egress_s10[3], egress_s10[2], egress_s10[1], egress_s10[0]})
   );
 
+  // Leave out a row that the current mask marks as well as the event's own. An event
+  // in flight when a secret apply acts can read the cleared row although its stage 1
+  // mask shows the row as counting.
   asd_fe_delay_line #(
     .DEPTH         (1),
     .VALID_WIDTH   (10),
@@ -97,7 +101,7 @@ module asd_fe_flag_path (
     .valid_in         (valid),
     .matched_in       (matched),
     .valid_data_in    ({event_class, tag}),
-    .matched_data_in  ({ipv4, warming, epoch, host}),
+    .matched_data_in  ({ipv4, warming | current_warming, epoch, host}),
     .valid_out        (valid_s10),
     .matched_out      (matched_s10),
     .valid_data_out   ({class_s10, tag_s10}),

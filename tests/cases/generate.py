@@ -78,6 +78,7 @@ class Case:
         self.allow_switch = False
         self.threshold_switches = []
         self.watched_host = None
+        self.applies_under_traffic = False
         self.notes = []
         self.core_reset(INITIAL_RESET)
 
@@ -370,6 +371,8 @@ def read_ranges(case, runs, acted_runs):
 
 
 def check_secret_guards(case):
+    if case.applies_under_traffic:
+        return
     for op in case.ops:
         if op.kind == KIND_WRITE and m.SECRET_APPLY <= op.address < m.SECRET_APPLY + m.ROWS and not op.without_effect:
             first = max(op.start - LEAD - SECRET_GUARD, 0)
@@ -1171,6 +1174,64 @@ def case_rekey():
         case.read(address)
 
     case.watched_host = key_of(*balanced)
+    return case
+
+
+WARMING_PERIOD = 32
+EXACT_FIELD = (1 << 64) - 1
+
+
+def case_warming():
+    """Apply secrets while one host's descriptors arrive in every cycle.
+
+    Every row holds the same counts of the host, so an event in flight at an apply must read the
+    row as it was or leave it out, and no event flags. Only the host's traffic meets an apply, and
+    its flags do not depend on the secret that hashes it, so the apply guard is not kept.
+    """
+    case = Case("warming", 1212)
+    case.applies_under_traffic = True
+    host = ipv6_host(case.rng)
+    key = key_of(host, 6)
+    secrets = [case.rng.getrandbits(128), 0, 0, 0]
+    setup(case, epoch_period=WARMING_PERIOD, secrets=[(0, secrets[0])],
+          thresholds=[(0, m.threshold_word(0, 1, 1))],
+          rules=[(0, (SYN_ACK_FIELD, EXACT_FIELD), 0, 0), (1, (SYN_FIELD, EXACT_FIELD), 1, 0)])
+    pattern = {"every_cycle": False}
+
+    def traffic(t):
+        ingress = None
+        if pattern["every_cycle"] or t % 2:
+            ingress = header(case, host, SYN_ACK_FIELD, 6)
+        return ingress, header(case, host, SYN_FIELD, 6)
+
+    # Stage a secret that moves the host to another bucket, and apply it once the last warming is over
+    def rekey(row):
+        secret = case.rng.getrandbits(128)
+        while m.row_hash(secret)(key) == m.row_hash(secrets[row])(key):
+            secret = case.rng.getrandbits(128)
+        secrets[row] = secret
+        case.stage_secret(secret, traffic)
+        case.read(m.STATUS, traffic)
+        case.write(m.SECRET_APPLY + row, 0, traffic)
+        case.read(m.STATUS, traffic)
+
+    # Start with an egress event, then ingress in every other cycle
+    case.cycles.append([False, 1, None, header(case, host, SYN_FIELD, 6)])
+    case.run(4 * WARMING_PERIOD, traffic)
+    for _ in range(6):
+        rekey(0)
+
+    # Flag at ingress >= 2 x egress + 1 with ingress in every cycle, so that an event that reads
+    # a cleared row flags whichever cycle the apply meets
+    case.write(m.THRESHOLD, m.threshold_word(0, 2, 1), traffic)
+    pattern["every_cycle"] = True
+    case.run(4 * WARMING_PERIOD, traffic)
+    for row in (1, 2, 3, 0):
+        rekey(row)
+    case.run(40)
+    for address in (m.INGRESS_EVENTS, m.EGRESS_EVENTS, m.FLAGS, m.RECORDS_SENT, m.STATUS):
+        case.read(address)
+    case.watched_host = key
     return case
 
 
