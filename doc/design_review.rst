@@ -35,7 +35,7 @@ First review
      - medium
      - Applying a secret makes the row warm for 14 epochs and FE leaves it
        out of both minimums. One row warms at a time.
-     - ``rekey``
+     - ``rekey``, ``warming``
    * - L1
      - ASAP7 scan flops have no reset pin and the configuration registers'
        clock gates stay shut during reset, so rules, thresholds and the

@@ -235,7 +235,9 @@ register write or apply under traffic                   takes effect in one clk_
                                                         old or entirely by the new entry, and the switch
                                                         happens once
 secret apply under traffic                              events presented within 16 cycles of the apply may
-                                                        be hashed with either secret
+                                                        be hashed with either secret. If the row warms,
+                                                        every event in flight that may read the cleared
+                                                        row leaves it out of its minimums
 counter clear and an increment in one cycle             the counter reads 0 afterwards
 two rows' secrets applied while a rule is enabled       the second is refused while the first row warms
 ``rst_cfg_n`` or ``rst_core_n`` during a transfer       as given under Resets

@@ -182,10 +182,11 @@ edge *c*, which is stage 1 below.
 =======  =====  =========================================================
 Stage    Level  Work
 =======  =====  =========================================================
-1        FE     descriptor input register at the west or east edge
+1        FE     descriptor input register at the west or east edge, epoch and
+                warming mask sampled
 2        FE     16 masked compares, match bits and class copies registered
-3        FE     class select, host extract, epoch and warming mask stamped,
-                key output registers under the ROW pins
+3        FE     class select, host extract, epoch stamped, key output
+                registers under the ROW pins
 4        ROW    key input register
 5        ROW    hash: carry-less products summed in pairs
 6        ROW    hash: final sum and reduction, index registered. In the next
@@ -196,9 +197,9 @@ Stage    Level  Work
 8        ROW    new bucket word and estimates registered (W1), W1 drives the
                 macro write port
 9        ROW    macro write edge, W1 moves to W2, estimate output register
-10       FE     estimate input registers, one set for each ROW, and the
-                event's class thresholds selected
-11       FE     minimum of each estimate over the rows not warming, with
+10       FE     estimate input registers, one set for each ROW, the event's
+                class thresholds selected and the rows to leave out registered
+11       FE     minimum of each estimate over the rows not left out, with
                 ``M * egress + OFFSET`` formed for every row and the one of
                 the minimum egress row kept
 12       FE     shift and threshold compare
@@ -259,7 +260,9 @@ one clk_core cycle by a write to that row's apply register. Applying a secret
 sets every age of that row to 2. If some rule is enabled, the row then warms:
 FE leaves it out of both minimums for every event whose epoch is below
 *k* + 14, where *k* is the epoch of the cycle after the apply acts (an
-epoch step at the edge of the apply is not counted). Only one row
+epoch step at the edge of the apply is not counted). This includes an event
+that is still in flight when the row starts to warm, as given under FE's ports,
+because that event may have read the cleared row. Only one row
 may warm at a time. An apply while any row warms is refused and sets the
 status bit ``SECRET_REFUSED``. While no rule is enabled (after a core reset, say)
 every apply takes effect without warming, so all four secrets can be loaded
@@ -349,8 +352,10 @@ Port                                    Width  Dir   Function
 
 The ``epoch`` and ``row_warming`` inputs hold the values of the current cycle,
 and FE samples them with the descriptors at stage 1. FE carries them with the
-event, stamps the epoch into the key at stage 3 and uses the warming mask at
-stage 11. The key buses carry the stamped epoch in every cycle, valid or not.
+event and stamps the epoch into the key at stage 3. At stage 10 FE registers the
+rows to leave out of the event's minimums: every row that ``row_warming`` marks
+in the cycle in which the event is presented or eight cycles later, at its
+stage 9. The key buses carry the stamped epoch in every cycle, valid or not.
 
 ``asd_top`` has the macro ports listed in the interface description and holds
 the register port and its crossing, the register block, the epoch timer, the
