@@ -37,6 +37,25 @@ ci-early-top:
 	$(MAKE) --no-print-directory LEVEL=asd_top synth
 	$(SIGNOFF) run signoff/asd_top.toml --early build/asd_top/synth.v --out $(CI_OUT)/early_top
 
+# ROW testbench at every accepted size
+# signoff runs it at the default size alone, as an extra bench of the ROW.
+ROW_BENCH_SIZES := 256 512 1024
+ROW_BENCH_RUNS := test=apply test=rekey test=core_reset test=random,seed=1 test=random,seed=2
+ROW_BENCH_FILES := rtl/common/asd_clock_gate.sv rtl/common/asd_sram_128x64.sv $(wildcard rtl/row/*.sv) \
+	models/fakeregfile_128x64.sv checks/four_state_icg.sv tb/asd_row_tb.sv
+comma := ,
+
+.PHONY: row-bench $(addprefix row-bench-,$(ROW_BENCH_SIZES))
+row-bench: $(addprefix row-bench-,$(ROW_BENCH_SIZES))
+	@echo "row-bench: every run passed at $(ROW_BENCH_SIZES) buckets"
+
+$(addprefix row-bench-,$(ROW_BENCH_SIZES)): row-bench-%:
+	mkdir -p build/row_bench/$*
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DROW_BUCKETS=$* \
+	  --top-module asd_row_tb --Mdir build/row_bench/$* -o asd_row_tb $(ROW_BENCH_FILES) > build/row_bench/$*/build.log 2>&1
+	$(foreach run,$(ROW_BENCH_RUNS),build/row_bench/$*/asd_row_tb +$(subst $(comma), +,$(run)) | tee build/row_bench/$*/$(run).log && \
+	  grep -qx "BENCH PASS" build/row_bench/$*/$(run).log &&) true
+
 # Project checks: no unknown control output after reset, scan shift through every chain
 .PHONY: four-state scan-shift
 

@@ -1,7 +1,7 @@
 // Clock gate cell model
 
-// Stands in for the kit cell ICGx2_ASAP7_75t_L in the four-state simulation,
-// which reads the RTL and has no cell library.
+// Stands in for the kit cell ICGx2_ASAP7_75t_L in the four-state simulation
+// and the ROW testbench build, which read the RTL and have no cell library.
 module ICGx2_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,

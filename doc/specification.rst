@@ -137,6 +137,13 @@ same edge, which become 0. The step is registered once so that its fanout of
 2,048 flip-flops starts from a register. A bucket of age 2 reads as all counts zero, whatever its macro
 word holds. A core reset and a secret apply set every age to 2 in one cycle.
 
+A read at the edge that clears the ages still sees the old ages, and an event
+that read its bucket before that edge writes its old count back after it. The
+read at the clearing edge therefore reads all counts zero, whichever word it
+takes, and so does a read at the next edge that takes the W2 word (see
+Bypass). The W1 word at that next edge comes from the read at the clearing
+edge and is used as it is. No count from before the clear is written back.
+
 A bucket of age 0 or 1 was written less than 129 epochs ago, so its stamp
 cannot alias. A bucket of age 2 is at least 64 epochs old, and zero is its
 correct decayed value. The effect at the ports is therefore exactly that of an
@@ -171,7 +178,8 @@ event one cycle ahead (still in stage W1) and the write at edge *e* (now in
 stage W2). Each array compares its read index with W1 and W2, and takes the
 newest match, W1 before W2, before the macro word. The ingress lookup in copy B
 compares with the egress pipeline's W1 and W2 in the same way. A bypassed word
-has age 0 and is decayed to the reading event's epoch like any other.
+has age 0 and is decayed to the reading event's epoch like any other, except
+next to a clear of the ages, where it can read as zero (see Decay and age).
 
 Pipeline
 --------

@@ -24,6 +24,12 @@ reason = "scan flops are swapped in and chains stitched after placement"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The ROW alone, at its own ports
+[[extra_bench]]
+top = "asd_row_tb"
+files = ["tb/asd_row_tb.sv"]
+plusargs = ["+test=apply", "+test=rekey", "+test=core_reset", "+test=random +seed=1", "+test=random +seed=2"]
+
 # Test control
 [[allow]]
 what = "unread_input"

@@ -6,6 +6,7 @@ module asd_row_read #(
   input  logic                            clk,
   input  logic                            reset,
   input  logic                            scan_en,
+  input  logic                            clear,
   input  logic                            read_valid,
   input  logic [1:0]                      read_class,
   input  logic [7:0]                      read_epoch,
@@ -34,6 +35,7 @@ module asd_row_read #(
   logic             take_w2_next;
   logic [BANKS-1:0] take_bank_next;
   logic             expired_next;
+  logic             cleared;
   logic             take_w1;
   logic             take_w2;
   logic [BANKS-1:0] take_bank;
@@ -43,7 +45,16 @@ module asd_row_read #(
   // The pending event enters W1 at the read edge and the W1 word is written at that same edge, after the read.
   assign take_w1_next = pending_valid && pending_index == read_index;
   assign take_w2_next = !take_w1_next && w1_valid && w1_index == read_index;
-  assign expired_next = !take_w1_next && !take_w2_next && expired[read_index];
+
+  // Expire words that hold counts from before a clear
+  // A read at the clear's edge still sees the old ages, and the W2 word of the next read was
+  // counted from a read before the clear, so both read as expired. The W1 word of the next read
+  // comes from the read at the clear's edge and is kept.
+  always_ff @(posedge clk) begin
+    cleared <= clear;
+  end
+
+  assign expired_next = clear || (!take_w1_next && (take_w2_next ? cleared : expired[read_index]));
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     assign take_bank_next[bank] = !take_w1_next && !take_w2_next && read_index[INDEX_BITS-1:7] == BANK_BITS'(bank);

@@ -119,6 +119,7 @@ floorplan and scan targets with `signoff/check_floorplan.py`.
 | `make LEVEL=asd_top port-paths` | after `make signoff`: the sign-off path from an `ig_` and an `eg_` port and to an `fl_` port against `clk_pipe`, at SS and FF on sign-off's parasitics, with the virtual clock's latency (`build/asd_top/port_paths_SS.txt`, `_FF.txt`) |
 | `python3 tests/cases/generate.py` | the testbench vectors, from the reference model |
 | `make four-state` | four-state Icarus run of the RTL from unknown registers after both resets |
+| `make row-bench` | the ROW testbench (`tb/asd_row_tb.sv`) at 256, 512 and 1,024 buckets, every run, with logs in `build/row_bench/` |
 | `make scan-shift` | scan shift through every chain of the ROW, FE and top netlists |
 | `make flat-timing` | the top with the partitions' netlists and parasitics, at SS and FF in both modes, against each level alone |
 | `make clock-tree` | insertion delay, skew and SRAM lead at SS, TT and FF |
