@@ -8,7 +8,7 @@ CI_JOBS := 3
 
 # Everything that CI runs, in parallel
 ci:
-	$(MAKE) --no-print-directory -j 6 ci-function-top ci-function-row ci-function-fe ci-layout ci-early-fe ci-early-top
+	$(MAKE) --no-print-directory -j 7 ci-function-top ci-function-row ci-function-fe ci-layout ci-early-fe ci-early-top row-bench
 	@echo "ci: all checks passed"
 
 # Bench and mutants of each level

@@ -99,7 +99,8 @@ make ci
 ```
 
 This is what `.ci/run` runs. It runs `signoff run --only
-lock,design,bench,mutants,coverage` on every level, takes `asd_row` through
+lock,design,bench,mutants,coverage` on every level, the ROW testbench at
+every accepted size (`make row-bench`), takes `asd_row` through
 global placement with the flow's checks (constraints that match nothing,
 unconstrained endpoints, illegal macros, unconnected supplies), runs
 `signoff run --early` on every level, and holds the placed ROW to its
