@@ -204,11 +204,17 @@ A reset of one domain alone:
   the value from before the reset, and the acknowledge can arrive while
   ``rst_core_n`` is low or just after. Otherwise the transfer is held until
   the core has left reset and run 32 more clk_core cycles (which lets any
-  acknowledge from before the reset clear the clk_cfg side), and the access
-  then acts on the reset state. A write that applies an entry is then
-  ignored, because ``CORE_RESET`` is 1. You cannot tell the two apart from
-  the port, so after a core reset you read ``STATUS`` and load the
-  configuration again.
+  acknowledge from before the reset clear the clk_cfg side). A held read
+  then acts on the reset state. A held write is acknowledged without
+  acting, so it changes no register. A transfer first sampled after
+  ``rst_core_n`` falls and before edge *R* + 3 is held in the same way.
+* A write that meets a core reset therefore leaves every register in its
+  reset state, whether it acted before the reset or was held. A ``STATUS``
+  write cannot clear the ``CORE_RESET`` bit that the reset set, so
+  ``CORE_RESET`` reads 1 until a ``STATUS`` write first sampled at or after
+  edge *R* + 3 clears it. You cannot tell the two outcomes apart from the
+  port, so after a core reset you read ``STATUS`` and load the configuration
+  again.
 * While ``rst_core_n`` is low no descriptor is accepted and no transfer
   starts to act.
 
@@ -240,7 +246,10 @@ secret apply under traffic                              events presented within 
                                                         row leaves it out of its minimums
 counter clear and an increment in one cycle             the counter reads 0 afterwards
 two rows' secrets applied while a rule is enabled       the second is refused while the first row warms
-``rst_cfg_n`` or ``rst_core_n`` during a transfer       as given under Resets
+``rst_core_n`` during a transfer, or a transfer         a read returns the value from before the reset or
+first sampled after ``rst_core_n`` falls and before     acts on the reset state, and a write leaves every
+edge *R* + 3                                            register in its reset state (Resets)
+``rst_cfg_n`` during a transfer                         dropped with no acknowledge (Resets)
 record arriving at a full queue                         dropped and counted, even if a record leaves at
                                                         that edge
 ======================================================  ===================================================

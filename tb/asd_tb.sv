@@ -64,8 +64,7 @@ module asd_tb;
     logic [31:0] other;
     logic [19:0] reset_cycle;
     logic [19:0] release_cycle;
-    logic [11:0] link;
-    logic [7:0]  unused;
+    logic [19:0] unused;
   } access_t;
 
   // Ports
@@ -150,7 +149,6 @@ module asd_tb;
   bit     skip_record = 1'b0;
   longint figure_egress = 0;
   real    drive_time [0:MAX_CYCLES-1];
-  int     ack_cycles [0:MAX_OPS-1];
 
   task automatic mismatch(string message);
     mismatches++;
@@ -505,8 +503,6 @@ module asd_tb;
         return;
       end
     end
-    ack_cycles[index] = ack_cycle;
-
     // Complete the transfer at the next edge
     @(posedge clk_cfg);
     @(negedge clk_cfg);
@@ -543,16 +539,13 @@ module asd_tb;
       return;
     end
     check_range(access, data);
-    if (access.link != 0) begin
-      check_held_write(access);
-    end
   endtask
 
   function automatic string reset_note(access_t access, real sample_time);
     if (cycle <= int'(access.reset_cycle)) begin
       return "with rst_core_n still high";
     end
-    return $sformatf("with rst_core_n falling %.1f clk_cfg cycles after rp_req was sampled",
+    return $sformatf("with rst_core_n falling %.2f clk_cfg cycles after rp_req was sampled",
                      (drive_time[int'(access.reset_cycle)] - sample_time) / CFG_PERIOD_NS);
   endfunction
 
@@ -596,19 +589,6 @@ module asd_tb;
     end
     $display("cycle %0d: read of %04x %s, %s, gives %08x", cycle, access.address, reset_note(access, sample_time),
              outcome, data);
-  endtask
-
-  // A value written after a core reset shows that the write was held over the reset, so its
-  // acknowledge must come HELD_CYCLES cycles after the release.
-  task automatic check_held_write(access_t access);
-    access_t write;
-    int      link;
-    link = int'(access.link) - 1;
-    write = access_t'(access_table[1 + link]);
-    if (ack_cycles[link] <= int'(write.release_cycle) + HELD_CYCLES) begin
-      mismatch($sformatf("write of %04x acted after the core reset but was acknowledged %0d cycles after the release",
-                         write.address, ack_cycles[link] - int'(write.release_cycle)));
-    end
   endtask
 
   initial begin

@@ -41,6 +41,7 @@ module asd_regs (
     logic        request_sync;
     logic [4:0]  settle_count;
     logic        settled;
+    logic        held;
     logic [4:1]  step;
     logic        start;
 
@@ -97,6 +98,18 @@ module asd_regs (
 
     assign settled = settle_count == '0;
 
+    // Mark a request held over a core reset
+    // The synchroniser's first output after reset (settle count 29) shows a request raised
+    // before edge R + 3. A held write is acknowledged without acting, so that it cannot clear
+    // CORE_RESET or change any other register of the reset state.
+    always_ff @(posedge clk_core) begin
+        if (reset) begin
+            held <= 1'b1;
+        end else if (!request_sync && settle_count[4:1] != '1) begin
+            held <= 1'b0;
+        end
+    end
+
     // Sequence the access
     assign start = request_sync && settled && step == '0 && !acknowledge;
 
@@ -143,7 +156,7 @@ module asd_regs (
     // Suppress every apply while CORE_RESET is set
     assign apply_blocked = core_reset_flag && (is_rule_control || is_threshold || is_secret_apply);
 
-    assign decode_write = step[1] && access_write;
+    assign decode_write = step[1] && access_write && !held;
 
     // Register the write strobes
     always_ff @(posedge clk_core) begin

@@ -3,6 +3,8 @@
 
 import argparse
 import itertools
+import json
+import math
 import os
 import random
 import sys
@@ -22,6 +24,16 @@ READ_TAIL = 2
 SECRET_GUARD = 16
 HELD_CYCLES = 32
 INITIAL_RESET = 8
+
+# Clocks as the testbench runs them: clk_core from time 0 at the design's period, clk_cfg
+# falling first at 13.3 ns. An access raises rp_req at the first falling edge of clk_cfg in or
+# after its start cycle, and an access first sampled closer than SAMPLE_MARGIN_NS to edge R + 3
+# is not generated, because its outcome would rest on the sampling order.
+with open(os.path.join(HERE, "..", "..", "design.json")) as design_file:
+    CORE_PERIOD_NS = json.load(design_file)["clocks"][0]["period_ns"]
+CFG_PERIOD_NS = 10.0
+CFG_FIRST_FALL_NS = 13.3
+SAMPLE_MARGIN_NS = 0.2
 
 MAX_CYCLES = 1 << 18
 MAX_HEADERS = 1 << 15
@@ -60,7 +72,7 @@ class Op:
         self.deadline = start + span
         self.core_reset = None
         self.release = None
-        self.link = None
+        self.earliest = 0
         self.low = None
         self.high = None
         self.before_low = None
@@ -222,18 +234,52 @@ class Run:
         self.model = model
 
 
+def first_sample_ns(start):
+    """Return when rp_req of an access that starts in cycle start is first sampled, with the port idle."""
+    edges = max(0, math.ceil((start * CORE_PERIOD_NS - CFG_FIRST_FALL_NS) / CFG_PERIOD_NS))
+    return CFG_FIRST_FALL_NS + edges * CFG_PERIOD_NS + CFG_PERIOD_NS / 2
+
+
+def closing_edge_ns(cycle):
+    """Return the rising edge of clk_core that ends a cycle."""
+    return (cycle + 1.5) * CORE_PERIOD_NS
+
+
 def landing(op, late):
-    if op.core_reset is not None:
-        return op.release + HELD_CYCLES + (op.span if late else 0)
-    return op.start + op.span if late else max(op.start - LEAD, 0)
+    return op.start + op.span if late else max(op.start - LEAD, op.earliest)
 
 
 def prepare(case):
-    """Find the core reset, if any, that falls inside each access."""
+    """Find the core reset, if any, that each access meets."""
     levels = [cycle[0] for cycle in case.cycles]
     for op in case.ops:
         if op.kind == KIND_CFG_RESET:
             continue
+
+        # Keep an access that starts in or just after a core reset from acting before its release
+        first = max(op.start - LEAD, 0)
+        recent = levels[first:op.start + 1]
+        if any(recent):
+            release = op.start
+            while release < len(levels) and levels[release]:
+                release += 1
+            if not levels[op.start]:
+                release = op.start + 1 - recent[::-1].index(True)
+            op.earliest = release
+
+            # Hold a write that is first sampled before edge R + 3
+            margin = first_sample_ns(op.start) - closing_edge_ns(release + m.FIRST_ACCEPT_DELAY)
+            if op.kind == KIND_WRITE and abs(margin) < SAMPLE_MARGIN_NS:
+                raise SystemExit(f"{case.name}: write at {op.start} is sampled {margin:.2f} ns from edge R + 3")
+            if op.kind == KIND_WRITE and margin < 0:
+                fall = release
+                while fall > 0 and levels[fall - 1]:
+                    fall -= 1
+                op.core_reset = fall
+                op.release = release
+                op.deadline = release + HELD_CYCLES + op.span
+                op.options |= OPTION_CORE_RESET
+                continue
         for t in range(op.start, min(op.start + op.span, len(levels))):
             if levels[t] and (t == 0 or not levels[t - 1]):
                 op.core_reset = t
@@ -246,18 +292,17 @@ def prepare(case):
                 break
 
 
-def simulate(case, late, acted=False):
+def simulate(case, late):
     """Run the model with every access acting at its earliest or at its latest cycle.
 
-    A transfer that meets a core reset is held and acts after it. With acted set, every write
-    that meets a core reset acts ahead of the reset instead, which then clears what it wrote.
+    A read that meets a core reset is held and acts after it. A write that meets a core reset
+    leaves nothing: either it acted ahead of the reset, which then cleared what it wrote, or it
+    was held and acknowledged without acting.
     """
     model = m.Detector()
     writes = {}
     for op in case.ops:
-        if op.kind != KIND_WRITE or op.options & OPTION_CFG_RESET:
-            continue
-        if acted and op.core_reset is not None:
+        if op.kind != KIND_WRITE or op.options & OPTION_CFG_RESET or op.core_reset is not None:
             continue
         writes.setdefault(landing(op, late), []).append(op)
     reads = [op for op in case.ops if op.kind == KIND_READ]
@@ -343,12 +388,9 @@ def merge_records(case, early, late, flag_changes):
     return merged
 
 
-def read_ranges(case, runs, acted_runs):
+def read_ranges(case, runs):
     """Set the accepted values of every read from all runs of the case."""
-    last_write = None
-    for index, op in enumerate(case.ops):
-        if op.kind == KIND_WRITE and op.core_reset is not None:
-            last_write = index
+    for op in case.ops:
         if op.kind != KIND_READ:
             continue
         main = [value for run in runs for value in run.ops[id(op)]["main"]]
@@ -356,18 +398,6 @@ def read_ranges(case, runs, acted_runs):
         op.low, op.high = min(main), max(main)
         if before:
             op.before_low, op.before_high = min(before), max(before)
-        if not acted_runs:
-            continue
-
-        # Accept the reset value of a write that the reset wiped
-        other = {value for run in acted_runs for value in run.ops[id(op)]["main"]}
-        if other == set(main):
-            continue
-        if len(other) != 1 or op.options & (OPTION_CORE_RESET | OPTION_EITHER) or last_write is None:
-            raise SystemExit(f"{case.name}: read at {op.start} has no exact value for a write ahead of a core reset")
-        op.options |= OPTION_EITHER
-        op.alternative = other.pop()
-        op.link = last_write
 
 
 def check_secret_guards(case):
@@ -489,8 +519,6 @@ def write_case(case, early, late, flag_changes, records):
         if op.core_reset is not None:
             word |= op.core_reset << 40
             word |= op.release << 20
-        if op.link is not None:
-            word |= (op.link + 1) << 8
         op_lines.append(f"{word:064x}")
 
     record_lines = [f"{record | (int(discarded) << 176) | (int(conditional) << 177):045x}"
@@ -514,15 +542,7 @@ def build(case):
     late = simulate(case, late=True)
     flag_changes = compare_runs(case, early, late)
     records = merge_records(case, early, late, flag_changes)
-
-    # Run the other outcome of every write that meets a core reset
-    acted = []
-    if any(op.kind == KIND_WRITE and op.core_reset is not None for op in case.ops):
-        acted = [simulate(case, late=False, acted=True), simulate(case, late=True, acted=True)]
-        for run, kept in zip(acted, (early, late)):
-            if run.outputs != kept.outputs or run.records != kept.records:
-                raise SystemExit(f"{case.name}: outputs depend on whether a write acted ahead of a core reset")
-    read_ranges(case, (early, late), acted)
+    read_ranges(case, (early, late))
     report_threshold_switches(case, late.model, flag_changes)
     write_case(case, early, late, flag_changes, records)
 
@@ -1513,8 +1533,97 @@ def case_core_reset():
     case.run(300, traffic)
     for address in (m.STATUS, m.FLAGS, m.RECORDS_SENT):
         case.read(address, traffic)
+    held_writes(case, traffic, quiet, rules)
     case.run(40)
     return case
+
+
+def sampled_in_reset_cycle(case, first, before):
+    """Return the first start from cycle first on, and the cycle in which rst_core_n must fall so
+    that it falls in the clk_core cycle in which rp_req is first sampled, before or after the sampling."""
+    start = first
+    while True:
+        sample = first_sample_ns(start)
+        fall = math.floor(sample / CORE_PERIOD_NS - 0.5)
+        lead = (fall + 1) * CORE_PERIOD_NS - sample
+        if (lead > 0.1 if before else lead < -0.1):
+            return start, fall
+        start += 1
+
+
+def held_writes(case, traffic, quiet, rules):
+    """Meet a core reset with writes that must change nothing, and follow it with one that must act."""
+    quiet["all"] = True
+    case.clear_core_reset()
+    staged = [0, 0, 0, 0]
+    for index, (value, mask), direction, klass in rules:
+        case.load_rule(index, value, mask, direction, klass, staged)
+    case.read(m.STATUS)
+
+    # Clear SECRET_REFUSED and CORE_RESET as a driver does, with rst_core_n falling in the clk_core
+    # cycle of the first sampling, after it and then before it
+    for before in (False, True):
+        if before:
+            case.clear_core_reset()
+            case.read(m.STATUS)
+        start, fall = sampled_in_reset_cycle(case, case.now + 24, before)
+        case.run(start - case.now)
+        case.ops.append(Op(start, KIND_WRITE, m.STATUS, m.STATUS_CORE_RESET | m.STATUS_SECRET_REFUSED))
+        case.run(fall - case.now)
+        case.core_reset(4)
+        case.run(SLOT)
+        case.read(m.STATUS)
+
+    # Clear a counter across a core reset while it counts
+    quiet["all"] = False
+    case.run(40, traffic)
+    start, fall = sampled_in_reset_cycle(case, case.now + 24, False)
+    case.run(start - case.now, traffic)
+    case.ops.append(Op(start, KIND_WRITE, m.INGRESS_UNMATCHED, 0))
+    case.run(fall - case.now, traffic)
+    case.core_reset(4, traffic)
+    case.run(SLOT, traffic)
+    quiet["all"] = True
+    case.run(40)
+    case.read(m.INGRESS_UNMATCHED)
+
+    # Sample a write after rst_core_n rises and before edge R + 3
+    case.clear_core_reset()
+    fall = case.now + 24
+    while True:
+        release = fall + 24
+        starts = [start for start in range(fall + 1, release)
+                  if closing_edge_ns(release) < first_sample_ns(start) <
+                  closing_edge_ns(release + m.FIRST_ACCEPT_DELAY) - 2 * SAMPLE_MARGIN_NS]
+        if starts:
+            break
+        fall += 1
+    case.run(fall - case.now)
+    case.core_reset(starts[0] - fall)
+    case.ops.append(Op(starts[0], KIND_WRITE, m.STATUS, m.STATUS_CORE_RESET))
+    case.core_reset(release - case.now)
+    case.run(SLOT)
+    case.read(m.STATUS)
+
+    # Sample a write just after edge R + 3, which must act
+    fall = case.now + 24
+    while not 0 < first_sample_ns(fall + 4) - closing_edge_ns(fall + 4 + m.FIRST_ACCEPT_DELAY) < 1.5:
+        fall += 1
+    case.run(fall - case.now)
+    case.core_reset(4)
+    case.write(m.STATUS, m.STATUS_CORE_RESET)
+    case.read(m.STATUS)
+
+    # Drop a held write with rst_cfg_n, then clear CORE_RESET with a new write
+    case.clear_core_reset()
+    start, fall = sampled_in_reset_cycle(case, case.now + 24, False)
+    case.run(start - case.now)
+    case.ops.append(Op(start, KIND_WRITE, m.STATUS, m.STATUS_CORE_RESET, options=OPTION_CFG_RESET, reset_after=2))
+    case.run(fall - case.now)
+    case.core_reset(4)
+    case.run(SLOT)
+    case.write(m.STATUS, m.STATUS_CORE_RESET)
+    case.read(m.STATUS)
 
 
 def case_cfg_reset():
