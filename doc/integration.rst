@@ -212,9 +212,9 @@ Register port
 The register port is the macro's only interface on ``clk_cfg``, on the north
 edge east of ``clk_core``. It is a request and acknowledge handshake: you hold
 ``rp_req`` at 1 with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable until
-``rp_ack`` is 1 for one cycle. A transfer takes at most 8 ``clk_cfg`` cycles
-outside a core reset, and the port can be busy for up to 4 more before it
-samples the next request (interface description, section Register port).
+``rp_ack`` is 1 for one cycle. How long a transfer takes, and how long the
+port stays busy after it, are given in the interface description, section
+Register port.
 
 Every register sits in the ``clk_core`` domain. The request level and the
 held words cross to ``clk_core`` through a synchroniser, and the acknowledge

@@ -87,11 +87,12 @@ acknowledge. The port answers with ``rp_ack`` at 1 for exactly one cycle, and
 ``rp_rdata`` holds the read data in that cycle (0 for a write). The transfer
 completes at the edge at which ``rp_req`` and ``rp_ack`` are both 1. If
 ``rp_req`` is still 1 in the next cycle it starts a new transfer. A transfer
-takes at most 8 ``clk_cfg`` cycles from the edge that samples ``rp_req`` to
-``rp_ack`` outside a core reset, and the port can be busy for up to 4 more
-cycles before it samples the next request. Every
-register sits in the clk_core domain, and each access acts in one clk_core
-cycle between the request and the acknowledge.
+first sampled at or after edge *R* + 3 of the last core reset (section
+Resets) takes at most 8 ``clk_cfg`` cycles from the edge that samples
+``rp_req`` to ``rp_ack``, and the port can be busy for up to 4 more cycles
+before it samples the next request. Every register sits in the clk_core
+domain, and each access acts in one clk_core cycle between the request and
+the acknowledge.
 
 Addresses are word addresses. An address that is not listed reads as 0 and
 ignores writes. Fields not listed read as 0.
