@@ -208,7 +208,9 @@ A reset of one domain alone:
   acknowledge from before the reset clear the clk_cfg side). A held read
   then acts on the reset state. A held write is acknowledged without
   acting, so it changes no register. A transfer first sampled after
-  ``rst_core_n`` falls and before edge *R* + 3 is held in the same way.
+  ``rst_core_n`` falls and before edge *R* + 3 is held in the same way. A
+  held transfer is acknowledged within 8 ``clk_cfg`` cycles after edge
+  *R* + 32.
 * A write that meets a core reset therefore leaves every register in its
   reset state, whether it acted before the reset or was held. A ``STATUS``
   write cannot clear the ``CORE_RESET`` bit that the reset set, so

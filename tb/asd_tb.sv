@@ -10,6 +10,7 @@ module asd_tb;
   localparam int PROGRESS_CYCLES = 4000;
   localparam int LONGEST_TRANSFER = 13;
   localparam int HELD_CYCLES = 32;
+  localparam real HELD_ACK_CYCLES = 8.0;
   localparam int IDLE_BEFORE_LATENCY = 16;
   localparam real CFG_PERIOD_NS = 10.0;
 
@@ -516,6 +517,9 @@ module asd_tb;
     if ((access.options & OPTION_CORE_RESET) == 0 && edges > LONGEST_TRANSFER) begin
       mismatch($sformatf("access to %04x took %0d clk_cfg cycles", access.address, edges));
     end
+    if ((access.options & OPTION_CORE_RESET) != 0) begin
+      check_held_ack(access, ack_time, ack_cycle);
+    end
 
     // Check the read data
     if (access.kind == KIND_WRITE) begin
@@ -548,6 +552,27 @@ module asd_tb;
     return $sformatf("with rst_core_n falling %.2f clk_cfg cycles after rp_req was sampled",
                      (drive_time[int'(access.reset_cycle)] - sample_time) / CFG_PERIOD_NS);
   endfunction
+
+  // A transfer acknowledged after edge R + HELD_CYCLES was held over the core reset, and its
+  // acknowledge must follow within HELD_ACK_CYCLES clk_cfg cycles
+  task automatic check_held_ack(access_t access, real ack_time, int ack_cycle);
+    real held_edge;
+    real delay;
+    if (ack_cycle <= int'(access.release_cycle)) begin
+      return;
+    end
+    held_edge = drive_time[int'(access.release_cycle)] + period_ns * (real'(HELD_CYCLES) + 0.5);
+    delay = (ack_time - held_edge) / CFG_PERIOD_NS;
+    if (delay <= 0.0) begin
+      return;
+    end
+    $display("cycle %0d: access to %04x held over the core reset, acknowledged %.2f clk_cfg cycles after edge R + %0d",
+             cycle, access.address, delay, HELD_CYCLES);
+    if (delay > HELD_ACK_CYCLES) begin
+      mismatch($sformatf("access to %04x held over the core reset is acknowledged %.2f clk_cfg cycles after edge R + %0d",
+                         access.address, delay, HELD_CYCLES));
+    end
+  endtask
 
   task automatic check_range(access_t access, logic [31:0] data);
     if ($isunknown(data) || data < access.low || data > access.high) begin
