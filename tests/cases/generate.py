@@ -1625,6 +1625,35 @@ def held_writes(case, traffic, quiet, rules):
     case.write(m.STATUS, m.STATUS_CORE_RESET)
     case.read(m.STATUS)
 
+    # Stage a secret word across a core reset, then apply the staging to row 0. A host pair that
+    # shares every bucket under zero secrets must still share them, so that the egress events of
+    # one keep the other from flagging.
+    word = case.rng.getrandbits(32) | 1
+    hasher = m.row_hash(word << 32)
+    ingress_host, egress_host = ipv6_host(case.rng), ipv6_host(case.rng)
+    while hasher(key_of(ingress_host, 6)) == hasher(key_of(egress_host, 6)):
+        egress_host = ipv6_host(case.rng)
+    start, fall = sampled_in_reset_cycle(case, case.now + 24, True)
+    case.run(start - case.now)
+    case.ops.append(Op(start, KIND_WRITE, m.SECRET_STAGE + 1, word))
+    case.run(fall - case.now)
+    case.core_reset(4)
+    case.run(SLOT)
+    case.clear_core_reset()
+    case.write(m.SECRET_APPLY, 0)
+    case.write(m.THRESHOLD, m.threshold_word(0, 1, 1))
+    staged = [0, 0, 0, 0]
+    for index, (value, mask), direction, klass in rules[:2]:
+        case.load_rule(index, value, mask, direction, klass, staged)
+    case.run(8)
+    for _ in range(8):
+        case.cycles.append([False, 1, None, header(case, egress_host, SYN_FIELD, 6)])
+    case.run(4)
+    for _ in range(4):
+        case.cycles.append([False, 1, header(case, ingress_host, SYN_ACK_FIELD, 6), None])
+        case.run(2)
+    case.run(40)
+
 
 def case_cfg_reset():
     case = Case("cfg_reset", 909)
