@@ -142,7 +142,7 @@ that read its bucket before that edge writes its old count back after it. The
 read at the clearing edge therefore reads all counts zero, whichever word it
 takes, and so does a read at the next edge that takes the W2 word (see
 Bypass). The W1 word at that next edge comes from the read at the clearing
-edge and is used as it is. No count from before the clear is written back.
+edge and is used as it is. No count from before the clear is read after it.
 
 A bucket of age 0 or 1 was written less than 129 epochs ago, so its stamp
 cannot alias. A bucket of age 2 is at least 64 epochs old, and zero is its
