@@ -404,8 +404,6 @@ Every miss of `signoff` and of the project's own checks stands in
   nets route on M2 and M3 too. ROW's leaves are split from 25 um for that
   (run 15); the other levels keep 40 um. At the top, the partitions' leaf
   buffers stand in windows at their pins for that (run 19).
-- The flow's final report reads the constraints before the parasitics, so its
-  port budgets count from another reference register than sign-off's.
 - The virtual-clock budgets of the `ig_*`, `eg_*` and `fl_*` ports are timed
   in the top's sign-off in func mode. `make LEVEL=asd_top port-paths` reads
   out one path of each bus against `clk_pipe` with the virtual clock's
