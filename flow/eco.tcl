@@ -142,22 +142,6 @@ proc swap_thresholds {margin} {
   record "threshold swaps: $swapped cells to SLVT, [llength $tried] tried, [llength $exhausted] endpoints left with no swap to make"
 }
 
-# Twin of a cell's master at another threshold, or NULL
-# A twin that the tools may not insert (a scan flop) is allowed where the
-# cell already is of that kind, since the swap keeps its function and pins.
-proc vt_twin {inst flavour} {
-  set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(L|R|SL)$} $name _ASAP7_75t_$flavour twin] || $twin eq $name} {
-    return NULL
-  }
-  foreach pattern $::env(DONT_USE) {
-    if {[string match $pattern $twin] && ![string match $pattern $name]} {
-      return NULL
-    }
-  }
-  return [[ord::get_db] findMaster $twin]
-}
-
 # Swap the drivers of slew misses to SLVT in place
 # The stronger twin shares the footprint, so no wire changes. FE's one slew
 # miss after its global route margins stood at 320.9 ps (run 15).
@@ -183,88 +167,6 @@ proc swap_slew_drivers {} {
   }
   sta::arrivals_invalid
   record "slew: [llength $swapped] drivers swapped to SLVT in place ([join $swapped {, }])"
-}
-
-# Setup slack at each data input of a cell, as {pin slack ...}
-# A register's own setup time rises with RVT (23.3 to 34.2 ps for one of FE's
-# scan flops, run 15), so a swap must keep setup at its inputs as well.
-proc input_setup_slacks {inst} {
-  set slacks {}
-  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-    if {[sta::is_clock $pin]} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack]} {
-      lappend slacks $pin $slack
-    }
-  }
-  return $slacks
-}
-
-# Whether every data input keeps its setup slack at the margin, or where it was
-proc inputs_keep_setup {inst before margin} {
-  foreach {pin slack} $before {
-    set after [get_property $pin slack_max]
-    if {[string is double -strict $after] && $after < min($slack, $margin)} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Repair hold by swapping cells on the path to RVT in place, at every loaded corner
-# On FE's routed level, routing every net of 67 hold buffers did not converge
-# (569 violations after 11 passes, run 15), while the misses were 0.1 to
-# 3.9 ps behind LVT scan flops. A slower twin of a cell on the worst path,
-# the launching register included, is kept where it raises the endpoint's
-# hold slack and leaves setup at the cell's output at the setup margin.
-proc swap_hold_cells {margin} {
-  set swapped 0
-  set tried {}
-  set exhausted {}
-  while {$swapped < 2000} {
-    set path_end ""
-    foreach candidate [find_timing_paths -path_delay min -group_path_count 10000 -slack_max [expr {$margin - 1e-3}]] {
-      if {[get_full_name [$candidate pin]] ni $exhausted} {
-        set path_end $candidate
-        break
-      }
-    }
-    if {$path_end eq ""} {
-      break
-    }
-    set endpoint [$path_end pin]
-    set stages {}
-    foreach pin [[$path_end path] pins] {
-      if {[sta::pin_direction $pin] ne "output" || [sta::is_clock $pin]} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [$inst getName] in $tried || [vt_twin $inst R] eq "NULL"} {
-        continue
-      }
-      lappend stages [list [get_property $pin slack_max] $inst $pin]
-    }
-    if {![llength $stages]} {
-      lappend exhausted [get_full_name $endpoint]
-      continue
-    }
-    lassign [lindex [lsort -real -decreasing -index 0 $stages] 0] setup inst output
-    lappend tried [$inst getName]
-    set master [$inst getMaster]
-    set hold_before [get_property $endpoint slack_min]
-    set inputs [input_setup_slacks $inst]
-    $inst swapMaster [vt_twin $inst R]
-    if {[get_property $endpoint slack_min] > $hold_before + 0.1 && [get_property $output slack_max] >= $::env(SETUP_MARGIN)
-        && [inputs_keep_setup $inst $inputs $::env(SETUP_MARGIN)]} {
-      incr swapped
-    } else {
-      $inst swapMaster $master
-    }
-  }
-  sta::arrivals_invalid
-  record "hold: $swapped cells swapped to RVT in place, [llength $tried] tried, [llength $exhausted] endpoints left with no swap to make"
 }
 
 # Balance the clock tree by threshold swaps in place

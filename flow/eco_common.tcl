@@ -104,7 +104,113 @@ proc route_in_detail {report} {
   return $attempts
 }
 
+# Twin of a cell's master at another threshold, or NULL
+# A twin that the tools may not insert (a scan flop) is allowed where the
+# cell already is of that kind, since the swap keeps its function and pins.
+proc vt_twin {inst flavour} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $name _ASAP7_75t_$flavour twin] || $twin eq $name} {
+    return NULL
+  }
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $twin] && ![string match $pattern $name]} {
+      return NULL
+    }
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
+# Setup slack at each data input of a cell, as {pin slack ...}
+# A register's own setup time rises with RVT (23.3 to 34.2 ps for one of FE's
+# scan flops, run 15), so a swap must keep setup at its inputs as well.
+proc input_setup_slacks {inst} {
+  set slacks {}
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+      lappend slacks $pin $slack
+    }
+  }
+  return $slacks
+}
+
+# Whether every data input keeps its setup slack at the margin, or where it was
+proc inputs_keep_setup {inst before margin} {
+  foreach {pin slack} $before {
+    set after [get_property $pin slack_max]
+    if {[string is double -strict $after] && $after < min($slack, $margin)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Repair hold by swapping cells on the path to RVT in place, at every loaded corner
+# On FE's routed level, routing every net of 67 hold buffers did not converge
+# (569 violations after 11 passes, run 15), while the misses were 0.1 to
+# 3.9 ps behind LVT scan flops. A slower twin of a cell on the worst path,
+# the launching register included, is kept where it raises the endpoint's
+# hold slack and leaves setup at the cell's output at the setup margin.
+proc swap_hold_cells {margin} {
+  set swapped 0
+  set tried {}
+  set exhausted {}
+  while {$swapped < 2000} {
+    set path_end ""
+    foreach candidate [find_timing_paths -path_delay min -group_path_count 10000 -slack_max [expr {$margin - 1e-3}]] {
+      if {[get_full_name [$candidate pin]] ni $exhausted} {
+        set path_end $candidate
+        break
+      }
+    }
+    if {$path_end eq ""} {
+      break
+    }
+    set endpoint [$path_end pin]
+    set stages {}
+    foreach pin [[$path_end path] pins] {
+      if {[sta::pin_direction $pin] ne "output" || [sta::is_clock $pin]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [$inst getName] in $tried || [vt_twin $inst R] eq "NULL"} {
+        continue
+      }
+      lappend stages [list [get_property $pin slack_max] $inst $pin]
+    }
+    if {![llength $stages]} {
+      lappend exhausted [get_full_name $endpoint]
+      continue
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $stages] 0] setup inst output
+    lappend tried [$inst getName]
+    set master [$inst getMaster]
+    set hold_before [get_property $endpoint slack_min]
+    set inputs [input_setup_slacks $inst]
+    $inst swapMaster [vt_twin $inst R]
+    if {[get_property $endpoint slack_min] > $hold_before + 0.1 && [get_property $output slack_max] >= $::env(SETUP_MARGIN)
+        && [inputs_keep_setup $inst $inputs $::env(SETUP_MARGIN)]} {
+      incr swapped
+    } else {
+      $inst swapMaster $master
+    }
+  }
+  sta::arrivals_invalid
+  record "hold: $swapped cells swapped to RVT in place, [llength $tried] tried, [llength $exhausted] endpoints left with no swap to make"
+}
+
 # Check antennas, write the database, extract and time the round's result
+# A round that repairs hold by threshold swaps (holdvt) repairs it once more
+# on the extracted parasitics where hold fails after routing. The swaps keep
+# every pin and wire, so the parasitics stay those of the routed round. In
+# release run O, ROW's second round upsized and moved the driver of a gated
+# tree net after its hold swaps; routed, the net took 14.8 fF against 26.8 fF
+# before, a register on it launched 18 ps earlier, and a scan shift path to
+# a register on a sibling branch missed hold by 2.2 ps at FF, which the
+# round's estimate had at 5.0 ps or better (run 27).
 proc finish_round {} {
   set out [file rootname $::env(OUT_DB)]
   # Check antennas on the new wires
@@ -119,5 +225,14 @@ proc finish_round {} {
   write_spef $out.spef
   read_timing $out.spef
   record_timing "after routing (extracted afresh)"
+
+  if {"holdvt" in $::env(ECO_REPAIRS) && min([sta::worst_slack -corner ff -min], [sta::worst_slack -corner ss -min]) < 0} {
+    unset_case_analysis [get_ports scan_en]
+    swap_hold_cells $::env(HOLD_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
+    record_timing "after hold swaps (routed, as extracted)"
+    write_db $::env(OUT_DB)
+    write_spef $out.spef
+  }
   close $::report
 }
