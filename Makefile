@@ -208,7 +208,7 @@ $(BUILD)/5_3_fill.inputs: $(BUILD)/5_route.odb flow/finish.tcl flow/setup.tcl FO
 $(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.inputs
 	$(call run_stage,5_3_fill,IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(call openroad_stage,finish))
 
-$(BUILD)/5_4_close.inputs: $(BUILD)/5_3_fill.odb flow/eco.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/strays.tcl flow/clock.tcl flow/clock_close.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(CTS_INPUTS) FORCE
+$(BUILD)/5_4_close.inputs: $(BUILD)/5_3_fill.odb flow/eco.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/eco_holdvt.tcl flow/strays.tcl flow/clock.tcl flow/clock_close.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) $(CTS_INPUTS) FORCE
 	@$(call stamp,$(CLOCK_PERIOD_PS) $(CLOSE_REPAIRS) $(CLOSE_REPAIRS_2) $(CLOSE_ROUNDS) $(CLOSE_HOLD_MARGIN) $(SRAM_LEAD_PS) $(CLOSE_SETUP_MARGIN) $(CLOSE_CLOCK_WINDOW) $(CLOSE_SKEW_PS) $(CLOSE_CLOCK_SLEW_PS) $(CLOSE_CLOCK_SIZES) $(CTS_DELAY_CELL) $(CTS_DELAY_SIZES) $(CTS_LEAF_BUFFER) $(CTS_SLEW_TARGET) $(SRAM_LEAD_WINDOW_PS) $(SRAM_MASTERS) $(ECO_SETTINGS))
 $(BUILD)/5_4_close.odb: $(BUILD)/5_4_close.inputs
 	@test "$(CLOSE_ROUNDS)" = 1 -o "$(CLOSE_ROUNDS)" = 2 || { echo "flow: CLOSE_ROUNDS is $(CLOSE_ROUNDS), not 1 or 2"; exit 1; }
@@ -251,7 +251,7 @@ ECO_LIBS_SS = $(or $(ECO_MACRO_LIBS_SS),$(MACRO_LIBS_SS))
 ECO_LIBS_FF = $(or $(ECO_MACRO_LIBS_FF),$(MACRO_LIBS_FF))
 ECO_GDS = $(or $(ECO_PARTITION_GDS),$(PARTITION_GDS))
 
-$(ECO)/eco.inputs: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/strays.tcl flow/setup.tcl $(SDC_FUNC) $(ECO_LIBS_SS) $(ECO_LIBS_FF) FORCE
+$(ECO)/eco.inputs: $(BUILD)/final.odb $(BUILD)/final.spef flow/eco.tcl flow/eco_common.tcl flow/eco_reroute.tcl flow/eco_holdvt.tcl flow/strays.tcl flow/setup.tcl $(SDC_FUNC) $(ECO_LIBS_SS) $(ECO_LIBS_FF) FORCE
 	@$(call stamp,$(ECO_PERIOD_PS) $(ECO_REPAIRS) $(ECO_SETTINGS) $(ECO_LIBS_SS) $(ECO_LIBS_FF)$(if $(ECO_SETUP_MARGIN), setup margin $(ECO_SETUP_MARGIN)))
 $(ECO)/5_eco.odb: $(ECO)/eco.inputs
 	$(call run_stage,$(ECO_NAME)_1_route,IN_DB=$(BUILD)/final.odb IN_SPEF=$(BUILD)/final.spef OUT_DB=$@ REPORT=$(ECO)/eco_report.txt \

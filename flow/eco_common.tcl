@@ -203,14 +203,17 @@ proc swap_hold_cells {margin} {
 }
 
 # Check antennas, write the database, extract and time the round's result
-# A round that repairs hold by threshold swaps (holdvt) repairs it once more
-# on the extracted parasitics where hold fails after routing. The swaps keep
-# every pin and wire, so the parasitics stay those of the routed round. In
-# release run O, ROW's second round upsized and moved the driver of a gated
-# tree net after its hold swaps; routed, the net took 14.8 fF against 26.8 fF
-# before, a register on it launched 18 ps earlier, and a scan shift path to
-# a register on a sibling branch missed hold by 2.2 ps at FF, which the
-# round's estimate had at 5.0 ps or better (run 27).
+# A round that repairs hold by threshold swaps (holdvt) and ends with hold
+# below 0 at FF or SS after routing repairs it once more, on the extracted
+# parasitics, in a new session (flow/eco_holdvt.tcl). In release run O,
+# ROW's second round upsized and moved the driver of a gated tree net after
+# its hold swaps; routed, the net took 14.8 fF against 26.8 fF before, a
+# register on it launched 18 ps earlier, and a scan shift path to a register
+# on a sibling branch missed hold by 2.2 ps at FF, where the round's estimate
+# had every endpoint at +5.0 ps or better (run 27). The new session reads the
+# database as written before the extraction: a database written after
+# extract_parasitics, with the swaps made in this session, failed the next
+# round's detailed route with 1,931 connectivity breaks (release run P).
 proc finish_round {} {
   set out [file rootname $::env(OUT_DB)]
   # Check antennas on the new wires
@@ -225,14 +228,11 @@ proc finish_round {} {
   write_spef $out.spef
   read_timing $out.spef
   record_timing "after routing (extracted afresh)"
-
-  if {"holdvt" in $::env(ECO_REPAIRS) && min([sta::worst_slack -corner ff -min], [sta::worst_slack -corner ss -min]) < 0} {
-    unset_case_analysis [get_ports scan_en]
-    swap_hold_cells $::env(HOLD_MARGIN)
-    set_case_analysis 0 [get_ports scan_en]
-    record_timing "after hold swaps (routed, as extracted)"
-    write_db $::env(OUT_DB)
-    write_spef $out.spef
-  }
   close $::report
+
+  if {"holdvt" in $::env(ECO_REPAIRS)
+      && min([sta::worst_slack -corner ff -min], [sta::worst_slack -corner ss -min]) < 0} {
+    set ::env(ECO_STARTED) $::started
+    exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) flow/eco_holdvt.tcl >@ stdout 2>@ stderr
+  }
 }
