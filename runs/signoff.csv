@@ -35,34 +35,34 @@ asd_row,bench_cycles,15886
 asd_row,bench_egress_per_cycle,1
 asd_row,bench_flag_latency_cycles,13
 asd_row,bench_ingress_per_cycle,1
-asd_row,cell_area_um2,3392.45
+asd_row,cell_area_um2,3386.15
 asd_row,core_area_um2,12291.1
 asd_row,die_area_um2,12694.2
 asd_row,excepted_endpoints,0
 asd_row,exceptions,2
-asd_row,hold_slack_ns,0.0041
+asd_row,hold_slack_ns,-0.002234
 asd_row,period_ns,1.04
-asd_row,power_mw,85.3045
-asd_row,setup_slack_ns,0.027956
-asd_row,synth_cells,23061
-asd_row,timed_endpoints,15122
-asd_row,wire_length_um,192551
+asd_row,power_mw,85.2566
+asd_row,setup_slack_ns,0.010709
+asd_row,synth_cells,23013
+asd_row,timed_endpoints,15126
+asd_row,wire_length_um,196453
 asd_row_eco,bench_cycles,15886
 asd_row_eco,bench_egress_per_cycle,1
 asd_row_eco,bench_flag_latency_cycles,13
 asd_row_eco,bench_ingress_per_cycle,1
-asd_row_eco,cell_area_um2,3396.24
+asd_row_eco,cell_area_um2,3388.19
 asd_row_eco,core_area_um2,12291.1
 asd_row_eco,die_area_um2,12694.2
 asd_row_eco,excepted_endpoints,0
 asd_row_eco,exceptions,2
-asd_row_eco,hold_slack_ns,0.004918
+asd_row_eco,hold_slack_ns,0.004973
 asd_row_eco,period_ns,1
-asd_row_eco,power_mw,87.937
-asd_row_eco,setup_slack_ns,0.000735
-asd_row_eco,synth_cells,23061
-asd_row_eco,timed_endpoints,15122
-asd_row_eco,wire_length_um,192689
+asd_row_eco,power_mw,87.8859
+asd_row_eco,setup_slack_ns,0.001555
+asd_row_eco,synth_cells,23013
+asd_row_eco,timed_endpoints,15126
+asd_row_eco,wire_length_um,196525
 asd_top,bench_cycles,15886
 asd_top,bench_egress_per_cycle,1
 asd_top,bench_flag_latency_cycles,13
