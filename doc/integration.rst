@@ -296,6 +296,10 @@ The SDC files of the hand-off are the committed constraints as OpenSTA reads
 them on the routed database, at the revision's period. The committed files
 take each port budget from the sign-off command's own helper, so the written
 files name instead the register clock pin nearest the mean arrival at SS.
+In release 1.4's SDC files that pin was chosen on arrivals without wire
+parasitics, because the hand-off read the constraints before the
+parasitics; sign-off chose on the extracted parasitics. A hand-off written
+since 93f4a0d reads the parasitics first and names sign-off's pin.
 The commented sources are ``constraints/asd_top.func.sdc`` and
 ``constraints/asd_top.shift.sdc``.
 
@@ -355,7 +359,16 @@ What is open
 
 Every miss of sign-off and of the project's own checks is listed, with its
 figure, in ``signoff/pending``, and the README lists the remaining open items
-(README, Open items). The last clock tree path arcs above are release
+(README, Open items). Release 1.4's RTL has three functional faults that
+the RTL after it repairs (run 27), and no release carries the repairs yet:
+an ingress event presented in the few cycles before a secret apply can read
+the cleared row while FE still counts that row, and flag a balanced host;
+events in flight at a secret apply write their old counts back into the
+cleared row, so that the ROW's counts are wrong for up to 14 epochs (in
+the macro an armed apply makes the row warm for those epochs, after which
+what was carried has decayed to at most one count); and a ``STATUS`` write that a
+core reset holds acts after the reset and clears ``CORE_RESET``, so that
+software does not see the reset. The last clock tree path arcs above are release
 1.4's (commit a2296ac, release run L, run 23), where sign-off passes at
 every level in both revisions, and so are the drop and power figures; the
 other figures of this description are release 1.0's (commit ce54664, runs

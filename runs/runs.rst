@@ -155,4 +155,16 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 26   release N, ROW ECO     bc8b1c2  ECO to GDS    +0.7      0         +4.9       -          0      3,396
 26   release N, FE ECO      bc8b1c2  ECO to GDS    +6.3      0         +4.8       -          0      5,085
 26   release N, top ECO     bc8b1c2  ECO to GDS    +5.2      0         +10.0      -          0      1,466
+27   release O, ROW         e8e5f8a  GDS           +10.7     0         -2.2       0          0      3,386
+27   release O, FE          e8e5f8a  GDS           +10.3     0         +5.8       0          0      5,055
+27   release O, ROW ECO     e8e5f8a  ECO to GDS    +1.6      0         +5.0       -          0      3,388
+27   release O, FE ECO      e8e5f8a  ECO to GDS    +6.0      0         +5.5       -          0      5,055
+27   release O, top         e8e5f8a  detailed      -         -         -          -          -      -
+27a  ROW routed hold swaps  c436d24  close round   +10.7     0         +5.0       -          -      -
+27   release P, ROW         10db25c  GDS           +10.7     0         +5.0       0          0      -
+27   release P, ROW ECO     10db25c  ECO route     -         -         -          -          -      -
+27b  ROW, routed hold fix   c436d24  GDS           +10.7     0         +5.0       0          0      3,386
+27b  ROW ECO                c436d24  ECO to GDS    +1.6      0         +5.0       -          0      3,388
+27c  FE sign-off, O's FE    29fae52  sign-off      +10.3     0         +5.8       -          -      5,055
+27c  FE ECO sign-off        29fae52  sign-off      +6.0      0         +5.5       -          -      5,055
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

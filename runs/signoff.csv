@@ -40,9 +40,9 @@ asd_row,core_area_um2,12291.1
 asd_row,die_area_um2,12694.2
 asd_row,excepted_endpoints,0
 asd_row,exceptions,2
-asd_row,hold_slack_ns,-0.002234
+asd_row,hold_slack_ns,0.005017
 asd_row,period_ns,1.04
-asd_row,power_mw,85.2566
+asd_row,power_mw,85.2565
 asd_row,setup_slack_ns,0.010709
 asd_row,synth_cells,23013
 asd_row,timed_endpoints,15126
@@ -51,18 +51,18 @@ asd_row_eco,bench_cycles,15886
 asd_row_eco,bench_egress_per_cycle,1
 asd_row_eco,bench_flag_latency_cycles,13
 asd_row_eco,bench_ingress_per_cycle,1
-asd_row_eco,cell_area_um2,3388.19
+asd_row_eco,cell_area_um2,3387.75
 asd_row_eco,core_area_um2,12291.1
 asd_row_eco,die_area_um2,12694.2
 asd_row_eco,excepted_endpoints,0
 asd_row_eco,exceptions,2
-asd_row_eco,hold_slack_ns,0.004973
+asd_row_eco,hold_slack_ns,0.004974
 asd_row_eco,period_ns,1
-asd_row_eco,power_mw,87.8859
+asd_row_eco,power_mw,87.8856
 asd_row_eco,setup_slack_ns,0.001555
 asd_row_eco,synth_cells,23013
 asd_row_eco,timed_endpoints,15126
-asd_row_eco,wire_length_um,196525
+asd_row_eco,wire_length_um,196522
 asd_top,bench_cycles,15886
 asd_top,bench_egress_per_cycle,1
 asd_top,bench_flag_latency_cycles,13
