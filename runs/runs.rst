@@ -167,4 +167,10 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 27b  ROW ECO                c436d24  ECO to GDS    +1.6      0         +5.0       -          0      3,388
 27c  FE sign-off, O's FE    29fae52  sign-off      +10.3     0         +5.8       -          -      5,055
 27c  FE ECO sign-off        29fae52  sign-off      +6.0      0         +5.5       -          -      5,055
+28   release R, ROW         49ae2b0  GDS           +10.7     0         +5.0       0          0      3,386
+28   release R, FE          49ae2b0  GDS           +10.3     0         +5.8       0          0      5,055
+28   release R, ROW ECO     49ae2b0  ECO to GDS    +1.6      0         +5.0       -          0      3,388
+28   release R, FE ECO      49ae2b0  ECO to GDS    +6.0      0         +5.5       -          0      5,055
+28   release R, top         49ae2b0  close round   +9.4      0         +3.8       -          -      -
+28a  top on 27b's ROW       49ae2b0  close round   +9.4      0         +3.8       -          23     -
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

@@ -22,16 +22,14 @@ Main carries three functional repairs since release run N (run 27,
 every event in flight when the row starts to warm, a ROW's secret apply
 clears what events in flight write back, and a register write held across a
 core reset is acknowledged without acting. Release 1.4 and release run N
-carry all three faults. Release run O, `make -j3 signoff` from a clean
-checkout at e8e5f8a, laid ROW and FE out with the repairs: ROW failed
-sign-off on one hold path (-2.2 ps at FF, made by its second closing
-round's routing) and on the record of its figures, FE on the record alone,
-and ROW's 1.00 ns revision passed; the run was stopped in the top's
-detailed route. Since c436d24 a closing round repairs such a miss on its
-routed database, and ROW rebuilt from its closing rounds with it signs off
-(run 27b, section Open items). The top has not been laid
-out with the repairs, so no build of main's design has signed off every
-level, and release 1.4 stays the release.
+carry all three faults. Release run R, `make -j3 signoff` from a clean
+checkout at 49ae2b0 (run 28, `runs/28_release_run_r.rst`), gave
+`SIGNOFF PASS` on ROW and FE in both revisions (ROW setup +10.7 ps and
++1.6 ps, hold +5.0 ps; FE +10.3 ps and +6.0 ps, hold +5.8 ps and
++5.5 ps), and its ROW is byte for byte the ROW of run 27b. It was stopped
+in the top's first closing round, so the top has not
+been laid out and signed off with the repairs, no build of main's design
+has signed off every level, and release 1.4 stays the release.
 
 Release 1.4 is made at commit a2296ac (section Release): there, one
 `make -j3 signoff` from a clean checkout (release run L, run 23) signs off
@@ -72,7 +70,7 @@ views or on the SRAMs' typical-only model are estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run L (23), clean clone; main's design with the run 27 repairs: release run O, ROW FAIL (hold -2.2 ps, record), FE FAIL (record), ROW 1.00 ns PASS, FE 1.00 ns FAIL (record), top not built; run 27b (ROW at c436d24 from release run O's filled database): ROW PASS, ROW 1.00 ns PASS; run 27c (release run O's FE, recorded figures renewed): FE and FE 1.00 ns PASS; release run N (26, before the repairs, not released): all six PASS; release runs K (23), I (22), G (21), E and D (20) and release 1.0 (16): all PASS |
+| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run L (23), clean clone; main's design with the run 27 repairs: release run R (28, clean clone at 49ae2b0): ROW, FE, ROW 1.00 ns and FE 1.00 ns PASS, top not finished; release run O, ROW FAIL (hold -2.2 ps, record), FE FAIL (record), ROW 1.00 ns PASS, FE 1.00 ns FAIL (record), top not built; run 27b (ROW at c436d24 from release run O's filled database): ROW PASS, ROW 1.00 ns PASS; run 27c (release run O's FE, recorded figures renewed): FE and FE 1.00 ns PASS; release run N (26, before the repairs, not released): all six PASS; release runs K (23), I (22), G (21), E and D (20) and release 1.0 (16): all PASS |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
@@ -83,7 +81,7 @@ views or on the SRAMs' typical-only model are estimates.
 | SRAM clock lead | 25 to 30 ps at SS | 28.0 ps alone, 27.1 to 28.5 ps flat | as the base | release run L |
 | Skew between partitions | at most 15 ps | register means 540.8 to 549.7 ps flat at SS, 8.9 ps apart with the top's own | as the base | release run L |
 | Insertion delay | at most 595 ps, sinks within 100 ps | 502.4 to 564.4 ps flat at SS, window 62.1 ps; release run N (main's design): 499.6 to 637.8 ps, window 138.2 ps at SS and 105.7 ps at TT, not met | as the base | release run L, N (26) |
-| SLVT share | at most 28% | ROW 0.4%, FE 0.7%, top 0.1% | release run O (`checks/targets.py --only slvt` on the ECO databases, as `make eco-targets` runs it): ROW 0.4%, FE 0.9%, top not built | release run L, O (27) |
+| SLVT share | at most 28% | ROW 0.4%, FE 0.7%, top 0.1% | release runs O and R (`checks/targets.py --only slvt` on the ECO databases, as `make eco-targets` runs it): ROW 0.4%, FE 0.9%, top not built | release run L, O (27), R (28) |
 | Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 57.5% (`make targets`, 0 of 10 failed); release run L: ROW 55.6%, FE 68.8% | as the base | 24 |
 | ECO changes | at most 4% of instances added or moved | - | ROW 0.24%, FE 0.00%, top 0.00% | release run L |
 | Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1; FE 337.0 x 28.6 um (9,643.8 um2, at most 9,700) since run 24 | frozen | release run L, 24 |
@@ -306,18 +304,18 @@ write (05dd928), with their tests (run 27).
 Every miss of `signoff` and of the project's own checks stands in
 `signoff/pending` with its figure. Beyond those, these are open:
 
-- The layout of main's design (run 27): no build at one commit has laid
-  out every level with the three functional repairs and signed it off.
-  Release run O (e8e5f8a) signed off ROW's 1.00 ns revision; ROW's base
-  failed on one hold path and the record, FE on the record alone. FE's
-  recorded figures were renewed from release run O (29fae52), ROW's from
-  run 27b. Run 27b built ROW at c436d24 from its closing rounds on, in a copy of
-  release run O's ROW build, and `signoff run --release` passed ROW
-  (+10.7 ps setup, +5.0 ps hold) and its 1.00 ns revision (+1.6 ps, +5.0 ps); run 27c passed release run O's FE
-  in both revisions once its figures were recorded. These are builds and
-  runs outside one clean `make signoff`. The top is next: a clean `make -j3 signoff` at
-  the landed commit, `make handoff handoff-eco`, the project's checks, and
-  the top's recorded figures.
+- The layout of main's design (runs 27 and 28): no build at one commit has
+  laid out every level with the three functional repairs and signed it
+  off. Release run R, `make -j3 signoff` in a clean clone at 49ae2b0 with
+  an empty build folder, signed off ROW and FE in both revisions and was
+  stopped in the top's first closing round (run 28). Its build folder lies
+  outside the repository; where it is kept, the same command in the same
+  clone goes on from the top's last finished stage. Left: the
+  top's closing rounds, its 1.00 ns revision and both top sign-offs, the
+  project's checks (flat timing, clock tree, clock slew, scan shift,
+  four-state, the SLVT share at the top), `make handoff handoff-eco`,
+  `make LEVEL=asd_top port-paths` and the top's recorded figures, which
+  are still release run N's.
 - The hand-off SDC of release 1.4 (`asd_top.func.sdc` of both revisions)
   names a reference register chosen on arrivals without wire parasitics,
   since `flow/handoff.tcl` read the constraints before the parasitics.
@@ -326,10 +324,17 @@ Every miss of `signoff` and of the project's own checks stands in
   has been written since.
 - The SLVT share of the 1.00 ns revision is measured by `make eco-targets`
   since 25c678c, in `make signoff`'s project checks: ROW 0.4% and FE 0.9% on
-  release run O's databases; the top's has not been measured.
-- FE's final databases differ between release runs O and P, while FE's DEF,
-  netlists, GDS, parasitics and views are the same; what differs inside
-  them was not traced.
+  release run O's and release run R's databases; the top's has not been
+  measured.
+- FE's final databases differ between release runs O and R, while FE's DEF,
+  netlists, GDS, parasitics and views are the same (`checks/compare_builds.py`,
+  22 of 24 files, run 28). Every stage's database up to the tree stage is
+  the same in release runs O, P and R; FE's global route stage wrote a
+  different database in each of the three, and from the detailed route on
+  P's and R's agree while O's differs. What differs inside them was not
+  traced; a global route stage's database of run 24's working build
+  differed from release run M's in object ids alone (item Repeats of whole
+  builds).
 - FE's routed clock tree: the tree stage balances FE's registers on the
   placed tree, but routed, the egress side's trunk nets carry 20 to 38% more
   capacitance than estimated and its gate branches arrive up to 34.5 ps
@@ -488,8 +493,9 @@ in both revisions, the slew at every clock tree pin of every level and of
 the top flat at SS, TT and FF in both modes, SLVT, ROW's utilization,
 outline, channels, layers, ECO changes, scan shift and the four-state run.
 
-Release runs O (e8e5f8a) and P (10db25c), with the three functional
-repairs of run 27, were not made a release: neither laid the top out, ROW's
+Release runs O (e8e5f8a), P (10db25c) and R (49ae2b0), with the three
+functional repairs of run 27, were not made a release: none laid the top
+out (release run R signed off ROW and FE in both revisions, run 28), ROW's
 base failed sign-off on a hold path in release run O, and ROW's 1.00 ns
 round failed in its detailed route in release run P (section Open items,
 `runs/27_repairs_relayout.rst`). Release 1.4 carries the three faults that
