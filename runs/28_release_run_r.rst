@@ -105,19 +105,39 @@ and its detailed route met a pin without an access point
 (``DRT-1231 at u_stats.count[130]/SE``) and routed that net again.
 
 Run 28a's top, from the same inputs, gave the same figures line for line up
-to that point. Its round's route ended with 23 violations after 3,379 s,
-and the round routed its database again in a new session
-(``flow/eco_reroute.tcl``), as release run M's and N's tops did.
+to that point. Its round's route ended with 23 violations after 3,379 s
+(on M2 to M4: 12 shorts, 6 end-of-line keep-outs, 3 spacing, one
+end-of-line and one cut spacing; 123,573 um of wire), and the round routed
+its database again in a new session (``flow/eco_reroute.tcl``), which
+ended with no violation::
+
+    5820 s  router: 0 violations in new session 1, 0 reruns after DRT-1231
+    5841 s  after routing (extracted afresh)  setup 9.8 ps (0 failing, tns 0.0) at ss, hold 10.0 ps at ff (0 failing), 27.0 ps at ss
+
+The second closing round changed no cell. Run 28a then wrote the top's
+final stage and its views and started the top's 1.00 ns round.
+``signoff run signoff/asd_top.toml --release`` on run 28a's top (with
+release run R's ROW and FE sign-off folders beside it) had passed 26 checks,
+slack (36 of 36 items), clocks, power, IR drop, gate-level simulation and
+LVS among them, when it was stopped; DRC, mutants and the record had not
+ended. The top's wire after the first round's route, 123,573 um, lies 4.1%
+above the 118,712 um recorded from release run N, beyond the record's 2%,
+so the top's record is expected to fail until its figures are recorded
+from a new build; that was not run.
 
 Where the run stood
 -------------------
 
-Release run R was stopped in the top's first closing round, at its
-detailed route, when the working session ended; run 28a was stopped in
-the same round's new routing session. Neither top reached its final
-stage, so the top's sign-off in either revision, the project's checks,
-``make handoff handoff-eco``, ``make LEVEL=asd_top port-paths`` and the
-top's pictures and recorded figures are left. The build folder of release
-run R lies outside the repository; the same ``make -j3 signoff`` in the
-same clone goes on from the top's last finished stage, since each stage
-runs again only when its inputs' content changes.
+Release run R was stopped in the top's first closing round, in the new
+routing session that the round's route had called for (23 violations after
+2,975 s, as in run 28a); run 28a was stopped in the top's 1.00 ns round.
+Neither top has a sign-off that ended, so the top's sign-off in either
+revision, the project's checks, ``make handoff handoff-eco``, ``make
+LEVEL=asd_top port-paths`` and the top's pictures and recorded figures are
+left. The build folder of release run R lies outside the repository; where
+it is kept, the same ``make -j3 signoff`` in the same clone goes on from the
+top's last finished stage, since each stage runs again only when its
+inputs' content changes. The top's recorded figures then need renewing from
+that build (``signoff run signoff/asd_top.toml --only
+size,placement,routing,power,slack,constrained,exceptions --record``) before
+its sign-off can pass the record.

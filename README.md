@@ -310,7 +310,10 @@ Every miss of `signoff` and of the project's own checks stands in
   an empty build folder, signed off ROW and FE in both revisions and was
   stopped in the top's first closing round (run 28). Its build folder lies
   outside the repository; where it is kept, the same command in the same
-  clone goes on from the top's last finished stage. Left: the
+  clone goes on from the top's last finished stage. A probe of the top on
+  the same partition views (run 28a) routed its first closing round clean
+  in a new session (setup +9.8 ps, hold +10.0 ps) and its wire, 4.1% over
+  the recorded figure, will fail the record until it is renewed. Left: the
   top's closing rounds, its 1.00 ns revision and both top sign-offs, the
   project's checks (flat timing, clock tree, clock slew, scan shift,
   four-state, the SLVT share at the top), `make handoff handoff-eco`,
