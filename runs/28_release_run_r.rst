@@ -117,7 +117,7 @@ ended with no violation::
 The second closing round changed no cell. Run 28a then wrote the top's
 final stage and its views and started the top's 1.00 ns round.
 ``signoff run signoff/asd_top.toml --release`` on run 28a's top (with
-release run R's ROW and FE sign-off folders beside it) had passed 26 checks,
+release run R's ROW and FE sign-off folders beside it) had passed 24 checks,
 slack (36 of 36 items), clocks, power, IR drop, gate-level simulation and
 LVS among them, when it was stopped; DRC, mutants and the record had not
 ended. The top's wire after the first round's route, 123,573 um, lies 4.1%
