@@ -107,10 +107,12 @@ CLOSE_SETUP_MARGIN := 5.0
 # from the tree stage on took 785 hold buffers at the tree against 383, and
 # the global route's repair then left setup at -353 ps (run 16).
 CLOSE_HOLD_MARGIN := 10
-# The top's 1.00 ns round left setup at +2.7 ps in the flow and -0.76 ps at
-# sign-off, on FE's flag output fl_tag[7] to its macro pin (run 16), so it
-# keeps the closing rounds' setup margin.
-ECO_SETUP_MARGIN := 5.0
+# The top's 1.00 ns round repairs setup to a margin that covers what its
+# repaired paths lose between the estimate of their changed nets and the
+# route: 3.5 ps on FE's flag output fl_tag[7] (run 16) and 6.1 ps on the
+# record queue's output gate enable from mr_ready (+5.5 ps estimated,
+# -0.6 ps routed, run 28).
+ECO_SETUP_MARGIN := 10.0
 
 # Placement
 PLACE_DENSITY  := 0.60
