@@ -67,33 +67,33 @@ asd_top,bench_cycles,15886
 asd_top,bench_egress_per_cycle,1
 asd_top,bench_flag_latency_cycles,13
 asd_top,bench_ingress_per_cycle,1
-asd_top,cell_area_um2,1466.11
+asd_top,cell_area_um2,1491.99
 asd_top,core_area_um2,74368.5
 asd_top,die_area_um2,75322.9
 asd_top,excepted_endpoints,830
 asd_top,exceptions,20
-asd_top,hold_slack_ns,0.010039
+asd_top,hold_slack_ns,0.010001
 asd_top,max_delays_ns,11.04
 asd_top,period_ns,1.04
-asd_top,power_mw,350.215
-asd_top,setup_slack_ns,0.007126
-asd_top,synth_cells,6887
-asd_top,timed_endpoints,13112
-asd_top,wire_length_um,118712
+asd_top,power_mw,349.796
+asd_top,setup_slack_ns,0.009893
+asd_top,synth_cells,6949
+asd_top,timed_endpoints,13116
+asd_top,wire_length_um,123572
 asd_top_eco,bench_cycles,15886
 asd_top_eco,bench_egress_per_cycle,1
 asd_top_eco,bench_flag_latency_cycles,13
 asd_top_eco,bench_ingress_per_cycle,1
-asd_top_eco,cell_area_um2,1466.11
+asd_top_eco,cell_area_um2,1492.07
 asd_top_eco,core_area_um2,74368.5
 asd_top_eco,die_area_um2,75322.9
 asd_top_eco,excepted_endpoints,830
 asd_top_eco,exceptions,20
-asd_top_eco,hold_slack_ns,0.010039
+asd_top_eco,hold_slack_ns,0.008529
 asd_top_eco,max_delays_ns,11
 asd_top_eco,period_ns,1
-asd_top_eco,power_mw,361.111
-asd_top_eco,setup_slack_ns,0.005156
-asd_top_eco,synth_cells,6887
-asd_top_eco,timed_endpoints,13112
-asd_top_eco,wire_length_um,118712
+asd_top_eco,power_mw,360.661
+asd_top_eco,setup_slack_ns,0.008508
+asd_top_eco,synth_cells,6949
+asd_top_eco,timed_endpoints,13116
+asd_top_eco,wire_length_um,123573
