@@ -9,9 +9,10 @@ gives what you need to place the macro, connect its supplies, clock and
 ports, and time it in your chip. What the ports do is given in the interface
 description, and how the macro is built inside in the specification.
 
-Every level signs off in both revisions in release 1.4 (README, Status), and
+Every level signs off in both revisions in release 1.5 (README, Status), and
 the views are written from its release run; the project's own checks still
-miss on FE's utilization (section What is open).
+miss on the slew at a few clock tree pins of FE and of the top, and on
+ROW's register skew (section What is open).
 
 Outline and orientation
 -----------------------
@@ -66,10 +67,10 @@ each net repeat every 5.4 um, the first ``VSS`` strap at x = 0.632 um and
 the first ``VDD`` strap at x = 3.232 um (base views of run 14). Under them
 the top's grid runs M8 straps at the same pitch and M7 straps at 5.4 um,
 laid over each partition so that a pair straddles the middle of its M6
-supply pins (specification, section Power). Sign-off of release run L (run
-23) reads the top's static drop within its 2% share (1.13% on VDD and 1.03%
-on VSS), and each partition's within its 1% (ROW 0.84%, FE 0.90% on the
-worse rail); in the 1.00 ns revision 1.17%, 0.87% and 0.94%.
+supply pins (specification, section Power). Sign-off of release run R (run
+28) reads the top's static drop within its 2% share (1.04%), and each
+partition's within its 1% (ROW 0.84%, FE 0.35% on the worse rail); in the
+1.00 ns revision 1.07%, 0.87% and 0.36%.
 
 Because M9 is obstructed over the macro, your grid must join the straps from
 above, through V9. Sign-off feeds a block over its pins on their highest
@@ -81,9 +82,9 @@ The drop limit of 3% on each rail belongs to the macro and starts at these
 straps. It is shared as 1% inside a partition and 2% in the top, with 1.5 mW
 assumed for each of the 48 SRAM macros (specification, section Power). The
 drop in your grid up to the straps is not part of it. Sign-off of release
-run L gives the macro 350.2 mW at TT in the sustained workload (the same in
-release run I, 350.5 mW in run 15), and 361.1 mW in the 1.00 ns revision, with the partitions' power
-taken from their own sign-off runs.
+run R (run 28) gives the macro 349.8 mW at TT in the sustained workload
+(350.2 mW in release 1.4), and 360.7 mW in the 1.00 ns revision, with the
+partitions' power taken from their own sign-off runs.
 
 Clocks
 ------
@@ -167,6 +168,19 @@ FF      294.9, 353.9                141.4, 153.5
 ======  ==========================  ==========================
 
 and the 1.00 ns revision's views the same.
+Release 1.5's views (``make handoff`` and ``make handoff-eco`` on release
+run R, run 28) read:
+
+======  ==========================  ==========================
+Corner  ``clk_core`` min, max (ps)  ``clk_cfg`` min, max (ps)
+======  ==========================  ==========================
+SS      475.8, 581.0                276.0, 297.0
+TT      361.2, 437.5                202.4, 216.5
+FF      294.7, 353.4                159.5, 169.4
+======  ==========================  ==========================
+
+and the 1.00 ns revision's views within 0.1 ps of them (``clk_core``
+minimum 475.9, 361.3 and 294.7 ps).
 
 ``clk_cfg`` runs at 10 ns, asynchronous to ``clk_core``, and has its own small
 tree in the north region (specification, section Clocks). In shift mode both
@@ -296,10 +310,11 @@ The SDC files of the hand-off are the committed constraints as OpenSTA reads
 them on the routed database, at the revision's period. The committed files
 take each port budget from the sign-off command's own helper, so the written
 files name instead the register clock pin nearest the mean arrival at SS.
-In release 1.4's SDC files that pin was chosen on arrivals without wire
-parasitics, because the hand-off read the constraints before the
-parasitics; sign-off chose on the extracted parasitics. A hand-off written
-since 93f4a0d reads the parasitics first and names sign-off's pin.
+The hand-off reads the parasitics before the constraints, so it names
+sign-off's pin (release 1.5: ``mr_data[54]`` at 1.04 ns and
+``u_record_queue.entry[55]`` at 1.00 ns for ``clk_core``,
+``held_wdata[15]`` for ``clk_cfg``). Release 1.4's SDC files chose it on
+arrivals without wire parasitics.
 The commented sources are ``constraints/asd_top.func.sdc`` and
 ``constraints/asd_top.shift.sdc``.
 
@@ -360,32 +375,31 @@ What is open
 Every miss of sign-off and of the project's own checks is listed, with its
 figure, in ``signoff/pending``, and the README lists the remaining open items
 (README, Open items). Release 1.4's RTL has three functional faults that
-the RTL after it repairs (run 27), and no release carries the repairs yet:
-an ingress event presented in the few cycles before a secret apply can read
-the cleared row while FE still counts that row, and flag a balanced host;
-events in flight at a secret apply write their old counts back into the
-cleared row, so that the ROW's counts are wrong for up to 14 epochs (in
-the macro an armed apply makes the row warm for those epochs, after which
-what was carried has decayed to at most one count); and a ``STATUS`` write that a
-core reset holds acts after the reset and clears ``CORE_RESET``, so that
-software does not see the reset. The last clock tree path arcs above are release
-1.4's (commit a2296ac, release run L, run 23), where sign-off passes at
-every level in both revisions, and so are the drop and power figures; the
-other figures of this description are release 1.0's (commit ce54664, runs
-15 and 16) unless a run is named. The pin order and the outline are the
-same in all five releases. Since release 1.0, the top's port buffers of the
-descriptor and flag pins stand beside their pins (run 18), each ROW's clock
-leaf stands in a window of rows at its pin in the channel beside FE (run
-19), every level's tree stage buffers the clock tree nets whose loads see a
-slow edge (run 20), the partitions' closing rounds balance their registers
-and set ROW's SRAM lead by threshold swaps on the tree (run 21), they
-speed up the drivers of slow tree nets (run 22), and FE's tree stage and
-closing round shorten its slowest tree nets (run 23). In release 1.4 flat
-timing is met in both revisions, every partition's register skew and SRAM
-lead is met, the partitions' register means lie 8.9 ps apart with the
-top's own, the flat insertion lies between 502.4 and 564.4 ps at SS with a
-sink window of 62.1 ps, and the slew at every clock tree pin is met at SS,
-TT and FF.
+release 1.5 repairs (run 27): an ingress event presented in the few cycles
+before a secret apply could read the cleared row while FE still counted
+that row, and flag a balanced host; events in flight at a secret apply
+wrote their old counts back into the cleared row; and a ``STATUS`` write
+that a core reset held acted after the reset and cleared ``CORE_RESET``,
+so that software did not see the reset. Do not integrate release 1.4. The
+last clock tree path arcs above, and the drop and power figures, are
+release 1.5's (commit 626ad68, release run R, run 28), where sign-off
+passes at every level in both revisions; the other figures of this
+description are release 1.0's (commit ce54664, runs 15 and 16) unless a
+run is named. The pin order and the outline are the same in all six
+releases. In release 1.5 flat timing is met in both revisions (setup
++7.8 ps at 1.04 ns and +3.5 ps at 1.00 ns at SS, hold +5.0 ps at FF), the
+flat insertion lies between 493.0 and 583.1 ps at SS with a sink window of
+90.1 ps, the SRAM lead is 25.5 ps and the partitions' register means lie
+13.2 ps apart with the top's own; ROW's registers spread 36.7 ps at SS
+(35 ps allowed), and 2 clock tree pins of FE (64.5 ps) and 6 of the top
+(82.4 ps) miss the 60 ps slew at SS. Since release 1.0, the top's port
+buffers of the descriptor and flag pins stand beside their pins (run 18),
+each ROW's clock leaf stands in a window of rows at its pin in the channel
+beside FE (run 19), every level's tree stage buffers the clock tree nets
+whose loads see a slow edge (run 20), the partitions' closing rounds
+balance their registers and set ROW's SRAM lead by threshold swaps on the
+tree (run 21), they speed up the drivers of slow tree nets (run 22), and
+FE's tree stage and closing round shorten its slowest tree nets (run 23).
 In release 1.0 the open items that bear on integration are the clock
 insertion of the top's own registers (above 595 ps at SS), the sink window
 (158 ps flat at SS against 100 ps), and flat setup at FE's descriptor inputs, which

@@ -171,6 +171,8 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 28   release R, FE          49ae2b0  GDS           +10.3     0         +5.8       0          0      5,055
 28   release R, ROW ECO     49ae2b0  ECO to GDS    +1.6      0         +5.0       -          0      3,388
 28   release R, FE ECO      49ae2b0  ECO to GDS    +6.0      0         +5.5       -          0      5,055
-28   release R, top         49ae2b0  close round   +9.4      0         +3.8       -          -      -
+28   release R, top         49ae2b0  GDS           +9.9      0         +10.0      0          0      1,492
 28a  top on 27b's ROW       49ae2b0  GDS           +9.8      0         +10.0      -          0      -
+28a  top ECO, 5 ps margin   49ae2b0  ECO to GDS    -0.6      -0.6      +8.0       -          0      -
+28   release R, top ECO     6c77cb6  ECO to GDS    +8.5      0         +8.5       -          0      1,492
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

@@ -7,7 +7,7 @@ a host whose incoming count is out of proportion to its outgoing count. It
 takes one ingress and one egress descriptor in every cycle at 962 MHz
 (1.04 ns), and is to reach 1.00 GHz by a timing ECO.
 
-![The detector routed in release run L (run 23): ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
+![The detector routed in release run R (run 28): ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
 
 The macro holds a ROW partition (`asd_row`, placed four times, 12 SRAM macros
 each), an FE partition (`asd_fe`, placed once) and the top (`asd_top`). The
@@ -17,79 +17,67 @@ what the chip team needs to place and time the macro in `doc/integration.rst`.
 
 ## Status
 
-Main carries three functional repairs since release run N (run 27,
+Release 1.5 is made at commit 626ad68 (section Release). Release run R
+(run 28, `runs/28_release_run_r.rst`) built main's design from a clean
+checkout with an empty build folder and gave `SIGNOFF PASS` with
+`signoff run --release` on all six configurations: ROW, FE and the top at
+1.04 ns and at 1.00 ns. `make handoff handoff-eco` wrote both revisions'
+views from it. The project's own checks miss on three items, listed with
+their figures in `signoff/pending`: the slew at clock tree pins of FE
+(64.5 ps at SS on 2 pins) and of the top (82.4 ps at SS on 6 pins, where a
+gated tree net of the statistics counters crosses FE), and ROW's register
+skew (36.7 ps at SS against 35 ps). Flat timing, insertion, sink window,
+SRAM lead, the partitions' register means, SLVT in both revisions,
+utilization, outline, channels, layers, ECO changes, scan shift and the
+four-state run are met.
+
+Release 1.5 replaces release 1.4 (a2296ac, release run L, run 23), whose
+RTL carries three functional faults that main repairs (run 27,
 `runs/27_repairs_relayout.rst`): FE leaves a row out of the minimums of
 every event in flight when the row starts to warm, a ROW's secret apply
-clears what events in flight write back, and a register write held across a
-core reset is acknowledged without acting. Release 1.4 and release run N
-carry all three faults. Release run R, `make -j3 signoff` from a clean
-checkout at 49ae2b0 (run 28, `runs/28_release_run_r.rst`), gave
-`SIGNOFF PASS` on ROW and FE in both revisions (ROW setup +10.7 ps and
-+1.6 ps, hold +5.0 ps; FE +10.3 ps and +6.0 ps, hold +5.8 ps and
-+5.5 ps), and its ROW is byte for byte the ROW of run 27b. It was stopped
-in the top's first closing round, so the top has not
-been laid out and signed off with the repairs, no build of main's design
-has signed off every level, and release 1.4 stays the release.
+clears what events in flight write back, and a register write held across
+a core reset is acknowledged without acting. Since release 1.4 FE is also
+taller (run 24, 98 rows, routed utilization 57.1% against 68.8%), builds
+repeat at their fixed thread counts (runs 25 and 26), the SLVT share of
+the 1.00 ns revision is measured by `make signoff`, and the hand-off reads
+the parasitics before the constraints. Release 1.4 met the clock tree pin
+slew and ROW's register skew, which release 1.5 misses, and missed FE's
+utilization, which release 1.5 meets.
 
-Release 1.4 is made at commit a2296ac (section Release): there, one
-`make -j3 signoff` from a clean checkout (release run L, run 23) signs off
-every level in both revisions, and `make handoff handoff-eco` wrote both
-revisions' views from it. It replaces release 1.3 (e704ecc, release run I,
-run 22).
-
-Since release 1.4, main builds a taller FE (run 24, `runs/24_fe_spare_height.rst`):
-FE takes the height that the die's 1.6:1 width leaves unused, 98 rows
-(26.46 um) that hold its routed cells at 58%, and the ROW pairs move out by
-half the growth; the macro's outline and pins stay as released. FE's
-routed utilization is 57.5% (68.8% in release run L). Builds repeat at
-their fixed thread counts (runs 25 and 26, `runs/25_repeatable_builds.rst`,
-`runs/26_top_reroute.rst`): no tree stage runs `optimize_mirroring`, the
-tree stage's slew repair takes its nets by name, and stream files and
-parasitics carry no time of writing. Release run N, `make -j3 signoff` from
-a clean checkout at bc8b1c2 (run 26), took 14,156 s (3:55:56) and gave `SIGNOFF PASS` with `signoff run --release` on all six configurations (top setup +7.1 ps at 1.04 ns and +5.2 ps at 1.00 ns, hold +10.0 ps, 350.3 and 361.2 mW, static drop 1.04% and 1.07%), and ended with status 2. Its project checks
-miss the slew at clock tree pins of every level (ROW 65.2 ps, FE 60.9 ps
-and the top 79.3 ps at SS, against 60 ps) and, flat, the insertion
-(637.8 ps at SS, against 595 ps) and sink window (138.2 ps at SS and
-105.7 ps at TT, against 100 ps), where the top's own tree crosses FE
-(section Open items). Release 1.4 meets those, so release run N is not
-made release 1.5, and release 1.4 stays the release.
-
-Since release 1.3 (run 23, `runs/23_tree_nearest.rst`), FE's tree stage
-gives each load of a net that it cuts in two to the nearer of the two slew
-buffers, and FE's closing round moves the drivers of slow tree nets towards
-their loads. In release run L the slew at every clock tree pin is met at
-every level and every corner (worst at SS ROW 56.4 ps, FE 50.9 ps, top
-44.9 ps; FE had two pins at 60.2 ps in release run I), every clock tree
-target of the project's check is met, and flat timing is met in both
-revisions. FE's utilization (68.8% against 58%) is the one miss of the
-project's checks. Release run K, at 39cb3df with the same design and flow,
-also signed off all six configurations, but its machine was replaced before
-its figures were collected. The figures below are release run L's unless
-the run column names another; figures that rest on the partitions' timing
-views or on the SRAMs' typical-only model are estimates.
+Release run R took three `make` invocations on one build folder: `make
+-j3 signoff` at 49ae2b0 from an empty build folder, ended by the end of a
+working session in the top's 1.00 ns round; the same make resumed, whose
+top 1.00 ns round was stopped once its edits matched run 28a's, which
+routed to -0.6 ps; and, after
+6c77cb6 gave that round a 10 ps margin and 626ad68 recorded the top's
+figures, `make -j4 signoff` in a clean clone at 626ad68, which ran no stage
+again and ran every sign-off and project check. The figures below are
+release run R's unless the run column names another; figures that rest on
+the partitions' timing views or on the SRAMs' typical-only model are
+estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run L (23), clean clone; main's design with the run 27 repairs: release run R (28, clean clone at 49ae2b0): ROW, FE, ROW 1.00 ns and FE 1.00 ns PASS, top not finished; release run O, ROW FAIL (hold -2.2 ps, record), FE FAIL (record), ROW 1.00 ns PASS, FE 1.00 ns FAIL (record), top not built; run 27b (ROW at c436d24 from release run O's filled database): ROW PASS, ROW 1.00 ns PASS; run 27c (release run O's FE, recorded figures renewed): FE and FE 1.00 ns PASS; release run N (26, before the repairs, not released): all six PASS; release runs K (23), I (22), G (21), E and D (20) and release 1.0 (16): all PASS |
+| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run R (28); before the repairs: release runs N (26), L (23), K (23), I (22), G (21), E and D (20) and release 1.0 (16): all PASS |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
-| Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,324 synthesised (ROW 23,073 x 4, FE 20,022, top 7,010); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | 00, 06 |
-| Setup at SS | met | ROW +16.5 ps, FE +10.1 ps, top +5.8 ps (sign-off); flat +4.9 ps | ROW +0.4 ps, FE +4.7 ps, top +12.1 ps (sign-off); flat +1.4 ps | release run L |
-| Hold at SS, TT and FF | met | ROW +2.8 ps, FE +5.3 ps, top +10.0 ps (sign-off); flat +5.0 ps at FF | ROW +4.5 ps, FE +5.3 ps, top +10.0 ps; flat +5.0 ps at FF | release run L |
-| Clock pin slew at TT | at most 60 ps | ROW 25.7 ps, FE 33.8 ps, top 24.1 ps (sign-off); every tree pin (`make clock-slew`): ROW 54.3 ps, FE 45.4 ps, top 41.1 ps, flat 54.3 ps, none over; at SS ROW 56.4 ps, FE 50.9 ps, top 44.9 ps, none over. Release run N (main's design): ROW 63.6 ps at TT and 65.2 ps at SS on 2 pins, FE 55.7 ps at TT and 60.9 ps at SS on 1 pin, top 69.8 ps at TT and 79.3 ps at SS on 4 and 8 pins: not met | sign-off as the base; every tree pin (`make eco-clock-slew`) in release run N: as the base, not met | release run L, N (26) |
-| Register skew in a partition | at most 35 ps | ROW 26.9 ps, FE 24.2 ps at SS, flat | as the base | release run L |
-| SRAM clock lead | 25 to 30 ps at SS | 28.0 ps alone, 27.1 to 28.5 ps flat | as the base | release run L |
-| Skew between partitions | at most 15 ps | register means 540.8 to 549.7 ps flat at SS, 8.9 ps apart with the top's own | as the base | release run L |
-| Insertion delay | at most 595 ps, sinks within 100 ps | 502.4 to 564.4 ps flat at SS, window 62.1 ps; release run N (main's design): 499.6 to 637.8 ps, window 138.2 ps at SS and 105.7 ps at TT, not met | as the base | release run L, N (26) |
-| SLVT share | at most 28% | ROW 0.4%, FE 0.7%, top 0.1% | release runs O and R (`checks/targets.py --only slvt` on the ECO databases, as `make eco-targets` runs it): ROW 0.4%, FE 0.9%, top not built | release run L, O (27), R (28) |
-| Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 57.5% (`make targets`, 0 of 10 failed); release run L: ROW 55.6%, FE 68.8% | as the base | 24 |
-| ECO changes | at most 4% of instances added or moved | - | ROW 0.24%, FE 0.00%, top 0.00% | release run L |
-| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1; FE 337.0 x 28.6 um (9,643.8 um2, at most 9,700) since run 24 | frozen | release run L, 24 |
-| Channels | at most 12 um | 8.1 and 8.2 um; logic regions 27.6 um; 8.00 and 8.02 um in run 24 | frozen | release run L, 24 |
-| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.90%, top 1.13% | ROW 0.87%, FE 0.94%, top 1.17% | release run L |
-| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | release run L |
-| Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 | RTL frozen | 15, 16 |
-| Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | RTL frozen | CI at 3209884 |
+| Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,438 synthesised (ROW 23,013 x 4, FE 20,437, top 6,949); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | release run R |
+| Setup at SS | met | ROW +10.7 ps, FE +10.3 ps, top +9.9 ps (sign-off); flat +7.8 ps | ROW +1.6 ps, FE +6.0 ps, top +8.5 ps (sign-off); flat +3.5 ps | release run R |
+| Hold at SS, TT and FF | met | ROW +5.0 ps, FE +5.8 ps, top +10.0 ps (sign-off); flat +5.0 ps at FF | ROW +5.0 ps, FE +5.5 ps, top +8.5 ps; flat +5.0 ps at FF | release run R |
+| Clock pin slew at TT | at most 60 ps | ROW 28.4 ps, FE 30.9 ps, top 24.7 ps (sign-off, sinks' clock pins); every tree pin (`make clock-slew`): ROW 38.7 ps, FE 60.0 ps on 1 pin, top 76.0 ps on 4 pins; at SS ROW 52.3 ps, FE 64.5 ps on 2 pins, top 82.4 ps on 6 pins: not met | as the base (`make eco-clock-slew`), not met | release run R |
+| Register skew in a partition | at most 35 ps | ROW 36.7 ps (not met), FE 27.0 ps at SS, flat | as the base | release run R |
+| SRAM clock lead | 25 to 30 ps at SS | 25.4 ps alone, 25.5 ps flat | as the base | release run R |
+| Skew between partitions | at most 15 ps | register means 524.9 to 538.1 ps flat at SS, 13.2 ps apart with the top's own | as the base | release run R |
+| Insertion delay | at most 595 ps, sinks within 100 ps | 493.0 to 583.1 ps flat at SS, window 90.1 ps (65.9 ps at TT, 51.2 ps at FF) | as the base | release run R |
+| SLVT share | at most 28% | ROW 0.3%, FE 0.7%, top 0.5% | ROW 0.4%, FE 0.9%, top 0.6% (`make eco-targets`) | release run R |
+| Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 57.1% (`make targets`, 0 of 10 failed) | as the base | release run R |
+| ECO changes | at most 4% of instances added or moved | - | ROW 0.08%, FE 0.00%, top 0.00% | release run R |
+| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1; FE 337.0 x 28.6 um (9,643.8 um2, at most 9,700) | frozen | release run R |
+| Channels | at most 12 um | 8.00 and 8.02 um; logic regions 27.65 um | frozen | release run R |
+| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.35%, top 1.04% | ROW 0.87%, FE 0.36%, top 1.07% | release run R |
+| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | release run R |
+| Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 (sign-off: 93.3% and 100%, 100% and 100%, 100% and 85%) | as the base | release run R |
+| Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | as the base | release run R |
 
 ## Tools
 
@@ -304,31 +292,22 @@ write (05dd928), with their tests (run 27).
 Every miss of `signoff` and of the project's own checks stands in
 `signoff/pending` with its figure. Beyond those, these are open:
 
-- The layout of main's design (runs 27 and 28): no build at one commit has
-  laid out every level with the three functional repairs and signed it
-  off. Release run R, `make -j3 signoff` in a clean clone at 49ae2b0 with
-  an empty build folder, signed off ROW and FE in both revisions and was
-  stopped in the top's first closing round (run 28). Its build folder lies
-  outside the repository; where it is kept, the same command in the same
-  clone goes on from the top's last finished stage. A probe of the top on
-  the same partition views (run 28a) routed its first closing round clean
-  in a new session (setup +9.8 ps, hold +10.0 ps) and its wire, 4.1% over
-  the recorded figure, will fail the record until it is renewed. Left: the
-  top's closing rounds, its 1.00 ns revision and both top sign-offs, the
-  project's checks (flat timing, clock tree, clock slew, scan shift,
-  four-state, the SLVT share at the top), `make handoff handoff-eco`,
-  `make LEVEL=asd_top port-paths` and the top's recorded figures, which
-  are still release run N's.
-- The hand-off SDC of release 1.4 (`asd_top.func.sdc` of both revisions)
-  names a reference register chosen on arrivals without wire parasitics,
-  since `flow/handoff.tcl` read the constraints before the parasitics.
-  Since 93f4a0d the hand-off, the final report and the abstract stage read
-  the parasitics first, as sign-off and the closing rounds do; no hand-off
-  has been written since.
-- The SLVT share of the 1.00 ns revision is measured by `make eco-targets`
-  since 25c678c, in `make signoff`'s project checks: ROW 0.4% and FE 0.9% on
-  release run O's and release run R's databases; the top's has not been
-  measured.
+- Release run R was not one `make signoff` from an empty build folder to
+  the end at one commit (section Release, run 28): its first invocation
+  was ended by the end of a working session, and the top's 1.00 ns round
+  was built again at 6c77cb6 with a 10 ps setup margin, after the round at
+  5 ps had routed the record queue's output gate enable to -0.6 ps. Every
+  other stage ran once, at 49ae2b0, and the final `make -j4 signoff` at
+  626ad68 ran no stage again.
+- The stream files' rules in `Makefile` go by file dates, not by content
+  stamps as the stages do, so a new clone on a kept build folder streams
+  every level's GDS again (the same bytes in release run R). Not changed.
+- The hand-off SDC files name sign-off's reference registers in both
+  revisions (release run R: `mr_data[54]` at 1.04 ns and
+  `u_record_queue.entry[55]` at 1.00 ns for `clk_core`, `held_wdata[15]`
+  for `clk_cfg`, the same pins as in sign-off's effective SDC), since the
+  hand-off reads the parasitics before the constraints (93f4a0d). Release
+  1.4's SDC files chose on arrivals without wire parasitics.
 - FE's final databases differ between release runs O and R, while FE's DEF,
   netlists, GDS, parasitics and views are the same (`checks/compare_builds.py`,
   22 of 24 files, run 28). Every stage's database up to the tree stage is
@@ -352,28 +331,20 @@ Every miss of `signoff` and of the project's own checks stands in
   slew buffers in FE's routed database did not converge (569 violations
   after 11 passes, run 15), so FE's last hold, setup and slew misses are met
   by threshold swaps in place.
-- The slew at clock tree pins and the flat insertion and sink window in
-  release run N (`signoff/pending`, run 26). ROW's `net3814` is driven by
-  the slew buffer `clk_core_slew_53818`, which the tree stage legalised
-  from its loads' centre, inside an SRAM pair (x = 94.7 to 111.4 um), to
-  the pair's east edge, while two of its four loads stand west of the pair;
-  the SRAMs block M1 to M4, and the router took the net round their south
-  end. It reads 65.2 ps at SS and 63.6 ps at TT after the closing rounds'
-  swap and upsizing. Release run L's ROW had no tree net across an SRAM
-  pair; ROW's cells moved once `optimize_mirroring` went (run 25). FE's
-  `clk_core_gate_delay_95_16684/A` reads 60.9 ps at SS (55.7 ps at TT), at
-  the end of a 75 um net from the slew buffer `clk_core_slew_46421` to its
-  one load. At the top, the tree builder's leaf net `clknet_leaf_3_clk_core`,
-  driven from south of FE, reaches the delay buffer `delaybuf_1_clk_core`
-  north of FE, whose net comes back south across it: the leaf net routes
-  119.7 um for loads 31 um apart, reads 79.3 ps at SS at the buffer's input,
-  and the top's own registers spread 517.6 to 637.8 ps at SS (120.2 ps),
-  which takes the flat insertion past 595 ps and the sink window to
-  138.2 ps. In release run L the top's slowest tree pin read 44.9 ps and
-  its registers met both targets. Not repaired at their cause: tree stages
-  that keep each net on one side of an SRAM column (ROW) or of FE (the
-  top's own tree). FE's utilization (68.8% in release run L) is met since
-  run 24 (57.5%).
+- The slew at clock tree pins and ROW's register skew in release run R
+  (`signoff/pending`, run 28), in both revisions alike. FE's net `net5929`
+  runs 74.2 um from the tree stage's slew buffer `clk_core_slew_86326` to
+  its two loads and reads 64.5 ps at SS (60.0 ps at TT) at
+  `clk_core_split_856308/A`. At the top, the root buffer of the gated tree
+  of `u_stats.g_counter[5]` stands south of FE and drives two buffers north
+  of it on 118.2 um of wire, which reads 82.4 ps at SS, 76.0 ps at TT and
+  73.8 ps at FF at `clkbuf_2_2__f_u_stats.g_counter[5].counter_clk/A`.
+  ROW's registers spread 36.7 ps at SS (35 ps allowed), with its SRAM lead
+  at 25.5 ps; why was not traced. The flat insertion (493.0 to 583.1 ps at
+  SS) and sink window (90.1 ps) are met in release run R, which release
+  run N missed where the top's own leaf net crossed FE. Not repaired at
+  their cause: tree stages that keep each net on one side of an SRAM column
+  (ROW) or of FE (the top's own trees).
 - FE's `clk_core_regs` tree: the tree builder hangs some of FE's ungated
   registers 150 um from their leaf buffer, behind branch buffers that run
   west and back east along the partition (165.8 um of average sink wire on
@@ -421,16 +392,15 @@ Every miss of `signoff` and of the project's own checks stands in
   Release run G's top routed its round clean. Since run 26 a round whose
   new session leaves violations unroutes the nets named in them and routes
   once more in a further session, which cleared release run M's two.
-- The record queue's output gate enable, reached from `mr_ready` through an
-  OR3x2 behind a 53-load buffer, was the top's worst setup endpoint in
-  release run I (+17.9 ps flat at SS); in release run L the worst is
-  `mr_data[169]`, also from `mr_ready` (+5.8 ps in sign-off, +4.9 ps
-  flat), not read further. In release run H the top's first closing
-  round left it at -10.7 ps after routing (the round's estimate had every
-  endpoint at +7.9 ps or better; the OR3x2 took 150.6 ps against 140.0 ps before the round), and the
-  second round, which swaps cells in place only, left it there (run 22).
-  The gate's clock pin arrived 177.9 ps before the registers' mean at SS there,
-  from which the port's budget counts. Not repaired at its cause.
+- The record queue's output gate enable
+  (`u_record_queue.u_output_gate.u_cell/ENA`), reached from `mr_ready`
+  through a 52-load buffer and an `OAI21x1` on 7.0 fF, is the top's worst
+  setup endpoint flat at 1.04 ns in release run R (+7.8 ps at SS). The
+  top's 1.00 ns round at a 5 ps margin estimated it at +5.5 ps and routed it
+  to -0.6 ps (run 28); at 10 ps it estimated +17.5 ps and routed +8.5 ps.
+  In release run H the top's first closing round left it at -10.7 ps after
+  routing (run 22). Not repaired at its cause, the load on `mr_ready`'s
+  path.
 - In run 18c the placer put every statistics counter in the north logic
   region, beside the record queue, where runs 14 to 17 had them on both
   sides of FE; why it did so was not traced. The south logic region holds
@@ -467,52 +437,61 @@ Every miss of `signoff` and of the project's own checks stands in
 - The virtual-clock budgets of the `ig_*`, `eg_*` and `fl_*` ports are timed
   in the top's sign-off in func mode. `make LEVEL=asd_top port-paths` reads
   out one path of each bus against `clk_pipe` with the virtual clock's
-  latency: on release run N's top, `ig_desc_header[230]` +217.5 ps, `eg_desc_header[178]` +239.7 ps and `fl_flag` +178.5 ps at SS, and `ig_desc_header[150]` +56.3 ps, `eg_desc_header[105]` +52.4 ps and `fl_tag[0]` +62.5 ps at FF, with the virtual
-  clock's latency at 595.0 ps at SS and 329.0 ps at FF (release run L's top:
-  +206.3, +215.7 and +157.0 ps at SS, +51.7, +58.0 and +64.0 ps at FF).
+  latency: on release run R's top, `ig_desc_header[114]` +237.4 ps,
+  `eg_desc_header[150]` +229.0 ps and `fl_flag` +118.8 ps at SS, and
+  `ig_desc_header[163]` +53.8 ps, `eg_desc_valid` +54.2 ps and `fl_tag[1]`
+  +72.0 ps at FF, with the virtual clock's latency at 595.0 ps at SS and
+  329.0 ps at FF (release run L's top: +206.3, +215.7 and +157.0 ps at SS,
+  +51.7, +58.0 and +64.0 ps at FF).
 
 ## Release
 
-Release 1.4 is commit a2296ac. At that commit, `make -j3 signoff` in a
-fresh clone with an empty build folder (release run L, run 23) built both
-revisions of every level to GDS and gave `SIGNOFF PASS` with
-`signoff run --release` on all six configurations (`asd_row`, `asd_fe`,
-`asd_top` and their `_eco` revisions) in 10,960 s (3:02:40), and `make
-handoff` and `make handoff-eco` wrote both revisions' views from it, which
-`checks/pin_order.py` passes. The make ended with status 2, because the
-project's own checks miss FE's utilization.
+Release 1.5 is commit 626ad68. Release run R built every level in both
+revisions to GDS from committed files, all but the top's 1.00 ns revision
+at 49ae2b0 and that one at 6c77cb6 (which changes only that round's setup
+margin), starting from a clean clone with an empty build folder; `make
+-j4 signoff` in a clean clone at 626ad68 on that build folder ran no stage
+again and gave `SIGNOFF PASS` with `signoff run --release` on all six
+configurations (`asd_row`, `asd_fe`, `asd_top` and their `_eco`
+revisions). `make handoff` and `make handoff-eco` wrote both revisions'
+views from it, which `checks/pin_order.py` passes. The make ended with
+status 2, because the project's own checks miss the items below (run 28,
+`runs/28_release_run_r.rst`). No single `make signoff` ran from an empty
+build folder to the end at one commit: the first invocation was ended by
+the end of a working session, and the top's 1.00 ns round was built again
+at 6c77cb6.
 
 Signed off: every level in both revisions, by `signoff`, with the release
 bars. In the clean clone the lock check is not applicable, since the lock
 lies outside the repository; `signoff lock` in the working copy passes.
 
-Not signed off, with its figure, cause and tries in `signoff/pending` and
-`runs/`: FE's utilization (68.8% against 58%, which the frozen outline
-cannot meet). Figures from the SRAMs' typical-only model are estimates.
-Met by the project's checks: flat timing in both revisions at SS and FF in
-both modes, every clock tree target (register skew in each partition, the
-SRAM lead, the partitions' register means, flat insertion and sink window)
-in both revisions, the slew at every clock tree pin of every level and of
-the top flat at SS, TT and FF in both modes, SLVT, ROW's utilization,
-outline, channels, layers, ECO changes, scan shift and the four-state run.
+Not signed off, with its figure and cause in `signoff/pending` and
+`runs/`: the slew at clock tree pins of FE (64.5 ps at SS and 60.0 ps at
+TT, against 60 ps) and of the top (82.4, 76.0 and 73.8 ps at SS, TT and
+FF), in both revisions, and ROW's register skew (36.7 ps at SS against
+35 ps). Figures from the SRAMs' typical-only model are estimates. Met by
+the project's checks: flat timing in both revisions at SS and FF in both
+modes, the flat insertion and sink window, the SRAM lead, FE's register
+skew and the partitions' register means in both revisions, SLVT in both
+revisions, utilization, outline, channels, layers, ECO changes, scan shift
+and the four-state run.
 
-Release runs O (e8e5f8a), P (10db25c) and R (49ae2b0), with the three
-functional repairs of run 27, were not made a release: none laid the top
-out (release run R signed off ROW and FE in both revisions, run 28), ROW's
-base failed sign-off on a hold path in release run O, and ROW's 1.00 ns
-round failed in its detailed route in release run P (section Open items,
-`runs/27_repairs_relayout.rst`). Release 1.4 carries the three faults that
-run 27 repairs.
+Release 1.4 was commit a2296ac (release run L, run 23, 10,960 s); at it
+the project's checks missed FE's utilization (68.8% against 58%), and its
+RTL carries the three functional faults that run 27 repairs. Release runs
+O (e8e5f8a) and P (10db25c), with those repairs, were not made a release:
+ROW's base failed sign-off on a hold path in release run O, and ROW's
+1.00 ns round failed in its detailed route in release run P (run 27).
 
 Release run N, at bc8b1c2 with the taller FE of run 24 and the flow of
-run 26, was not made release 1.5: `make -j3 signoff` in a fresh clone with
-an empty build folder (release run N, run 26) took 14,156 s (3:55:56), gave `SIGNOFF PASS` with `signoff run --release` on all six configurations, and ended with status 2. The project's checks miss the slew at clock
-tree pins of every level and the flat insertion and sink window at SS (and
-the window at TT), which release 1.4 meets (section Open items,
-`signoff/pending`); FE's utilization, release 1.4's miss, is met there.
-`make handoff` was not run on it. Release run M, at 7f2d6a8, signed off
-ROW and FE in both revisions and stopped in the top's first closing round
-with two routing violations (run 26).
+run 26 but before run 27's repairs, was not made a release: `make -j3
+signoff` in a fresh clone with an empty build folder (run 26) took 14,156 s
+(3:55:56) and gave `SIGNOFF PASS` on all six configurations, and the
+project's checks missed the slew at clock tree pins of every level and the
+flat insertion and sink window, which release 1.4 met. `make handoff` was
+not run on it. Release run M, at 7f2d6a8, signed off ROW and FE in both
+revisions and stopped in the top's first closing round with two routing
+violations (run 26).
 
 Release 1.3 was commit e704ecc (release run I, run 22, 10,439 s); at it
 the project's checks missed the slew at two of FE's clock tree pins at SS
