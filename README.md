@@ -49,8 +49,8 @@ Release run R took three `make` invocations on one build folder: `make
 working session in the top's 1.00 ns round; the same make resumed, whose
 top 1.00 ns round was stopped once its edits matched run 28a's, which
 routed to -0.6 ps; and, after
-6c77cb6 gave that round a 10 ps margin and 626ad68 recorded the top's
-figures, `make -j4 signoff` in a clean clone at 626ad68, which ran no stage
+6c77cb6 gave that round a 10 ps margin, `make LEVEL=asd_top eco` ran it
+again in a clean clone at 6c77cb6 and 626ad68 recorded the top's figures, `make -j4 signoff` in a clean clone at 626ad68, which ran no stage
 again and ran every sign-off and project check. The figures below are
 release run R's unless the run column names another; figures that rest on
 the partitions' timing views or on the SRAMs' typical-only model are
