@@ -123,7 +123,7 @@ proc hang_macro_pins {unhooked source_net lead drive_cell delay_cell name {leaf_
   }
   [$drive findITerm A] connect $source_net
   repair_tree_slew $::env(CTS_SLEW_TARGET) $::env(CTS_SLEW_SPAN) $::env(CTS_SLEW_REACH) $::env(CTS_SLEW_BUFFER) ${name}_slew \
-    "" [list [[$drive findITerm Y] getNet]]
+    "" [list [[$drive findITerm Y] getNet]] 8 {estimate_parasitics -placement} $::env(CTS_SLEW_LENGTH)
 
   # Delay buffers until the lead is reached
   set masters {}
@@ -598,6 +598,202 @@ proc nearest_groups {groups places} {
   return $nearest
 }
 
+# Farthest load of a net from its driver, Manhattan, in database units
+proc farthest_load {net driver} {
+  lassign [$driver getAvgXY] ok dx dy
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
+    }
+  }
+  return $farthest
+}
+
+# Boxes of the instances whose masters are named in `masters`
+proc block_boxes {masters} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Side of a box that a point lies on: N, S, E or W where the point lies
+# within the box's span across that side, else ""
+proc box_side {box x y} {
+  lassign $box x0 y0 x1 y1
+  if {$x >= $x0 && $x <= $x1} {
+    if {$y > $y1} {
+      return N
+    }
+    if {$y < $y0} {
+      return S
+    }
+  }
+  if {$y >= $y0 && $y <= $y1} {
+    if {$x > $x1} {
+      return E
+    }
+    if {$x < $x0} {
+      return W
+    }
+  }
+  return ""
+}
+
+# Loads of a net that lie across a block from its driver
+# Returns the loads on the side facing the driver's across the first of the
+# block boxes that parts them, or {} where none does.
+proc far_side_loads {net driver boxes} {
+  lassign [$driver getAvgXY] ok dx dy
+  set across [dict create N S S N E W W E]
+  foreach box $boxes {
+    set side [box_side $box $dx $dy]
+    if {$side eq ""} {
+      continue
+    }
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        if {[box_side $box $x $y] eq [dict get $across $side]} {
+          lappend far $iterm
+        }
+      }
+    }
+    if {[llength $far] > 0} {
+      return $far
+    }
+  }
+  return {}
+}
+
+# Whether a point lies on a block (an SRAM or a partition)
+proc on_any_block {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A buffer place that lies clear of the blocks
+# A place on a block moves along its line to the loads' centre (cx, cy) to
+# the first point clear of it, or, where there is none, back towards the
+# driver (dx, dy).
+proc clear_of_blocks {x y cx cy dx dy} {
+  if {![on_any_block $x $y]} {
+    return [list $x $y]
+  }
+  foreach {tx ty} [list $cx $cy $dx $dy] {
+    for {set step 1} {$step <= 100} {incr step} {
+      set px [expr {round($x + ($tx - $x) * $step / 100.0)}]
+      set py [expr {round($y + ($ty - $y) * $step / 100.0)}]
+      if {![on_any_block $px $py]} {
+        return [list $px $py]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# Farthest of some points from a point, Manhattan, in database units
+proc farthest_point {x y points} {
+  set farthest 0
+  foreach {px py} $points {
+    set farthest [expr {max($farthest, abs($px - $x) + abs($py - $y))}]
+  }
+  return $farthest
+}
+
+# Move the drivers of long tree nets towards their loads
+# A net that the slew repair leaves long, since a buffer would take its
+# latest register past the cap, keeps its wire unless its driver moves: in
+# FE two such nets of 50 um and more were left at 33.7 and 34.8 ps on the
+# estimate (run 29b), the shape that read 64.5 ps at SS routed in release
+# run R, where a slew buffer 40 um from its driver ran 74.2 um to its loads.
+# A buffer whose farthest load lies more than `length` um away moves along
+# the line to its loads' centre to the point where the farther of its own
+# farthest load and its driver's farthest load lies nearest, where that
+# gains at least 2 um and the point lies clear of the blocks. No stage is
+# added, and the detailed placement after the tree legalises the buffer.
+proc move_long_drivers {length} {
+  set moves {}
+  foreach net [clock_tree_nets] {
+    set output [driver_iterm $net]
+    if {$output eq ""} {
+      continue
+    }
+    set inst [$output getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [farthest_load $net $output] <= $length * 1000} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set in_net [$input getNet]
+    if {$in_net eq "NULL" || [set source [driver_iterm $in_net]] eq ""} {
+      continue
+    }
+    lassign [$source getAvgXY] ok sx sy
+    set in_points {}
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend in_points $x $y
+      }
+    }
+    set out_points {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend out_points $x $y
+        lappend loads $iterm
+      }
+    }
+    lassign [$output getAvgXY] ok px py
+    lassign [centre $loads] cx cy
+    set cost {apply {{sx sy in_points out_points x y} {
+      expr {max([farthest_point $sx $sy [concat $in_points $x $y]], [farthest_point $x $y $out_points])}
+    }}}
+    set before [{*}$cost $sx $sy $in_points $out_points $px $py]
+    set best $before
+    set best_point ""
+    for {set step 1} {$step <= 50} {incr step} {
+      set x [expr {round($px + ($cx - $px) * $step / 50.0)}]
+      set y [expr {round($py + ($cy - $py) * $step / 50.0)}]
+      set after [{*}$cost $sx $sy $in_points $out_points $x $y]
+      if {$after < $best && ![on_any_block $x $y]} {
+        set best $after
+        set best_point [list $x $y]
+      }
+    }
+    if {$best_point eq "" || $best > $before - 2000} {
+      continue
+    }
+    lassign $best_point x y
+    lassign [$inst getLocation] ix iy
+    $inst setLocation [expr {$ix + $x - $px}] [expr {$iy + $y - $py}]
+    $inst setPlacementStatus PLACED
+    lappend moves [format "%s moved %.1f um, farthest load %.1f to %.1f um" [$inst getName] \
+      [expr {(abs($x - $px) + abs($y - $py)) / 1000.0}] [expr {$before / 1000.0}] [expr {$best / 1000.0}]]
+  }
+  sta::arrivals_invalid
+  puts "clock: [llength $moves] drivers of tree nets over $length um moved towards their loads"
+  foreach line $moves {
+    puts "clock:   $line"
+  }
+  return [llength $moves]
+}
+
 # Take a buffer out again and hang its loads back on `net`
 proc take_out_buffer {buffer net} {
   set out [[$buffer findITerm Y] getNet]
@@ -628,10 +824,25 @@ proc take_out_buffer {buffer net} {
 # where it passes), the slowest net first. Taken as a stage, three of FE's
 # nets in series on the cone of its latest leaf were buffered from the root
 # down, and the slowest, at the bottom, was left at 80 ps (run 22b).
-proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8} {refresh {estimate_parasitics -placement}}} {
+# The estimate alone does not find every net that routes slow: a slew
+# buffer's output net in FE ran 74.2 um to its two loads, passed on the
+# estimate, and read 64.5 ps at SS routed; and a net of the top's statistics
+# tree that drove two buffers south of FE and two north of it read 82.4 ps
+# (release run R). So a net whose farthest load lies more than `length` um
+# from its driver is buffered whatever its estimate, within the cap, and a
+# net with more than one load across one of the instances in `blocks` from
+# its driver is buffered whatever its estimate and the cap. A crossing
+# net's far-side loads get one buffer of their own at their centre, so
+# that the net crosses the block to that one buffer only; that buffer takes
+# the place of the long wire's delay to them. Past the cap, the length rule
+# took FE's latest register from 380.7 to 437.7 ps and ROW's from 318.4 to
+# 401.4 ps on the estimate (run 29a). No buffer is put on a block: a place that falls
+# on one moves along its line to the loads until it lies clear.
+proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8} {refresh {estimate_parasitics -placement}} {length 0} {blocks {}}} {
   set count 0
   set inserted {}
   set left {}
+  set boxes [block_boxes $blocks]
   for {set pass 0} {$pass < $passes} {incr pass} {
     {*}$refresh
     set candidates [expr {$nets eq "" ? [clock_tree_nets] : $nets}]
@@ -646,10 +857,23 @@ proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8}
     }
     foreach net $candidates {
       set slew [load_slew $net]
-      if {[$net getName] in $left || $slew <= $target} {
+      set driver [driver_iterm $net]
+      set far_side {}
+      set long 0
+      if {$driver ne ""} {
+        set far_side [far_side_loads $net $driver $boxes]
+        set long [expr {$length > 0 && [farthest_load $net $driver] > $length * 1000}]
+      }
+      set crossing [expr {[llength $far_side] > 1}]
+      set forced [expr {$long || $crossing}]
+      if {[$net getName] in $left || ($slew <= $target && !$forced)} {
         continue
       }
-      if {$cap ne "" && !$::env(CTS_SLEW_MEASURE)} {
+      if {$forced} {
+        puts [format "clock: %s takes %s at %.1f ps, farthest load %.1f um from its driver, %d loads across a block" \
+          $name [$net getName] $slew [expr {[farthest_load $net $driver] / 1000.0}] [llength $far_side]]
+      }
+      if {$cap ne "" && !$::env(CTS_SLEW_MEASURE) && !$crossing} {
         set latest [cone_latest $net]
         if {$latest + $::env(CTS_SLEW_STAGE_PS) > $cap} {
           puts [format "clock: %s leaves %s at %.1f ps, since its latest register at %.1f ps would pass %.1f ps" \
@@ -658,7 +882,6 @@ proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8}
           continue
         }
       }
-      set driver [driver_iterm $net]
       if {$driver eq ""} {
         continue
       }
@@ -669,7 +892,12 @@ proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8}
           lappend loads $iterm
         }
       }
-      if {[llength $loads] > 1 && [iterm_span $loads] > $span * 1000} {
+      set whole 0
+      if {[llength $far_side] > 1} {
+        # The far side's loads alone get a buffer, at their centre
+        set groups [list $far_side]
+        set whole 1
+      } elseif {[llength $loads] > 1 && [iterm_span $loads] > $span * 1000} {
         set groups [halve_iterms $loads]
       } else {
         lassign [centre $loads] x y
@@ -682,15 +910,17 @@ proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8}
       }
       set places {}
       foreach group $groups {
-        lassign [centre $group] x y
+        lassign [centre $group] cx cy
+        set x $cx
+        set y $cy
         set distance [expr {abs($x - $dx) + abs($y - $dy)}]
         set limit [expr {$reach * 1000}]
-        if {$distance > $limit} {
+        if {$distance > $limit && !$whole} {
           set share [expr {double($limit) / $distance}]
           set x [expr {round($dx + ($x - $dx) * $share)}]
           set y [expr {round($dy + ($y - $dy) * $share)}]
         }
-        lappend places [list $x $y]
+        lappend places [clear_of_blocks $x $y $cx $cy $dx $dy]
       }
       if {$::env(CTS_SLEW_NEAREST) && [llength $groups] == 2} {
         set groups [nearest_groups $groups $places]
@@ -707,7 +937,7 @@ proc repair_tree_slew {target span reach cell name {cap ""} {nets ""} {passes 8}
         lappend inserted [[driver_iterm $new_net] getInst]
         incr count
       }
-      if {$cap ne "" && $::env(CTS_SLEW_MEASURE)} {
+      if {$cap ne "" && $::env(CTS_SLEW_MEASURE) && !$crossing} {
         {*}$refresh
         set latest [cone_latest $net]
         if {$latest > $cap} {

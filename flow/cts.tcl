@@ -46,7 +46,10 @@ report_tree_slew "after the tree builder" $::env(CTS_SLEW_TARGET)
 # run 20b).
 estimate_parasitics -placement
 set cap [expr {[tcl::mathfunc::max {*}[lmap branch [clock_branches $macros leaf] {mean_arrival [lindex $branch 1]}]] + $::env(CTS_SLEW_ALLOWANCE_PS)}]
-repair_tree_slew $::env(CTS_SLEW_TARGET) $::env(CTS_SLEW_SPAN) $::env(CTS_SLEW_REACH) $::env(CTS_SLEW_BUFFER) clk_core_slew $cap
+repair_tree_slew $::env(CTS_SLEW_TARGET) $::env(CTS_SLEW_SPAN) $::env(CTS_SLEW_REACH) $::env(CTS_SLEW_BUFFER) clk_core_slew $cap \
+  "" 8 {estimate_parasitics -placement} $::env(CTS_SLEW_LENGTH) $::env(CTS_SLEW_BLOCKS)
+move_long_drivers $::env(CTS_SLEW_LENGTH)
+estimate_parasitics -placement
 report_register_spread "after the slew repair"
 set leaves [clock_branches $macros leaf]
 set target [tcl::mathfunc::max {*}[lmap branch $leaves {mean_arrival [lindex $branch 1]}]]

@@ -74,3 +74,9 @@ PICTURE_RESOLUTION := 0.05
 # against 26.3 ps placed (release run G).
 CLOSE_ROUNDS := 2
 CLOSE_REPAIRS_2 := clockslew clockvt sramvt holdvt
+# The first round also speeds up and upsizes the drivers of slow tree nets,
+# ahead of its padding, so that the second round balances the registers on
+# the upsized tree's extracted parasitics. Upsized in the second round, after
+# its threshold balance, four drivers left the registers spread over 36.7 ps
+# at SS in release run R.
+CLOSE_REPAIRS := clockslew clock design setup hold

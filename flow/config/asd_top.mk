@@ -79,6 +79,12 @@ CTS_CLUSTER_DIAMETER := 20
 # 310 ps of slew at TT inside the tree (run 16). Without obstruction-aware
 # buffering the placed tree had 8 clock nets over 40 um where it had 207.
 CTS_OPTIONS := -no_obstruction_aware
+# The tree builder also hangs clock pins of the top's own logic from both
+# sides of FE on one net: a statistics gate's root buffer south of FE drove
+# two buffers north of it and two south on 118.2 um of wire, 82.4 ps at SS
+# routed (release run R). The slew repair gives a net's loads across FE a
+# buffer of their own.
+CTS_SLEW_BLOCKS := asd_fe
 CTS_INPUTS := flow/clock_partitions.tcl flow/clock_windows.tcl build/asd_row/asd_row_SS.latency build/asd_fe/asd_fe_SS.latency
 
 # Closing ECO
@@ -88,7 +94,9 @@ CTS_INPUTS := flow/clock_partitions.tcl flow/clock_windows.tcl build/asd_row/asd
 # mean (run 17). The first round therefore swaps the delay cells ahead of the
 # latest registers to SLVT, and then pads the partitions' branches to the top's
 # own mean on the extracted parasitics.
-CLOSE_REPAIRS := skewvt partitions design setup hold
+# Drivers of tree nets over the closing round's slew target take faster
+# thresholds and larger sizes first, as ROW's second round does.
+CLOSE_REPAIRS := clockslew skewvt partitions design setup hold
 # A second round repairs what the first one's new nets show once routed:
 # 16 pins over the slew limit and one hold miss were left after one (run 14).
 CLOSE_ROUNDS := 2

@@ -51,6 +51,16 @@ CTS_SLEW_TARGET := 45
 CTS_SLEW_SPAN   := 30
 CTS_SLEW_REACH  := 40
 CTS_SLEW_BUFFER := BUFx12_ASAP7_75t_L
+# A tree net whose farthest load lies more than this many um from its driver
+# is buffered whatever its estimate, as far as the allowance below lets it,
+# and the driver of a net still that long moves towards its loads. Routed at
+# SS, a BUFx12 read 64.5 ps at two loads 74.2 um away in FE (release run R);
+# a wire's own delay grows with the square of its length.
+CTS_SLEW_LENGTH := 50
+# Instances of these masters part a tree net's loads: a net with more than
+# one load across one of them from its driver gives those loads a buffer of
+# their own (the top sets FE)
+CTS_SLEW_BLOCKS :=
 # How far past the latest leaf mean the buffered registers may go, and what
 # one buffer is taken to add, at SS. The top pads its partition branches by
 # 16.6 ps and more (run 19e), so a partition may come that much later.
@@ -78,7 +88,7 @@ CTS_INPUTS :=
 # shortened the placed wire by 1.6% and moved the worst setup and hold slack
 # by less than 1.1 ps (run 25). Set to 1 to run it.
 CTS_MIRRORING := 0
-CTS_SETTINGS     = $(PARTITION_LATENCY) $(CLOCK_TARGET_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_OPTIONS) $(HOLD_BUFFER_PERCENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_SIZES) $(CTS_DELAY_CELL) $(CTS_BALANCE_WINDOW) $(CTS_SPREAD_LIMIT) $(CTS_LEAF_SPAN) $(CTS_LEAF_DIAMETER) $(CTS_LEAF_SIZE) $(CTS_LEAF_BUFFER) $(SRAM_MASTERS) $(SRAM_LEAD_PS) $(SRAM_LEAF_BUFFER) $(CTS_SLEW_TARGET) $(CTS_SLEW_SPAN) $(CTS_SLEW_REACH) $(CTS_SLEW_BUFFER) $(CTS_SLEW_ALLOWANCE_PS) $(CTS_SLEW_STAGE_PS) $(CTS_SLEW_MEASURE) $(CTS_SLEW_NEAREST) $(CTS_MIRRORING)
+CTS_SETTINGS     = $(PARTITION_LATENCY) $(CLOCK_TARGET_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_OPTIONS) $(HOLD_BUFFER_PERCENT) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_DELAY_SIZES) $(CTS_DELAY_CELL) $(CTS_BALANCE_WINDOW) $(CTS_SPREAD_LIMIT) $(CTS_LEAF_SPAN) $(CTS_LEAF_DIAMETER) $(CTS_LEAF_SIZE) $(CTS_LEAF_BUFFER) $(SRAM_MASTERS) $(SRAM_LEAD_PS) $(SRAM_LEAF_BUFFER) $(CTS_SLEW_TARGET) $(CTS_SLEW_SPAN) $(CTS_SLEW_REACH) $(CTS_SLEW_BUFFER) $(CTS_SLEW_ALLOWANCE_PS) $(CTS_SLEW_STAGE_PS) $(CTS_SLEW_MEASURE) $(CTS_SLEW_NEAREST) $(CTS_SLEW_LENGTH) $(CTS_SLEW_BLOCKS) $(CTS_MIRRORING)
 
 # Routing
 ROUTING_ADJUSTMENT := 0.25
