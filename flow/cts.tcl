@@ -25,6 +25,17 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_OPTIONS) \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Legalise the tree builder's buffers where blocks part the tree's nets
+# Built without regard to the blocks, the top's tree stood buffers on FE,
+# where they belong to neither side, and legalised them south or north of
+# it only after the slew repair: release run S's top tree stage found no net
+# across FE, and its placed tree had 16 nets of the top's own trees with
+# loads on both sides, 11 with two or more across (among them the
+# statistics counters' root nets, which drove two buffers across FE each).
+if {[llength $::env(CTS_SLEW_BLOCKS)] > 0} {
+  detailed_placement -max_displacement {2000 400}
+}
 estimate_parasitics -placement
 report_register_spread "after the tree builder"
 
