@@ -175,4 +175,7 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 28a  top on 27b's ROW       49ae2b0  GDS           +9.8      0         +10.0      -          0      -
 28a  top ECO, 5 ps margin   49ae2b0  ECO to GDS    -0.6      -0.6      +8.0       -          0      -
 28   release R, top ECO     6c77cb6  ECO to GDS    +8.5      0         +8.5       -          0      1,492
+29d  ROW of release 1.5     5337eb0  GDS           +10.7     0         +5.0       0          0      -
+29   release S, ROW         9113e61  GDS           +13.1     0         +4.9       0          0      3,380
+29   release S, ROW ECO     9113e61  ECO to GDS    +0.3      0         +5.2       -          0      3,381
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

@@ -31,6 +31,16 @@ SRAM lead, the partitions' register means, SLVT in both revisions,
 utilization, outline, channels, layers, ECO changes, scan shift and the
 four-state run are met.
 
+Main's tree stage and closing rounds mend these three causes since
+release 1.5 (9113e61, run 29, `runs/29_tree_length_rule.rst`), but no
+layout of main has finished yet, so the last finished layout is release
+1.5 at 626ad68 and the figures below are its own. Release run S at 9113e61
+(run 29) has laid out ROW and FE, whose project checks alone pass on
+clock slew and clock tree, and ROW is signed off in both revisions; its
+top is being laid out, and release run T lays out main from an empty build
+folder at 9113e61. The items stay open in `signoff/pending` until one
+layout at one commit passes them at every level and flat.
+
 Release 1.5 replaces release 1.4 (a2296ac, release run L, run 23), whose
 RTL carries three functional faults that main repairs (run 27,
 `runs/27_repairs_relayout.rst`): FE leaves a row out of the minimums of
@@ -64,8 +74,8 @@ estimates.
 | Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,438 synthesised (ROW 23,013 x 4, FE 20,437, top 6,949); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | release run R |
 | Setup at SS | met | ROW +10.7 ps, FE +10.3 ps, top +9.9 ps (sign-off); flat +7.8 ps | ROW +1.6 ps, FE +6.0 ps, top +8.5 ps (sign-off); flat +3.5 ps | release run R |
 | Hold at SS, TT and FF | met | ROW +5.0 ps, FE +5.8 ps, top +10.0 ps (sign-off); flat +5.0 ps at FF | ROW +5.0 ps, FE +5.5 ps, top +8.5 ps; flat +5.0 ps at FF | release run R |
-| Clock pin slew at TT | at most 60 ps | ROW 28.4 ps, FE 30.9 ps, top 24.7 ps (sign-off, sinks' clock pins); every tree pin (`make clock-slew`): ROW 38.7 ps, FE 60.0 ps on 1 pin, top 76.0 ps on 4 pins; at SS ROW 52.3 ps, FE 64.5 ps on 2 pins, top 82.4 ps on 6 pins: not met | as the base (`make eco-clock-slew`), not met | release run R |
-| Register skew in a partition | at most 35 ps | ROW 36.7 ps (not met), FE 27.0 ps at SS, flat | as the base | release run R |
+| Clock pin slew at TT | at most 60 ps | ROW 28.4 ps, FE 30.9 ps, top 24.7 ps (sign-off, sinks' clock pins); every tree pin (`make clock-slew`): ROW 38.7 ps, FE 60.0 ps on 1 pin, top 76.0 ps on 4 pins; at SS ROW 52.3 ps, FE 64.5 ps on 2 pins, top 82.4 ps on 6 pins: not met; main's ROW and FE (release run S, run 29, in progress): at most 51.5 and 51.2 ps at SS, top not laid out yet | as the base (`make eco-clock-slew`), not met | release run R; release run S |
+| Register skew in a partition | at most 35 ps | ROW 36.7 ps (not met), FE 27.0 ps at SS, flat; main's ROW 23.7 ps and FE 25.9 ps at SS, each alone (release run S, run 29, in progress) | as the base | release run R; release run S |
 | SRAM clock lead | 25 to 30 ps at SS | 25.4 ps alone, 25.5 ps flat | as the base | release run R |
 | Skew between partitions | at most 15 ps | register means 524.9 to 538.1 ps flat at SS, 13.2 ps apart with the top's own | as the base | release run R |
 | Insertion delay | at most 595 ps, sinks within 100 ps | 493.0 to 583.1 ps flat at SS, window 90.1 ps (65.9 ps at TT, 51.2 ps at FF) | as the base | release run R |
@@ -213,9 +223,17 @@ database, frozen but for sizes, threshold swaps and buffers.
 top's second rounds only swap or size cells in place (`clockslew clockvt
 sramvt holdvt` in ROW, on the first round's extracted parasitics, and `drive holdvt` at the
 top), since buffering in a second round stopped the incremental
-global route with RSZ-0074 three times (run 16). The top's closing rounds
+global route with RSZ-0074 three times (run 16). Since run 29, ROW's and
+the top's first rounds also begin with `clockslew` (`clockslew clock design
+setup hold` in ROW, `clockslew skewvt partitions design setup hold` at the
+top), so that a driver upsized there is balanced by the padding after it
+and, in ROW, by the second round's threshold balance on extracted
+parasitics: in release run R, ROW's second round upsized four tree drivers
+after its balance, and the registers below one of them,
+`clkbuf_0_u_eg_update.u_w2_gate.gated_clk` (BUFx24, SLVT), formed the
+early end of a 36.7 ps spread at SS (run 29d). The top's closing rounds
 repair hold to 10 ps (`CLOSE_HOLD_MARGIN`), and its 1.00 ns round keeps a
-5 ps setup margin (`ECO_SETUP_MARGIN`).
+10 ps setup margin (`ECO_SETUP_MARGIN`).
 
 Every repair that adds cells (placement repair, the tree stage, global
 route and the ECO rounds) ends with `pull_in_strays` (`flow/strays.tcl`): a
@@ -258,7 +276,19 @@ half's buffer 56 um back to its own, and that net read 64.0 ps at SS
 routed. The SRAM branch's root net is buffered the same way, each SRAM
 has a BUFx16f leaf, and the closing rounds bring the SRAM lead into its
 window by threshold swaps on the branch in place where a whole delay cell
-would overshoot. The top's closing round drives each partition
+would overshoot. Since run 29 the placed estimate no longer decides alone:
+a net whose farthest load lies more than 50 um from its driver
+(`CTS_SLEW_LENGTH`) is buffered whatever its estimate, within the same
+bound, and the driver of a net still that long moves along the line to its
+loads' centre to where the farther of its own and its driver's farthest
+loads lies nearest (`move_long_drivers`); at the top, a net with more than
+one load across FE from its driver gives those loads one buffer of their
+own at their centre, whatever the bound (`CTS_SLEW_BLOCKS`), after the
+tree builder's buffers are legalised, since it stands some of them on FE.
+No slew buffer is put on a block. In release run R, a slew buffer 40 um
+from its driver ran 74.2 um to its loads in FE and read 64.5 ps at SS
+routed, having passed the estimate, and a statistics counter's root net at
+the top drove two buffers across FE and read 82.4 ps. The top's closing round drives each partition
 pin from a leaf buffer of a size that keeps the pin's slew at SS under
 the same 45 ps.
 
@@ -331,20 +361,27 @@ Every miss of `signoff` and of the project's own checks stands in
   slew buffers in FE's routed database did not converge (569 violations
   after 11 passes, run 15), so FE's last hold, setup and slew misses are met
   by threshold swaps in place.
-- The slew at clock tree pins and ROW's register skew in release run R
-  (`signoff/pending`, run 28), in both revisions alike. FE's net `net5929`
-  runs 74.2 um from the tree stage's slew buffer `clk_core_slew_86326` to
-  its two loads and reads 64.5 ps at SS (60.0 ps at TT) at
-  `clk_core_split_856308/A`. At the top, the root buffer of the gated tree
+- The slew at clock tree pins and ROW's register skew, which release 1.5
+  misses (`signoff/pending`, run 28), in both revisions alike: FE's net
+  `net5929` runs 74.2 um from the tree stage's slew buffer
+  `clk_core_slew_86326` to its two loads and reads 64.5 ps at SS at
+  `clk_core_split_856308/A`; at the top, the root buffer of the gated tree
   of `u_stats.g_counter[5]` stands south of FE and drives two buffers north
-  of it on 118.2 um of wire, which reads 82.4 ps at SS, 76.0 ps at TT and
-  73.8 ps at FF at `clkbuf_2_2__f_u_stats.g_counter[5].counter_clk/A`.
-  ROW's registers spread 36.7 ps at SS (35 ps allowed), with its SRAM lead
-  at 25.5 ps; why was not traced. The flat insertion (493.0 to 583.1 ps at
-  SS) and sink window (90.1 ps) are met in release run R, which release
-  run N missed where the top's own leaf net crossed FE. Not repaired at
-  their cause: tree stages that keep each net on one side of an SRAM column
-  (ROW) or of FE (the top's own trees).
+  of it on 118.2 um of wire, 82.4 ps at SS; ROW's registers spread 36.7 ps
+  at SS (35 ps allowed). Main mends all three at 9113e61 (run 29, sections
+  on the tree stage and the closing rounds above). Release run S at
+  9113e61 (run 29) has laid out ROW and FE, whose own checks pass: ROW's
+  register skew 23.7 ps and SRAM lead 25.4 ps at SS, its tree pins at most
+  51.5 ps at SS; FE's register skew 25.9 ps, its tree pins at most
+  51.2 ps at SS; ROW signed off in both revisions (`SIGNOFF PASS`). Its
+  top was in the global route when this was written, so the top's and the
+  flat figures, and the sign-off of FE and the top, are not there yet; the
+  three items stay open until one layout at one commit passes them all.
+  Release run S's partition stages up to the tree stage were built at
+  557977d, which differs from 9113e61 in the top's tree stage only, and
+  their tree stages at 9113e61 wrote the same databases, so no later stage
+  ran again; release run T, from an empty build folder at 9113e61, runs
+  beside it at the lowest priority.
 - FE's `clk_core_regs` tree: the tree builder hangs some of FE's ungated
   registers 150 um from their leaf buffer, behind branch buffers that run
   west and back east along the partition (165.8 um of average sink wire on
