@@ -3,34 +3,34 @@ asd_fe,bench_cycles,15886
 asd_fe,bench_egress_per_cycle,1
 asd_fe,bench_flag_latency_cycles,13
 asd_fe,bench_ingress_per_cycle,1
-asd_fe,cell_area_um2,5054.67
+asd_fe,cell_area_um2,5105.61
 asd_fe,core_area_um2,8893.1
 asd_fe,die_area_um2,9643.8
 asd_fe,excepted_endpoints,0
 asd_fe,exceptions,2
-asd_fe,hold_slack_ns,0.005794
+asd_fe,hold_slack_ns,0.005079
 asd_fe,period_ns,1.04
-asd_fe,power_mw,7.36788
-asd_fe,setup_slack_ns,0.010323
+asd_fe,power_mw,7.70404
+asd_fe,setup_slack_ns,0.00994
 asd_fe,synth_cells,20437
 asd_fe,timed_endpoints,33956
-asd_fe,wire_length_um,281071
+asd_fe,wire_length_um,282268
 asd_fe_eco,bench_cycles,15886
 asd_fe_eco,bench_egress_per_cycle,1
 asd_fe_eco,bench_flag_latency_cycles,13
 asd_fe_eco,bench_ingress_per_cycle,1
-asd_fe_eco,cell_area_um2,5054.67
+asd_fe_eco,cell_area_um2,5105.61
 asd_fe_eco,core_area_um2,8893.1
 asd_fe_eco,die_area_um2,9643.8
 asd_fe_eco,excepted_endpoints,0
 asd_fe_eco,exceptions,2
-asd_fe_eco,hold_slack_ns,0.005504
+asd_fe_eco,hold_slack_ns,0.005079
 asd_fe_eco,period_ns,1
-asd_fe_eco,power_mw,7.66152
-asd_fe_eco,setup_slack_ns,0.006016
+asd_fe_eco,power_mw,8.01114
+asd_fe_eco,setup_slack_ns,0.005327
 asd_fe_eco,synth_cells,20437
 asd_fe_eco,timed_endpoints,33956
-asd_fe_eco,wire_length_um,281071
+asd_fe_eco,wire_length_um,282268
 asd_row,bench_cycles,15886
 asd_row,bench_egress_per_cycle,1
 asd_row,bench_flag_latency_cycles,13
