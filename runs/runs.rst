@@ -178,4 +178,6 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 29d  ROW of release 1.5     5337eb0  GDS           +10.7     0         +5.0       0          0      -
 29   release S, ROW         9113e61  GDS           +13.1     0         +4.9       0          0      3,380
 29   release S, ROW ECO     9113e61  ECO to GDS    +0.3      0         +5.2       -          0      3,381
+29   release S, FE          9113e61  GDS           +9.9      0         +5.1       0          0      5,106
+29   release S, FE ECO      9113e61  ECO to GDS    +5.3      0         +5.1       -          0      5,106
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

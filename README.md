@@ -36,10 +36,12 @@ release 1.5 (9113e61, run 29, `runs/29_tree_length_rule.rst`), but no
 layout of main has finished yet, so the last finished layout is release
 1.5 at 626ad68 and the figures below are its own. Release run S at 9113e61
 (run 29) has laid out ROW and FE, whose project checks alone pass on
-clock slew and clock tree, and ROW is signed off in both revisions; its
-top is being laid out, and release run T lays out main from an empty build
-folder at 9113e61. The items stay open in `signoff/pending` until one
-layout at one commit passes them at every level and flat.
+clock slew and clock tree, and both are signed off in both revisions (FE
+once its new figures were recorded at ad83a02); its top was in the
+detailed route when the session ended, and release run T, from an empty
+build folder at 9113e61, had reached the top's floorplan. The items stay
+open in `signoff/pending` until one layout at one commit passes them at
+every level and flat.
 
 Release 1.5 replaces release 1.4 (a2296ac, release run L, run 23), whose
 RTL carries three functional faults that main repairs (run 27,
@@ -373,10 +375,12 @@ Every miss of `signoff` and of the project's own checks stands in
   9113e61 (run 29) has laid out ROW and FE, whose own checks pass: ROW's
   register skew 23.7 ps and SRAM lead 25.4 ps at SS, its tree pins at most
   51.5 ps at SS; FE's register skew 25.9 ps, its tree pins at most
-  51.2 ps at SS; ROW signed off in both revisions (`SIGNOFF PASS`). Its
-  top was in the global route when this was written, so the top's and the
-  flat figures, and the sign-off of FE and the top, are not there yet; the
-  three items stay open until one layout at one commit passes them all.
+  51.2 ps at SS; ROW and FE signed off in both revisions (`SIGNOFF
+  PASS`; FE's first sign-off failed its record on power, 7.70 mW against
+  7.37 mW, and passed once ad83a02 recorded the new figures). Its top was
+  in the detailed route when the session ended, so the top's and the flat
+  figures and the top's sign-off are not there yet; the three items stay
+  open until one layout at one commit passes them all.
   Release run S's partition stages up to the tree stage were built at
   557977d, which differs from 9113e61 in the top's tree stage only, and
   their tree stages at 9113e61 wrote the same databases, so no later stage
