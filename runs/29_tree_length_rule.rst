@@ -208,10 +208,23 @@ on release run S's build).
 What is open
 ------------
 
-- Release run S's top: its global route took 3,211 s and its detailed
-  route had not ended when the session ended; the top's and the flat clock
-  checks, the top's sign-off, the hand-off and the project checks of the
-  whole macro have not run. Until they do, the three items stay in
+- Release run S's top: global route 3,211 s, detailed route 6,584 s with
+  no violation left. ``runs/29_top_slew.tcl`` on its ``5_3_fill`` database
+  and parasitics (slew at the loads of each tree net, SS, not the
+  project's check, which on ROW's final database read 51.5 ps where this
+  probe reads 40.1 ps)::
+
+      probe: 647 tree nets, 4 with loads over 60 ps at SS
+      probe: 73.1 ps at the loads of clknet_0_u_stats.g_counter\[11\].counter_clk
+      probe: 69.8 ps at the loads of clknet_0_u_stats.g_counter\[0\].counter_clk
+      probe: 64.0 ps at the loads of clknet_2_3_0_u_stats.g_counter\[1\].counter_clk
+      probe: 61.6 ps at the loads of clknet_0_u_stats.g_counter\[2\].counter_clk
+
+  The statistics counters' root nets, which now drive their near loads and
+  one buffer across FE, still route slow; why (driver size, the M7 path
+  over FE) was not traced. The top's closing rounds, its ``clockslew``
+  among them, the top's and the flat clock checks, the top's sign-off, the
+  hand-off and the project checks of the whole macro have not run. Until they do, the three items stay in
   ``signoff/pending`` and release 1.5 (626ad68) is the last finished
   layout.
 - Release run S is not one ``make signoff`` from an empty build folder at

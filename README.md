@@ -31,14 +31,17 @@ SRAM lead, the partitions' register means, SLVT in both revisions,
 utilization, outline, channels, layers, ECO changes, scan shift and the
 four-state run are met.
 
-Main's tree stage and closing rounds mend these three causes since
+Main's tree stage and closing rounds change at these three causes since
 release 1.5 (9113e61, run 29, `runs/29_tree_length_rule.rst`), but no
 layout of main has finished yet, so the last finished layout is release
 1.5 at 626ad68 and the figures below are its own. Release run S at 9113e61
 (run 29) has laid out ROW and FE, whose project checks alone pass on
 clock slew and clock tree, and both are signed off in both revisions (FE
-once its new figures were recorded at ad83a02); its top was in the
-detailed route when the session ended, and release run T, from an empty
+once its new figures were recorded at ad83a02). Its top's detailed route
+ended clean, and a probe of the routed top before its closing rounds
+(`runs/29_top_slew.tcl`, not the project's check) read 4 tree nets over
+60 ps at SS, the statistics counters' root nets, up to 73.1 ps: the top's
+mend is not shown to suffice. Release run T, from an empty
 build folder at 9113e61, had reached the top's floorplan. The items stay
 open in `signoff/pending` until one layout at one commit passes them at
 every level and flat.
@@ -370,17 +373,23 @@ Every miss of `signoff` and of the project's own checks stands in
   `clk_core_split_856308/A`; at the top, the root buffer of the gated tree
   of `u_stats.g_counter[5]` stands south of FE and drives two buffers north
   of it on 118.2 um of wire, 82.4 ps at SS; ROW's registers spread 36.7 ps
-  at SS (35 ps allowed). Main mends all three at 9113e61 (run 29, sections
-  on the tree stage and the closing rounds above). Release run S at
+  at SS (35 ps allowed). Main changes the tree stage and the closing rounds
+  at all three causes at 9113e61 (run 29, sections on the tree stage and
+  the closing rounds above). Release run S at
   9113e61 (run 29) has laid out ROW and FE, whose own checks pass: ROW's
   register skew 23.7 ps and SRAM lead 25.4 ps at SS, its tree pins at most
   51.5 ps at SS; FE's register skew 25.9 ps, its tree pins at most
   51.2 ps at SS; ROW and FE signed off in both revisions (`SIGNOFF
   PASS`; FE's first sign-off failed its record on power, 7.70 mW against
   7.37 mW, and passed once ad83a02 recorded the new figures). Its top was
-  in the detailed route when the session ended, so the top's and the flat
-  figures and the top's sign-off are not there yet; the three items stay
-  open until one layout at one commit passes them all.
+  routed clean (detailed route 6,584 s) but not closed; a probe of it
+  before the closing rounds read the loads of four statistics counters'
+  root nets (`clknet_0_u_stats.g_counter[11].counter_clk` and others, which
+  now drive their near loads and one buffer across FE) at 61.6 to 73.1 ps
+  at SS, so the top's slew is not mended yet unless its first round's
+  `clockslew` repairs them, which was not run. The top's and the flat
+  figures and the top's sign-off are not there; the three items stay open
+  until one layout at one commit passes them all.
   Release run S's partition stages up to the tree stage were built at
   557977d, which differs from 9113e61 in the top's tree stage only, and
   their tree stages at 9113e61 wrote the same databases, so no later stage
