@@ -473,7 +473,7 @@ module asd_row_tb;
     end
   endtask
 
-  // Core resets of 1 to 4 cycles under traffic to one bucket
+  // Core resets of 1 to 4 cycles under traffic to one bucket, then one with that bucket idle around it
   task automatic run_core_reset();
     logic [127:0] host;
     int           lengths [4] = '{1, 4, 2, 3};
@@ -498,6 +498,29 @@ module asd_row_tb;
       end
       idle(24);
     end
+
+    // Stop the keys of one class around a reset
+    // The keys stop more than WINDOW cycles before the reset and resume with the first key that
+    // the ROW takes after it, so every estimate after the reset has an exact bound. Class 2 stays
+    // on key_ig_class and key_eg_class through the reset, while the forced-open gates let the key
+    // and hash registers load it.
+    $display("cycle %0d: keys of class 2 every cycle up to step %0d, core reset of 4 cycles at step 400, keys again from step 405",
+             cycle, 399 - WINDOW - 4);
+    for (int step = 0; step <= 460; step++) begin
+      if (step == 400) begin
+        core_reset_start(4);
+      end
+      if (step == 404) begin
+        core_reset_end();
+      end
+      if (step < 400 - WINDOW - 4 || step > 404) begin
+        noted = step == 405 || step == 430;
+        present_ingress(host, 2'd2);
+        present_egress(host, 2'd2);
+      end
+      tick();
+    end
+    idle(24);
   endtask
 
   // Random traffic over a few hosts, with applies of the same and of new secrets and core resets
