@@ -1731,6 +1731,30 @@ def case_resets():
         case.core_reset(4, traffic)
         case.read(m.STATUS, traffic, span=2 * ACK_CYCLES)
     case.run(40)
+
+    # Count from a core reset within epoch 0
+    # Every bucket is empty after the reset, so the first event's record carries ingress 1 and
+    # egress 0. Only the three writes that arm a flag come between, because a count that the
+    # reset left would halve to 0 at the first epoch step. The staging words are zero after the
+    # reset, so the rule matches every field, and its class 0 is the one that FE's key registers
+    # load while the core is in reset.
+    case.run(LEAD)
+    case.core_reset(4)
+    release = case.now
+    epoch_end = release + m.FIRST_ACCEPT_DELAY + m.RESET_EPOCH_PERIOD
+    case.run(LEAD + m.FIRST_ACCEPT_DELAY)
+    case.clear_core_reset()
+    case.write(m.THRESHOLD, ALWAYS_FLAG)
+    case.write(m.rule_control(0), m.control_word(True, 0, 0))
+    host, version = hosts.pick()
+    for _ in range(4):
+        case.cycles.append([False, 1, header(case, host, OTHER_FIELD, version), None])
+        case.run(2)
+    last = case.now - 3
+    if last >= epoch_end:
+        raise SystemExit(f"resets: the events after the core reset at {release} ran past epoch 0")
+    case.notes.append(f"core reset released in cycle {release}, events up to cycle {last}, epoch 1 from cycle {epoch_end}")
+    case.run(40)
     return case
 
 
