@@ -706,6 +706,66 @@ proc clear_of_blocks {x y cx cy dx dy} {
   return [list $x $y]
 }
 
+# Give each clock gate whose registers lie on both sides of a block a twin
+# Nine of the top's 13 statistics counters have registers on both sides of
+# FE, so their gated trees crossed FE, and the global router, with too few
+# M7 tracks across FE in the logic column, led one such net 80 um round
+# through the channels (93.2 ps at SS on its estimate, 65.6 ps after the
+# closing round's upsizing, run 30). The twin takes the registers across
+# the block from its gate, with the gate's own enable and clock, so that
+# only the ungated tree and the enable cross. Twins stand at their
+# registers' centre, and the detailed placement after the tree legalises
+# them. Returns the number of twins.
+proc split_gates_by_side {blocks name} {
+  set block [ord::get_db_block]
+  set boxes [block_boxes $blocks]
+  set twins {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set far [far_side_loads $net $output $boxes]
+    if {[llength $far] < 2} {
+      continue
+    }
+
+    # Make the twin on the gate's inputs
+    set twin [odb::dbInst_create $block $master ${name}_[llength $twins]]
+    foreach iterm [$inst getITerms] {
+      set input_net [$iterm getNet]
+      if {[$iterm isInputSignal] && $input_net ne "NULL"} {
+        [$twin findITerm [[$iterm getMTerm] getName]] connect $input_net
+      }
+    }
+    set twin_net [odb::dbNet_create $block ${name}_[llength $twins]]
+    $twin_net setSigType CLOCK
+    [$twin findITerm GCLK] connect $twin_net
+
+    # Move the far registers to it
+    lassign [centre $far] x y
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    lappend twins [format "%s twinned for %d of %d registers" [$inst getName] [llength $far] \
+      [expr {[llength [$net getITerms]] + [llength $far] - 1}]]
+  }
+  sta::arrivals_invalid
+  puts "clock: [llength $twins] clock gates twinned across blocks"
+  foreach line $twins {
+    puts "clock:   $line"
+  }
+  return [llength $twins]
+}
+
 # Farthest of some points from a point, Manhattan, in database units
 proc farthest_point {x y points} {
   set farthest 0

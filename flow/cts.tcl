@@ -18,6 +18,11 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 set partition_pins [unhook_macro_pins [dict keys $::env(PARTITION_LATENCY)] {clk_core}]
 puts "cts: [llength $partition_pins] partition clock pins taken off the tree"
 
+# Twin the clock gates whose registers lie across a block from them
+if {[llength $::env(CTS_SLEW_BLOCKS)] > 0} {
+  split_gates_by_side $::env(CTS_SLEW_BLOCKS) clk_core_gate_twin
+}
+
 # Build the register tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
