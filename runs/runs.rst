@@ -180,4 +180,13 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 29   release S, ROW ECO     9113e61  ECO to GDS    +0.3      0         +5.2       -          0      3,381
 29   release S, FE          9113e61  GDS           +9.9      0         +5.1       0          0      5,106
 29   release S, FE ECO      9113e61  ECO to GDS    +5.3      0         +5.1       -          0      5,106
+30   reset tests            08d6466  RTL           -         -         -          -          -      -
+30   release U, ROW         d6d65fc  GDS           +13.1     0         +4.9       0          0      3,380
+30   release U, ROW ECO     d6d65fc  ECO to GDS    +0.3      0         +5.2       -          0      3,381
+30   release U, FE          d6d65fc  GDS           +9.9      0         +5.1       0          0      5,106
+30   release U, FE ECO      d6d65fc  ECO to GDS    +5.3      0         +5.1       -          0      5,106
+30   release U, top         d6d65fc  detailed      -8.3      -8.3      -4.1       0          0      -
+30b  top global route       d6d65fc  global route  -         -         -          0          -      -
+30c  top close, clockwide   d6d65fc  close round   -         -         -          -          317    -
+30e  top twinned gates      10bd4e0  tree stage    +6.7      0         +5.3       -          -      -
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

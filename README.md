@@ -41,10 +41,15 @@ once its new figures were recorded at ad83a02). Its top's detailed route
 ended clean, and a probe of the routed top before its closing rounds
 (`runs/29_top_slew.tcl`, not the project's check) read 4 tree nets over
 60 ps at SS, the statistics counters' root nets, up to 73.1 ps: the top's
-mend is not shown to suffice. Release run T, from an empty
-build folder at 9113e61, had reached the top's floorplan. The items stay
-open in `signoff/pending` until one layout at one commit passes them at
-every level and flat.
+mend is not shown to suffice. A clean-checkout `make signoff` of d6d65fc,
+made outside this project's build records, read one of those nets' loads
+over the SDC's 60 ps limit on clock paths at sign-off (65.64 ps at SS in
+both revisions, section Known issues). Release run U, `make -j4 signoff`
+from an empty build folder at d6d65fc (run 30), signed off ROW and FE in
+both revisions and repeats that top up to its first closing round; it had
+not finished when this was written. The items stay open in
+`signoff/pending` until one layout at one commit passes them at every
+level and flat.
 
 Release 1.5 replaces release 1.4 (a2296ac, release run L, run 23), whose
 RTL carries three functional faults that main repairs (run 27,
@@ -293,7 +298,12 @@ tree builder's buffers are legalised, since it stands some of them on FE.
 No slew buffer is put on a block. In release run R, a slew buffer 40 um
 from its driver ran 74.2 um to its loads in FE and read 64.5 ps at SS
 routed, having passed the estimate, and a statistics counter's root net at
-the top drove two buffers across FE and read 82.4 ps. The top's closing round drives each partition
+the top drove two buffers across FE and read 82.4 ps. Since run 30 the
+top's tree stage first gives each clock gate whose registers lie on both
+sides of FE a twin on the far side, with the gate's own clock and enable,
+placed at those registers' centre (`split_gates_by_side`,
+`clk_core_gate_twin_N`), so that no gated tree crosses FE (section Known
+issues). The top's closing round drives each partition
 pin from a leaf buffer of a size that keeps the pin's slew at SS under
 the same 45 ps.
 
@@ -321,6 +331,52 @@ its commit message. Three such changes followed, each for a failing test
 named in its message: FE's warming mask for events in flight (95cd8b9), the
 ROW's reads at the clear of the ages (0138ac0) and the register block's held
 write (05dd928), with their tests (run 27).
+
+## Known issues
+
+These misses are kept out of `signoff/pending`. They were read in a
+clean-checkout `make signoff` of d6d65fc, made outside this project's build
+records, and no sign-off of the top has run here since. Each is named as
+that report names it, and both revisions read the same pin:
+
+| Item | Figure | Limit |
+|---|---|---|
+| `asd_top:electrical:slew/func/SS`, `asd_top_eco:electrical:slew/func/SS` | 65.64 ps at `clk_core_slew_61353/A` | 60 ps on clock paths (SDC) |
+| `asd_top:electrical:slew/func/TT`, `asd_top_eco:electrical:slew/func/TT` | 63.46 ps, same pin | 60 ps |
+| `asd_top:electrical:slew/func/FF`, `asd_top_eco:electrical:slew/func/FF` | 63.03 ps, same pin | 60 ps |
+| `asd_top:electrical:slew/shift/SS`, `asd_top_eco:electrical:slew/shift/SS` | 65.64 ps, same pin | 60 ps |
+| `asd_top:electrical`, `asd_top_eco:electrical`: two more items each | not given in the report | - |
+
+`clk_core_slew_61353` is the buffer that the top's tree stage puts just
+north of FE for the loads there of
+`clknet_0_u_stats.g_counter[11].counter_clk`, whose root buffer the tree
+builder placed 12 um south of FE (run 30, on release run U's build of
+d6d65fc, which repeats the reported names). Nine of the 13 statistics
+counters have their registers on both sides of FE (17 north and 15 south
+for `g_counter[11]`), so each of their clock trees crosses it. The global
+router has too few M7 tracks across FE in the logic column for all the
+nets that cross there, and leads this one 36 um east into the channel
+between FE and ROW3, across FE at x = 220 um and back west along FE's
+north edge: about 140 um of wire, read at 93.2 ps at SS on the global
+route's estimate against 29.3 ps on the placed estimate by which the tree
+stage judges its nets. The first closing round's threshold swap and
+upsizing to `BUFx24_ASAP7_75t_SL` bring it to 65.6 ps on the flow's
+parasitics, the figure of the report, since the wire and not the driver
+sets the edge. Two tries were not kept (run 30, `runs/30_tries.patch`):
+moving the tree buffers that stand on FE to the side of their pins changed
+none of the crossing nets, and a rule of twice the width and spacing for
+the slow tree nets in the first closing round left six times the router's
+violations of the round without it after its first pass (1,383 against
+241) and had not finished its route when it was stopped. Since run 30 the top's tree stage twins each clock gate whose
+registers lie on both sides of FE (nine statistics counters). On release
+run U's placement, the tree stage then leaves 8 tree nets across FE
+against 17, none of them a statistics counter's, and a global route
+alone reads the slowest of those, `clknet_2_0_0_clk_core_regs`, at
+64.1 ps at SS, against 93.2 ps for the slowest before (run 30e), with the
+partitions' trunks, which were met at sign-off in release 1.5, aside. That
+net still runs round through the channels (x = 127 um), so a crossing net
+can still route slow. No layout of this change has been made, so the items
+above stay open.
 
 ## Open items
 
