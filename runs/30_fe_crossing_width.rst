@@ -13,7 +13,7 @@ Runs:
 
 - release run U: ``make -j4 signoff`` in a clean clone at d6d65fc with an
   empty build folder, four threads (eight for routing), started at 02:11;
-  stopped in the top's first closing round when this record was written;
+  the top's sign-off had not ended when this record was written;
 - run 30a: the top's tree stage alone (``make LEVEL=asd_top explore
   SCRIPT=flow/cts.tcl``) on release run U's placed top, with the tree
   builder's buffers that stand on FE moved to the side of their pins
@@ -54,6 +54,30 @@ of its loads south and two north, and the tree stage's rule for nets
 across a block gave the two north loads ``clk_core_slew_61353``. The
 placed estimate, by which the tree stage judges its nets, read that net at
 29.3 ps at SS.
+
+The project's clock slew check on release run U's layouts reads the pin
+as the report does, the top alone and flat, in both modes, and ROW and FE
+alone under the limit::
+
+    FAIL  asd_top SS func slew      worst 65.6 ps (at most 60) at clk_core_slew_61353/A (buffer); 1 of 3535 pins over (buffer 1)
+    FAIL  asd_top TT func slew      worst 63.5 ps (at most 60) at clk_core_slew_61353/A (buffer); 1 of 3535 pins over (buffer 1)
+    FAIL  asd_top FF func slew      worst 63.0 ps (at most 60) at clk_core_slew_61353/A (buffer); 1 of 3535 pins over (buffer 1)
+    FAIL  flat SS func slew         worst 65.6 ps (at most 60) at clk_core_slew_61353/A (buffer); 1 of 39037 pins over (buffer 1)
+    PASS  asd_row SS func slew      worst 51.5 ps (at most 60) at clk_core_sram_leaf_5/Y (buffer); 0 of 5788 pins over
+    PASS  asd_fe SS func slew       worst 51.2 ps (at most 60) at clkbuf_4_8_0_u_eg_classifier.u_host.gated_clock/A (buffer); 0 of 12360 pins over
+
+``signoff``'s own electrical check passed on the same layouts (13 of 13
+items for ``asd_top`` and for ``asd_top_eco``). Its clock tree check
+misses two items flat, in both revisions, which this run did not trace::
+
+    FAIL  flat SS u_row0 SRAM lead        24.5 ps before the registers' mean (25 to 30)
+    FAIL  flat SS u_row2 SRAM lead        24.3 ps before the registers' mean (25 to 30)
+    FAIL  flat SS partition skew          register means 527.1 to 542.2 ps, 15.1 ps apart with the top's own (at most 15)
+
+Flat timing (setup +4.8 ps at SS, hold +4.9 ps at FF), flat insertion
+(498.3 to 569.4 ps at SS), the sink window (71.2 ps), ROW's and FE's
+register skew (23.7 and 25.9 ps), scan shift through all 28 chains and the
+targets passed.
 
 Where the wire runs (run 30b)
 -----------------------------
@@ -111,9 +135,8 @@ widened six nets::
 
 Its detailed route, which the round without the rule ended at 241, 82,
 71 and 0 violations after its passes, stood at 1,383, 436 and 317 after
-three passes, at about 12 minutes a pass, when this record was written.
-It was not finished, so no slew was read. Not kept
-(``runs/30_tries.patch``).
+three passes, at about 12 minutes a pass, and was stopped there, so no
+slew was read. Not kept (``runs/30_tries.patch``).
 
 Run 30d gave three of ROW's tree nets the rule on M4 to M6 in ROW's
 routed database (``clknet_0_u_eg_hash.pair_clock`` at 62.6 ps,
@@ -215,10 +238,12 @@ ROW and 100% and 85% on FE, as before.
 What is open
 ------------
 
-- Release run U had not finished: its top's second closing round, final
-  stage, 1.00 ns revision and sign-off, and the project's checks, were
-  still to run when this record was written. Its ROW and FE gave ``SIGNOFF
-  PASS`` in both revisions with release run S's figures.
+- Release run U's top sign-off had not ended when this record was
+  written. Its ROW and FE gave ``SIGNOFF PASS`` in both revisions with
+  release run S's figures.
+- The flat SRAM lead (24.3 to 24.5 ps) and the skew between partitions
+  (15.1 ps) miss on release run U and were not traced; release 1.5 met
+  both (25.5 ps, 13.2 ps).
 - The twinned gates are not laid out: the reported miss (65.64 ps at SS)
   stays in the README's Known issues until a layout of one commit passes.
 - The remaining tree nets across FE are routed at the router's choice of

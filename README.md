@@ -46,10 +46,13 @@ made outside this project's build records, read one of those nets' loads
 over the SDC's 60 ps limit on clock paths at sign-off (65.64 ps at SS in
 both revisions, section Known issues). Release run U, `make -j4 signoff`
 from an empty build folder at d6d65fc (run 30), signed off ROW and FE in
-both revisions and repeats that top up to its first closing round; it had
-not finished when this was written. The items stay open in
-`signoff/pending` until one layout at one commit passes them at every
-level and flat.
+both revisions and laid out the top in both; the project's checks read
+that pin at 65.6 ps at SS, the top alone and flat, and miss the SRAM lead
+flat (24.3 to 24.5 ps against 25 to 30) and the skew between partitions
+(15.1 ps against 15), while flat timing, insertion, sink window, ROW's and
+FE's skew, scan shift and the targets are met. The top's sign-off had not
+ended when this was written. The items stay open in `signoff/pending`
+until one layout at one commit passes them at every level and flat.
 
 Release 1.5 replaces release 1.4 (a2296ac, release run L, run 23), whose
 RTL carries three functional faults that main repairs (run 27,
@@ -337,7 +340,12 @@ write (05dd928), with their tests (run 27).
 These misses are kept out of `signoff/pending`. They were read in a
 clean-checkout `make signoff` of d6d65fc, made outside this project's build
 records, and no sign-off of the top has run here since. Each is named as
-that report names it, and both revisions read the same pin:
+that report names it, and both revisions read the same pin. Release run
+U, `make -j4 signoff` from an empty build folder at d6d65fc (run 30),
+reads the same pin with the project's own check, `checks/clock_slew.py`
+(65.6, 63.5 and 63.0 ps at SS, TT and FF in both modes, the top alone and
+flat), while `signoff` here passed its electrical check on the same
+layouts (13 of 13 items in both revisions):
 
 | Item | Figure | Limit |
 |---|---|---|
