@@ -283,6 +283,107 @@ proc pad_partitions {latencies cell sizes name} {
   puts [format "clock: %s top's own registers %.1f ps at SS; %s" $name $own [join $report "; "]]
 }
 
+# Bring the partitions' register means and the top's own together by threshold swaps, in place
+# The first round pads each partition's branch against the top's own mean
+# with its new nets unextracted. Routed, the means moved: release run U's
+# first round left them 12.2 ps apart on its own figure and flat timing read
+# 15.1 ps (the specification's limit is 15). On the first round's extracted
+# parasitics, each cell of a partition's own branch (the buffers from its
+# clock pin up to the first net that feeds anything else) is tried at each
+# threshold, and the swap that narrows the spread of the means most stays,
+# until the spread lies within `spread` ps or no swap narrows it. A swap
+# that would leave a load of its cell over `slew` ps at SS is not taken.
+# The means are taken as pad_partitions takes them: the late arrival at the
+# partition's pin plus the latency of its timing view's run at the pin's
+# slew, and the top's own clk_core registers' late mean.
+proc balance_partitions_vt {latencies spread slew} {
+  set block [ord::get_db_block]
+  set own_pins {}
+  foreach pin [register_clock_pins [concat $::env(SRAM_MASTERS) [dict keys $latencies]]] {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_core] >= 0} {
+      lappend own_pins $pin
+    }
+  }
+  set own [mean_arrival $own_pins]
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $latencies $master]} {
+      continue
+    }
+    # The partition's own branch
+    set chain {}
+    set iterm [$inst findITerm clk_core]
+    while {[llength $chain] < 12} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set loads [lmap term [$net getITerms] {if {[$term isInputSignal]} {set term} else continue}]
+      set driver [driver_iterm $net]
+      if {[llength $loads] != 1 || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set iterm [[$driver getInst] findITerm A]
+    }
+    if {[llength $chain] == 0} {
+      error "balance_partitions_vt: [$inst getName]/clk_core has no branch of its own"
+    }
+    lappend groups [list [$inst getName] [get_pins "[$inst getName]/clk_core"] [dict get $latencies $master] $chain]
+  }
+  proc ::partition_means {groups own} {
+    set means [list own $own]
+    foreach group $groups {
+      lassign $group name pin points
+      lappend means $name [expr {[get_property $pin arrival_max_rise] + [partition_latency $points $pin]}]
+    }
+    return $means
+  }
+  proc ::means_spread {means} {
+    set values [dict values $means]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  set first [partition_means $groups $own]
+  set now [means_spread $first]
+  set swaps {}
+  for {set step 0} {$step < 40 && $now > $spread} {incr step} {
+    set best ""
+    foreach group $groups {
+      foreach inst [lindex $group 3] {
+        set master [$inst getMaster]
+        foreach flavour {L R SL} {
+          set twin [threshold_twin $inst $flavour]
+          if {$twin eq ""} {
+            continue
+          }
+          $inst swapMaster $twin
+          sta::arrivals_invalid
+          set trial [means_spread [partition_means $groups $own]]
+          if {$trial < $now - 0.1 && [load_slew_of $inst] <= $slew && ($best eq "" || $trial < [lindex $best 0])} {
+            set best [list $trial $inst $twin]
+          }
+          $inst swapMaster $master
+          sta::arrivals_invalid
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best now inst twin
+    $inst swapMaster $twin
+    sta::arrivals_invalid
+    lappend swaps "[$inst getName] [$twin getName]"
+  }
+  set last [partition_means $groups $own]
+  puts [format "clock: partition means %s ps at SS, %.1f ps apart, against %.1f; %d threshold swaps on %d branch cells, now %s ps, %.1f ps apart: %s" \
+    [join [lmap {name mean} $first {format "%s %.1f" $name $mean}] ", "] [means_spread $first] $spread [llength $swaps] \
+    [llength [concat {*}[lmap group $groups {lindex $group 3}]]] \
+    [join [lmap {name mean} $last {format "%s %.1f" $name $mean}] ", "] [means_spread $last] [join $swaps ", "]]
+  return [means_spread $last]
+}
+
 # Early and late rising clk_core arrival at a pin at the slow corner, in ps
 # In a session with both corners loaded, get_property's arrival_min_rise is
 # the fast corner's, so the slow corner's early arrival is read from

@@ -56,8 +56,8 @@ foreach net [$block getNets] {
 remove_fillers
 set repairs $::env(ECO_REPAIRS)
 foreach repair $repairs {
-  if {$repair ni {clock clockmove clockslew clockvt sramvt partitions design vt skewvt drive setup hold holdvt}} {
-    error "eco: unknown repair $repair in ECO_REPAIRS (clock, clockmove, clockslew, clockvt, sramvt, partitions, design, vt, skewvt, drive, setup, hold or holdvt)"
+  if {$repair ni {clock clockmove clockslew clockvt sramvt partitions partitionsvt design vt skewvt drive setup hold holdvt}} {
+    error "eco: unknown repair $repair in ECO_REPAIRS (clock, clockmove, clockslew, clockvt, sramvt, partitions, partitionsvt, design, vt, skewvt, drive, setup, hold or holdvt)"
   }
 }
 
@@ -268,6 +268,18 @@ proc pull_late_registers {limit} {
 if {"skewvt" in $repairs} {
   pull_late_registers $::env(CLOSE_SKEW_PS)
   record_timing "after skew swaps (as read)"
+}
+
+# Narrow the partitions' means by threshold swaps on their branches, in place
+# The specification's limit is 15 ps between the partitions' register means
+# and the top's own; the round aims at half of it, on its figure of late
+# arrivals, which lies 5% over the midway figure that flat timing judges.
+if {"partitionsvt" in $repairs} {
+  source flow/clock.tcl
+  source flow/clock_close.tcl
+  source flow/clock_partitions.tcl
+  balance_partitions_vt [read_partition_latencies $::env(PARTITION_LATENCY)] 7.5 $::env(CLOSE_CLOCK_SLEW_PS)
+  record_timing "after partition branch threshold swaps (as read)"
 }
 
 if {"drive" in $repairs} {

@@ -74,6 +74,12 @@ PICTURE_RESOLUTION := 0.05
 # against 26.3 ps placed (release run G).
 CLOSE_ROUNDS := 2
 CLOSE_REPAIRS_2 := clockslew clockvt sramvt holdvt
+# The SRAM lead depends on the edge at ROW's clock pin: the second round sets
+# it against the BUFx4 edge of ROW's constraints (35 ps at SS), and the top's
+# tree delivers 13 to 18 ps, which gives a lead about 1.1 ps shorter (25.4 ps
+# alone, 24.3 to 24.5 ps flat, release run U; 24.25 ps behind an 18.5 ps edge
+# on its ROW, run 31). So ROW aims within 1 ps of the window's middle.
+SRAM_LEAD_WINDOW_PS := 1.0
 # The first round also speeds up and upsizes the drivers of slow tree nets,
 # ahead of its padding, so that the second round balances the registers on
 # the upsized tree's extracted parasitics. Upsized in the second round, after

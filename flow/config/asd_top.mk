@@ -105,7 +105,10 @@ CLOSE_ROUNDS := 2
 # (RSZ-0074 on a net that no round had changed, run 16), so the second round
 # only swaps cells in place: SLVT drivers of slew misses and RVT cells on hold
 # paths.
-CLOSE_REPAIRS_2 := drive holdvt
+# It also narrows the partitions' register means by threshold swaps on their
+# branches, on the first round's extracted parasitics: padded with new nets
+# unextracted, they lay 15.1 ps apart flat at SS in release run U.
+CLOSE_REPAIRS_2 := drive partitionsvt holdvt
 # The top's closing rounds left setup at 0.0 ps in the flow and -0.07 ps at
 # sign-off, on one record-queue gate enable (run 15), so they keep a margin.
 CLOSE_SETUP_MARGIN := 5.0
