@@ -183,10 +183,21 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 # Routing
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/5_1_groute.inputs: $(BUILD)/4_cts.odb flow/$(ROUTE_GLOBAL).tcl flow/strays.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+# Tree nets across a partition, routed ahead where the level asks for it
+ifeq ($(ROUTE_CLOCKS_FIRST),1)
+GROUTE_IN := $(BUILD)/5_0_clocks.odb
+$(BUILD)/5_0_clocks.inputs: $(BUILD)/4_cts.odb flow/route_clocks.tcl flow/clock.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
+	@$(call stamp,$(ROUTING_LAYERS) $(ROUTING_LAYERS_GLOBAL) $(ROUTING_LAYER_CLOSED) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(PARTITION_LATENCY) $(SS_LIBS) $(FF_LIBS) $(DONT_USE))
+$(BUILD)/5_0_clocks.odb: $(BUILD)/5_0_clocks.inputs
+	$(call run_stage,5_0_clocks,IN_DB=$(BUILD)/4_cts.odb OUT_DB=$@ $(call route_stage,route_clocks))
+else
+GROUTE_IN := $(BUILD)/4_cts.odb
+endif
+
+$(BUILD)/5_1_groute.inputs: $(GROUTE_IN) flow/$(ROUTE_GLOBAL).tcl flow/strays.tcl flow/setup.tcl $(SDC_FUNC) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) FORCE
 	@$(call stamp,$(ROUTING_LAYERS)$(if $(ROUTING_LAYERS_GLOBAL), $(ROUTING_LAYERS_GLOBAL) $(ROUTING_LAYER_CLOSED)) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT) $(SS_LIBS) $(FF_LIBS) $(DONT_USE) $(SET_RC_TCL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(GR_SLEW_MARGIN) $(GR_HOLD_MARGIN))
 $(BUILD)/5_1_groute.odb: $(BUILD)/5_1_groute.inputs
-	$(call run_stage,5_1_groute,IN_DB=$(BUILD)/4_cts.odb OUT_DB=$@ $(call route_stage,$(ROUTE_GLOBAL)))
+	$(call run_stage,5_1_groute,IN_DB=$(GROUTE_IN) OUT_DB=$@ $(call route_stage,$(ROUTE_GLOBAL)))
 
 $(BUILD)/5_route.inputs: $(BUILD)/5_1_groute.odb flow/route_detail.tcl flow/setup.tcl FORCE
 	@$(call stamp,$(ROUTING_LAYERS) $(CLOCK_LAYERS))

@@ -9,6 +9,26 @@ read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_wire_parasitics
 
+# Hold the cells of nets routed ahead in place
+# Tree nets across a partition come routed from the stage before, and a
+# legalisation that moved one of their pins would leave their wire open.
+set prerouted {}
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  lappend prerouted $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
+puts "route_global: [llength $prerouted] nets routed ahead, [llength $held] of their cells held in place"
+
 # Give the router M8 with no capacity
 # While M7 is its top layer, the global router counts M7 over a partition as
 # unreachable, because M6 is blocked below it, so every net across FE
@@ -80,6 +100,16 @@ detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file [file rootname $::env(OUT_DB)].congestion_repair.rpt
 check_placement -verbose
 global_connect
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set kept 0
+foreach net $prerouted {
+  if {[$net getWire] ne "NULL"} {
+    incr kept
+  }
+}
+puts "route_global: $kept of [llength $prerouted] nets routed ahead keep their wires"
 
 puts "route_global: after repair"
 estimate_parasitics -global_routing

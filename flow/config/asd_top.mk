@@ -138,6 +138,8 @@ SETUP_MARGIN := 0.0
 # Routing
 # The global router gets M8 with no capacity, so that it sees M7 over the partitions.
 ROUTE_GLOBAL := route_global_top
+# Tree nets across FE are routed before the rest, so that they cross it straight.
+ROUTE_CLOCKS_FIRST := 1
 ROUTING_LAYERS_GLOBAL := M2-M8
 ROUTING_LAYER_CLOSED := M8
 # Long nets route with more capacitance than estimated here (FE, run 13), so
