@@ -9,10 +9,9 @@ gives what you need to place the macro, connect its supplies, clock and
 ports, and time it in your chip. What the ports do is given in the interface
 description, and how the macro is built inside in the specification.
 
-Every level signs off in both revisions in release 1.5 (README, Status), and
-the views are written from its release run; the project's own checks still
-miss on the slew at a few clock tree pins of FE and of the top, and on
-ROW's register skew (section What is open).
+Every level signs off in both revisions in release 1.6 (commit 85e6861,
+README, Status), the project's own checks pass there in both revisions,
+and the views are written from its release run (release run Y, run 32).
 
 Outline and orientation
 -----------------------
@@ -67,9 +66,9 @@ each net repeat every 5.4 um, the first ``VSS`` strap at x = 0.632 um and
 the first ``VDD`` strap at x = 3.232 um (base views of run 14). Under them
 the top's grid runs M8 straps at the same pitch and M7 straps at 5.4 um,
 laid over each partition so that a pair straddles the middle of its M6
-supply pins (specification, section Power). Sign-off of release run R (run
-28) reads the top's static drop within its 2% share (1.04%), and each
-partition's within its 1% (ROW 0.84%, FE 0.35% on the worse rail); in the
+supply pins (specification, section Power). Sign-off of release run Y (run
+32) reads the top's static drop within its 2% share (1.04%), and each
+partition's within its 1% (ROW 0.84%, FE 0.34% on the worse rail); in the
 1.00 ns revision 1.07%, 0.87% and 0.36%.
 
 Because M9 is obstructed over the macro, your grid must join the straps from
@@ -82,8 +81,8 @@ The drop limit of 3% on each rail belongs to the macro and starts at these
 straps. It is shared as 1% inside a partition and 2% in the top, with 1.5 mW
 assumed for each of the 48 SRAM macros (specification, section Power). The
 drop in your grid up to the straps is not part of it. Sign-off of release
-run R (run 28) gives the macro 349.8 mW at TT in the sustained workload
-(350.2 mW in release 1.4), and 360.7 mW in the 1.00 ns revision, with the
+run Y (run 32) gives the macro 349.8 mW at TT in the sustained workload
+(349.8 mW in release 1.5), and 360.6 mW in the 1.00 ns revision, with the
 partitions' power taken from their own sign-off runs.
 
 Clocks
@@ -181,6 +180,18 @@ FF      294.7, 353.4                159.5, 169.4
 
 and the 1.00 ns revision's views within 0.1 ps of them (``clk_core``
 minimum 475.9, 361.3 and 294.7 ps).
+Release 1.6's views (``make handoff`` and ``make handoff-eco`` on release
+run Y, run 32) read:
+
+======  ==========================  ==========================
+Corner  ``clk_core`` min, max (ps)  ``clk_cfg`` min, max (ps)
+======  ==========================  ==========================
+SS      483.2, 554.4                305.2, 329.9
+TT      365.6, 416.0                223.2, 240.2
+FF      297.0, 339.7                175.3, 187.8
+======  ==========================  ==========================
+
+and the 1.00 ns revision's views the same.
 
 ``clk_cfg`` runs at 10 ns, asynchronous to ``clk_core``, and has its own small
 tree in the north region (specification, section Clocks). In shift mode both
@@ -311,9 +322,10 @@ them on the routed database, at the revision's period. The committed files
 take each port budget from the sign-off command's own helper, so the written
 files name instead the register clock pin nearest the mean arrival at SS.
 The hand-off reads the parasitics before the constraints, so it names
-sign-off's pin (release 1.5: ``mr_data[54]`` at 1.04 ns and
-``u_record_queue.entry[55]`` at 1.00 ns for ``clk_core``,
-``held_wdata[15]`` for ``clk_cfg``). Release 1.4's SDC files chose it on
+sign-off's pin (release 1.6: ``u_regs.local_read[24]`` for ``clk_core``
+in both revisions and ``request`` for ``clk_cfg``; release 1.5:
+``mr_data[54]`` at 1.04 ns and ``u_record_queue.entry[55]`` at 1.00 ns,
+``held_wdata[15]``). Release 1.4's SDC files chose it on
 arrivals without wire parasitics.
 The commented sources are ``constraints/asd_top.func.sdc`` and
 ``constraints/asd_top.shift.sdc``.
@@ -373,8 +385,17 @@ What is open
 ------------
 
 Every miss of sign-off and of the project's own checks is listed, with its
-figure, in ``signoff/pending``, and the README lists the remaining open items
-(README, Open items). Release 1.4's RTL has three functional faults that
+figure, in ``signoff/pending``, which is empty in release 1.6, and the
+README lists the remaining open items (README, Known issues and Open
+items). In release 1.6, flat timing is met in both revisions (setup +3.6 ps at 1.04 ns and
++0.3 ps at 1.00 ns at SS, hold +4.9 ps and +5.0 ps at FF), the flat
+insertion lies between 503.9 and 560.6 ps at SS midway between early and
+late arrival with a sink window of 56.7 ps (the latest late arrival is
+596.7 ps), the SRAM lead is 27.7 to 29.3 ps, the partitions' register
+means lie 7.5 ps apart with the top's own, ROW's and FE's registers spread
+23.7 and 25.9 ps at SS, and no clock tree pin exceeds 60 ps at any corner
+(55.0 ps at SS on the top). The rest of this section describes
+release 1.5 and earlier. Release 1.4's RTL has three functional faults that
 release 1.5 repairs (run 27): an ingress event presented in the few cycles
 before a secret apply could read the cleared row while FE still counted
 that row, and flag a balanced host; events in flight at a secret apply
@@ -382,10 +403,9 @@ wrote their old counts back into the cleared row; and a ``STATUS`` write
 that a core reset held acted after the reset and cleared ``CORE_RESET``,
 so that software did not see the reset. Do not integrate release 1.4. The
 last clock tree path arcs above, and the drop and power figures, are
-release 1.5's (commit 626ad68, release run R, run 28), where sign-off
-passes at every level in both revisions; the other figures of this
+release 1.6's (commit 85e6861, release run Y, run 32); the other figures of this
 description are release 1.0's (commit ce54664, runs 15 and 16) unless a
-run is named. The pin order and the outline are the same in all six
+run is named. The pin order and the outline are the same in all seven
 releases. In release 1.5 flat timing is met in both revisions (setup
 +7.8 ps at 1.04 ns and +3.5 ps at 1.00 ns at SS, hold +5.0 ps at FF), the
 flat insertion lies between 493.0 and 583.1 ps at SS with a sink window of

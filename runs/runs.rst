@@ -189,4 +189,19 @@ No.  Run                    Commit   Stage         WNS (ps)  TNS       Hold (ps)
 30b  top global route       d6d65fc  global route  -         -         -          0          -      -
 30c  top close, clockwide   d6d65fc  close round   -         -         -          -          317    -
 30e  top twinned gates      10bd4e0  tree stage    +6.7      0         +5.3       -          -      -
+31   release V, ROW         16e5b6d  GDS           +13.1     0         +4.9       0          0      3,380
+31   release V, ROW ECO     16e5b6d  ECO to GDS    +0.3      0         +5.2       -          0      3,381
+31   release V, FE          16e5b6d  GDS           +9.9      0         +5.1       0          0      5,106
+31   release V, FE ECO      16e5b6d  ECO to GDS    +5.3      0         +5.1       -          0      5,106
+31   release V, top         16e5b6d  GDS           +3.4      0         +10.0      0          0      -
+31d  ROW, FE rebuilt        16e5b6d  GDS           -         -         -          0          0      -
+32a  top tree nets first    85e6861  tree nets     -         -         -          -          0      -
+32   release W2, top        85e6861  GDS           +8.7      0         +10.1      0          0      1,504
+32   release W2, top ECO    85e6861  ECO to GDS    +12.3     0         +10.1      -          0      1,504
+32   release Y, ROW         85e6861  GDS           +13.1     0         +4.9       0          0      3,380
+32   release Y, ROW ECO     85e6861  ECO to GDS    +0.3      0         +5.2       -          0      3,381
+32   release Y, FE          85e6861  GDS           +9.9      0         +5.1       0          0      5,106
+32   release Y, FE ECO      85e6861  ECO to GDS    +5.3      0         +5.1       -          0      5,106
+32   release Y, top         85e6861  GDS           +8.7      0         +10.1      0          0      1,504
+32   release Y, top ECO     85e6861  ECO to GDS    +12.3     0         +10.1      -          0      1,504
 ===  =====================  =======  ============  ========  ========  =========  =========  =====  ============

@@ -7,7 +7,7 @@ a host whose incoming count is out of proportion to its outgoing count. It
 takes one ingress and one egress descriptor in every cycle at 962 MHz
 (1.04 ns), and is to reach 1.00 GHz by a timing ECO.
 
-![The detector routed in release run R (run 28): ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
+![The detector routed in release run Y (run 32): ROW0 and ROW1 above the FE spine, ROW2 and ROW3 below, the top's own logic between ROW0 and ROW1 and between ROW2 and ROW3, its port buffers beside FE's ends](runs/pictures/asd_top_small.png)
 
 The macro holds a ROW partition (`asd_row`, placed four times, 12 SRAM macros
 each), an FE partition (`asd_fe`, placed once) and the top (`asd_top`). The
@@ -17,90 +17,43 @@ what the chip team needs to place and time the macro in `doc/integration.rst`.
 
 ## Status
 
-Release 1.5 is made at commit 626ad68 (section Release). Release run R
-(run 28, `runs/28_release_run_r.rst`) built main's design from a clean
-checkout with an empty build folder and gave `SIGNOFF PASS` with
-`signoff run --release` on all six configurations: ROW, FE and the top at
-1.04 ns and at 1.00 ns. `make handoff handoff-eco` wrote both revisions'
-views from it. The project's own checks miss on three items, listed with
-their figures in `signoff/pending`: the slew at clock tree pins of FE
-(64.5 ps at SS on 2 pins) and of the top (82.4 ps at SS on 6 pins, where a
-gated tree net of the statistics counters crosses FE), and ROW's register
-skew (36.7 ps at SS against 35 ps). Flat timing, insertion, sink window,
-SRAM lead, the partitions' register means, SLVT in both revisions,
-utilization, outline, channels, layers, ECO changes, scan shift and the
-four-state run are met.
+Main at 85e6861 is signed off, and it is release 1.6 (section Release).
+`make -j4 signoff` in a clean clone at 85e6861 with an empty build folder
+(release run Y, run 32, `runs/32_clock_crossings.rst`) gives `SIGNOFF
+PASS` with `signoff run --release` on all six configurations (`asd_row`,
+`asd_fe`, `asd_top` and their `_eco` revisions), and every project check
+passes in both revisions: flat timing, the clock tree (insertion, sink
+window, register skew, SRAM lead and the skew between partitions), the
+slew at every clock tree pin, the targets, scan shift and the four-state
+run. `make handoff handoff-eco` wrote both revisions' views from that
+build, and `checks/pin_order.py` passes them. `signoff/pending` is empty.
 
-Main's tree stage and closing rounds change at these three causes since
-release 1.5 (9113e61, run 29, `runs/29_tree_length_rule.rst`), but no
-layout of main has finished yet, so the last finished layout is release
-1.5 at 626ad68 and the figures below are its own. Release run S at 9113e61
-(run 29) has laid out ROW and FE, whose project checks alone pass on
-clock slew and clock tree, and both are signed off in both revisions (FE
-once its new figures were recorded at ad83a02). Its top's detailed route
-ended clean, and a probe of the routed top before its closing rounds
-(`runs/29_top_slew.tcl`, not the project's check) read 4 tree nets over
-60 ps at SS, the statistics counters' root nets, up to 73.1 ps: the top's
-mend is not shown to suffice. A clean-checkout `make signoff` of d6d65fc,
-made outside this project's build records, read one of those nets' loads
-over the SDC's 60 ps limit on clock paths at sign-off (65.64 ps at SS in
-both revisions, section Known issues). Release run U, `make -j4 signoff`
-from an empty build folder at d6d65fc (run 30), signed off ROW and FE in
-both revisions and laid out the top in both; the project's checks read
-that pin at 65.6 ps at SS, the top alone and flat, and miss the SRAM lead
-flat (24.3 to 24.5 ps against 25 to 30) and the skew between partitions
-(15.1 ps against 15), while flat timing, insertion, sink window, ROW's and
-FE's skew, scan shift and the targets are met. The top's sign-off had not
-ended when this was written. The items stay open in `signoff/pending`
-until one layout at one commit passes them at every level and flat.
-
-Release 1.5 replaces release 1.4 (a2296ac, release run L, run 23), whose
-RTL carries three functional faults that main repairs (run 27,
-`runs/27_repairs_relayout.rst`): FE leaves a row out of the minimums of
-every event in flight when the row starts to warm, a ROW's secret apply
-clears what events in flight write back, and a register write held across
-a core reset is acknowledged without acting. Since release 1.4 FE is also
-taller (run 24, 98 rows, routed utilization 57.1% against 68.8%), builds
-repeat at their fixed thread counts (runs 25 and 26), the SLVT share of
-the 1.00 ns revision is measured by `make signoff`, and the hand-off reads
-the parasitics before the constraints. Release 1.4 met the clock tree pin
-slew and ROW's register skew, which release 1.5 misses, and missed FE's
-utilization, which release 1.5 meets.
-
-Release run R took three `make` invocations on one build folder: `make
--j3 signoff` at 49ae2b0 from an empty build folder, ended by the end of a
-working session in the top's 1.00 ns round; the same make resumed, whose
-top 1.00 ns round was stopped once its edits matched run 28a's, which
-routed to -0.6 ps; and, after
-6c77cb6 gave that round a 10 ps margin, `make LEVEL=asd_top eco` ran it
-again in a clean clone at 6c77cb6 and 626ad68 recorded the top's figures, `make -j4 signoff` in a clean clone at 626ad68, which ran no stage
-again and ran every sign-off and project check. The figures below are
-release run R's unless the run column names another; figures that rest on
-the partitions' timing views or on the SRAMs' typical-only model are
-estimates.
+Figures of release run Y (run 32) unless the run column names another.
+Figures that rest on the partitions' timing views or on the SRAMs'
+typical-only model are estimates.
 
 | Target | Specification | Base, 1.04 ns | 1.00 ns revision | Run |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run R (28); before the repairs: release runs N (26), L (23), K (23), I (22), G (21), E and D (20) and release 1.0 (16): all PASS |
+| Sign-off | `SIGNOFF PASS` at every level | ROW, FE and top PASS | ROW, FE and top PASS | release run Y |
 | Throughput | one ingress and one egress event a cycle | 1.000 and 1.000 | as the base | bench `workload` |
 | Flag latency | at most 18 cycles | 13 | 13 | bench `workload` |
-| Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,438 synthesised (ROW 23,013 x 4, FE 20,437, top 6,949); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | release run R |
-| Setup at SS | met | ROW +10.7 ps, FE +10.3 ps, top +9.9 ps (sign-off); flat +7.8 ps | ROW +1.6 ps, FE +6.0 ps, top +8.5 ps (sign-off); flat +3.5 ps | release run R |
-| Hold at SS, TT and FF | met | ROW +5.0 ps, FE +5.8 ps, top +10.0 ps (sign-off); flat +5.0 ps at FF | ROW +5.0 ps, FE +5.5 ps, top +8.5 ps; flat +5.0 ps at FF | release run R |
-| Clock pin slew at TT | at most 60 ps | ROW 28.4 ps, FE 30.9 ps, top 24.7 ps (sign-off, sinks' clock pins); every tree pin (`make clock-slew`): ROW 38.7 ps, FE 60.0 ps on 1 pin, top 76.0 ps on 4 pins; at SS ROW 52.3 ps, FE 64.5 ps on 2 pins, top 82.4 ps on 6 pins: not met; main's ROW and FE (release run S, run 29, in progress): at most 51.5 and 51.2 ps at SS, top not laid out yet | as the base (`make eco-clock-slew`), not met | release run R; release run S |
-| Register skew in a partition | at most 35 ps | ROW 36.7 ps (not met), FE 27.0 ps at SS, flat; main's ROW 23.7 ps and FE 25.9 ps at SS, each alone (release run S, run 29, in progress) | as the base | release run R; release run S |
-| SRAM clock lead | 25 to 30 ps at SS | 25.4 ps alone, 25.5 ps flat | as the base | release run R |
-| Skew between partitions | at most 15 ps | register means 524.9 to 538.1 ps flat at SS, 13.2 ps apart with the top's own | as the base | release run R |
-| Insertion delay | at most 595 ps, sinks within 100 ps | 493.0 to 583.1 ps flat at SS, window 90.1 ps (65.9 ps at TT, 51.2 ps at FF) | as the base | release run R |
-| SLVT share | at most 28% | ROW 0.3%, FE 0.7%, top 0.5% | ROW 0.4%, FE 0.9%, top 0.6% (`make eco-targets`) | release run R |
-| Utilization | ROW 53%, FE 58% | ROW 55.5%, FE 57.1% (`make targets`, 0 of 10 failed) | as the base | release run R |
-| ECO changes | at most 4% of instances added or moved | - | ROW 0.08%, FE 0.00%, top 0.00% | release run R |
-| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1; FE 337.0 x 28.6 um (9,643.8 um2, at most 9,700) | frozen | release run R |
-| Channels | at most 12 um | 8.00 and 8.02 um; logic regions 27.65 um | frozen | release run R |
-| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.35%, top 1.04% | ROW 0.87%, FE 0.36%, top 1.07% | release run R |
-| Routing, DRC and LVS | clean | no open net and no router violation at any level; DRC and LVS pass at every level | as the base | release run R |
-| Mutants | 26 of 30, 14 of 20 | top 28/30 and 20/20, ROW 30/30 and 20/20, FE 30/30 and 17/20 (sign-off: 93.3% and 100%, 100% and 100%, 100% and 85%) | as the base | release run R |
-| Coverage | 90% of lines and branches | 100% lines at every level, branches 99.4% (top) and 100% | as the base | release run R |
+| Size | about 121,000 cells (ROW 23,000, FE 20,000, top 9,000) | 119,438 synthesised (ROW 23,013 x 4, FE 20,437, top 6,949); sign-off's cell ceilings are 46,000, 40,000 and 18,000 | as the base | release run Y |
+| Setup at SS | met | ROW +13.1 ps, FE +9.9 ps, top +8.7 ps (sign-off); flat +3.6 ps | ROW +0.3 ps, FE +5.3 ps, top +12.3 ps (sign-off); flat +0.3 ps | release run Y |
+| Hold at SS, TT and FF | met | ROW +4.9 ps, FE +5.1 ps, top +10.1 ps (sign-off, worst corner FF); flat +4.9 ps at FF | ROW +5.2 ps, FE +5.1 ps, top +10.1 ps; flat +5.0 ps at FF | release run Y |
+| Clock pin slew | at most 60 ps | sign-off at the sinks' clock pins at TT: ROW 27.6 ps, FE 30.3 ps, top 27.7 ps; every tree pin (`make clock-slew`) at SS: ROW 51.5 ps, FE 51.2 ps, top and flat 55.0 ps, 0 pins over at any corner or mode | as the base (`make eco-clock-slew`) | release run Y |
+| Register skew in a partition | at most 35 ps | ROW 23.7 ps, FE 25.9 ps at SS, alone and flat | as the base | release run Y |
+| SRAM clock lead | 25 to 30 ps at SS | 28.9 ps alone, 27.7 to 29.3 ps flat | as the base | release run Y |
+| Skew between partitions | at most 15 ps | register means 537.6 to 545.1 ps flat at SS, 7.5 ps apart with the top's own | as the base | release run Y |
+| Insertion delay | at most 595 ps, sinks within 100 ps | 503.9 to 560.6 ps flat at SS, midway between early and late arrival, window 56.7 ps (41.9 ps at TT, 37.5 ps at FF) | as the base | release run Y |
+| SLVT share | at most 28% | ROW 0.3%, FE 0.5%, top 0.3% | ROW 0.3%, FE 0.6%, top 0.4% (`make eco-targets`) | release run Y |
+| Utilization | ROW 53%, FE 58% | ROW 55.4%, FE 57.7% (`make targets`, 0 of 10 failed) | as the base | release run Y |
+| ECO changes | at most 4% of instances added or moved | - | ROW 0.03%, FE 0.00%, top 0.00% | release run Y |
+| Outline | 1.6:1, die area at most 75,400 um2 | 347.3 x 216.9 um, 1.60:1; FE 337.0 x 28.6 um (9,643.8 um2, at most 9,700) | frozen | release run Y |
+| Channels | at most 12 um | 8.00 and 8.02 um; logic regions 27.65 um | frozen | release run Y |
+| Static IR drop | 1% in a partition, 2% at the top | ROW 0.84%, FE 0.34%, top 1.04% | ROW 0.87%, FE 0.36%, top 1.07% | release run Y |
+| Routing, DRC and LVS | clean | every level: no router violation, open or short, and the DRC deck and the LVS trace pass (sign-off) | as the base | release run Y |
+| Mutants | 26 of 30, 14 of 20 | ROW 30 of 30 and 20 of 20, FE 30 of 30 and 17 of 20, top 28 of 30 and 20 of 20 | as the base | release run Y |
+| Coverage | 90% of lines and branches | ROW 100% and 100% (113 lines, 34 branches), FE 100% and 100% (175 lines, 36 branches), top 100% and 99.4% (506 lines, 164 of 165 branches) | as the base | release run Y |
 
 ## Tools
 
@@ -182,6 +135,17 @@ partition's north and south edges (`MACRO_HALO_Y`), and no row stands
 under or over a partition in the 2.4 um bands to the die's edges
 (`EDGE_BAND_LIMIT`), where the grid could not join them (PDN-0179, run 24).
 
+At the top, the tree nets between tree cells that have loads across a
+partition from their driver are routed alone, globally and in detail,
+before the global route stage (stage `5_0_clocks`, `flow/route_clocks.tcl`,
+where `ROUTE_CLOCKS_FIRST` is 1). The global router skips a net that has
+wires and counts its wires as blockage, so these nets cross FE beside
+their drivers, where in the whole design it had led them to less crowded
+M7 tracks tens of um away (run 32). The global route stage keeps their
+cells in place through its legalisations. Its incremental route after the
+repairs can still route some of them again (four of eight in release run
+Y, each still straight across FE).
+
 Every level is closed by ECO rounds at its own period (stage `5_4_close`,
 `CLOSE_ROUNDS` of them, one or two, report `build/LEVEL/close_report.txt`)
 before its final stage.
@@ -200,9 +164,15 @@ registers that lie more than `CLOSE_SKEW_PS` after the mean to SLVT,
 on hold-failing paths to RVT where setup allows; since run 21, `clockvt`
 swaps the tree's buffers to the next slower or faster threshold until the
 registers lie within `CLOSE_CLOCK_WINDOW` (25 ps at SS), and `sramvt` swaps
-the SRAM branch's cells until its lead lies within 2.5 ps of 27.5 ps,
-read midway between the early and late arrival as the project's check
-reads it (`flow/clock_close.tcl`). Since run 22, `clockslew` takes the
+the SRAM branch's cells until its lead lies within `SRAM_LEAD_WINDOW_PS`
+of 27.5 ps, or keeps the closest, read midway between the early and late
+arrival as the project's check reads it (`flow/clock_close.tcl`). ROW
+sets that window to 1.0 ps: it sets the lead behind the edge of its own
+constraints (a BUFx4, 35 ps at SS), and the top's tree delivers 13 to
+18 ps, which shortens the lead by about 1.1 ps (run 31). `partitionsvt`
+swaps the buffers of each partition's own clock branch at the top until
+the partitions' register means and the top's own lie within 7.5 ps on
+late arrivals at SS. Since run 22, `clockslew` takes the
 driver of every tree net whose loads see more than `CLOSE_CLOCK_SLEW_PS`
 (50 ps at SS) on extracted parasitics to its faster thresholds in place,
 ahead of `clockvt`, and then to the size from `CLOSE_CLOCK_SIZES` that gives
@@ -234,8 +204,8 @@ database, frozen but for sizes, threshold swaps and buffers.
 
 `CLOSE_REPAIRS_2` names a second closing round's repairs. ROW's and the
 top's second rounds only swap or size cells in place (`clockslew clockvt
-sramvt holdvt` in ROW, on the first round's extracted parasitics, and `drive holdvt` at the
-top), since buffering in a second round stopped the incremental
+sramvt holdvt` in ROW, and `drive partitionsvt holdvt` at the top, both on
+the first round's extracted parasitics), since buffering in a second round stopped the incremental
 global route with RSZ-0074 three times (run 16). Since run 29, ROW's and
 the top's first rounds also begin with `clockslew` (`clockslew clock design
 setup hold` in ROW, `clockslew skewvt partitions design setup hold` at the
@@ -268,7 +238,9 @@ its tap cells until the tree stage opens it for the leaf
 registers with each partition's mean register latency at the slew on its
 pin, read from the table that its abstract stage writes (`LEVEL_SS.latency`),
 and the top's first closing round pads between the leaf and the pin on
-extracted parasitics.
+extracted parasitics; its second round narrows the means by threshold
+swaps on the branches (`partitionsvt`), since the first round's new nets
+are unextracted when it pads.
 
 Every level's tree stage buffers the clock tree nets whose loads see a slow
 edge (`repair_tree_slew` in `flow/clock.tcl`, run 20): between the leaf
@@ -337,76 +309,51 @@ write (05dd928), with their tests (run 27).
 
 ## Known issues
 
-These misses are kept out of `signoff/pending`. They were read in a
-clean-checkout `make signoff` of d6d65fc, made outside this project's build
-records, and no sign-off of the top has run here since. Each is named as
-that report names it, and both revisions read the same pin. Release run
-U, `make -j4 signoff` from an empty build folder at d6d65fc (run 30),
-reads the same pin with the project's own check, `checks/clock_slew.py`
-(65.6, 63.5 and 63.0 ps at SS, TT and FF in both modes, the top alone and
-flat), while `signoff` here passed its electrical check on the same
-layouts (13 of 13 items in both revisions):
+No item of `signoff` and no item of the project's checks is missed at
+85e6861. These figures lie closest to their limits in release run Y:
 
 | Item | Figure | Limit |
 |---|---|---|
-| `asd_top:electrical:slew/func/SS`, `asd_top_eco:electrical:slew/func/SS` | 65.64 ps at `clk_core_slew_61353/A` | 60 ps on clock paths (SDC) |
-| `asd_top:electrical:slew/func/TT`, `asd_top_eco:electrical:slew/func/TT` | 63.46 ps, same pin | 60 ps |
-| `asd_top:electrical:slew/func/FF`, `asd_top_eco:electrical:slew/func/FF` | 63.03 ps, same pin | 60 ps |
-| `asd_top:electrical:slew/shift/SS`, `asd_top_eco:electrical:slew/shift/SS` | 65.64 ps, same pin | 60 ps |
-| `asd_top:electrical`, `asd_top_eco:electrical`: two more items each | not given in the report | - |
+| Slew at a tree pin of the top, `clkbuf_0_clk_core/A`, alone and flat, both modes | 55.0 ps at SS, 52.8 ps at TT, 52.1 ps at FF | 60 ps |
+| SRAM lead flat at SS in `u_row0` | 29.3 ps | 25 to 30 ps |
+| Flat setup at SS, 1.00 ns revision, at `u_row0/eg_w1_word[11]` | +0.3 ps | met |
+| ROW's setup at SS alone, 1.00 ns revision | +0.3 ps | met |
+| Latest late clock arrival flat at SS | 596.7 ps | 595 ps of insertion |
 
-`clk_core_slew_61353` is the buffer that the top's tree stage puts just
-north of FE for the loads there of
-`clknet_0_u_stats.g_counter[11].counter_clk`, whose root buffer the tree
-builder placed 12 um south of FE (run 30, on release run U's build of
-d6d65fc, which repeats the reported names). Nine of the 13 statistics
-counters have their registers on both sides of FE (17 north and 15 south
-for `g_counter[11]`), so each of their clock trees crosses it. The global
-router has too few M7 tracks across FE in the logic column for all the
-nets that cross there, and leads this one 36 um east into the channel
-between FE and ROW3, across FE at x = 220 um and back west along FE's
-north edge: about 140 um of wire, read at 93.2 ps at SS on the global
-route's estimate against 29.3 ps on the placed estimate by which the tree
-stage judges its nets. The first closing round's threshold swap and
-upsizing to `BUFx24_ASAP7_75t_SL` bring it to 65.6 ps on the flow's
-parasitics, the figure of the report, since the wire and not the driver
-sets the edge. Two tries were not kept (run 30, `runs/30_tries.patch`):
-moving the tree buffers that stand on FE to the side of their pins changed
-none of the crossing nets, and a rule of twice the width and spacing for
-the slow tree nets in the first closing round left six times the router's
-violations of the round without it after its first pass (1,383 against
-241) and had not finished its route when it was stopped. Since run 30 the top's tree stage twins each clock gate whose
-registers lie on both sides of FE (nine statistics counters). On release
-run U's placement, the tree stage then leaves 8 tree nets across FE
-against 17, none of them a statistics counter's, and a global route
-alone reads the slowest of those, `clknet_2_0_0_clk_core_regs`, at
-64.1 ps at SS, against 93.2 ps for the slowest before (run 30e), with the
-partitions' trunks, which were met at sign-off in release 1.5, aside. That
-net still runs round through the channels (x = 127 um), so a crossing net
-can still route slow. No layout of this change has been made, so the items
-above stay open.
+The project's clock tree check judges each sink's insertion midway between
+its early and late arrival (503.9 to 560.6 ps at SS), so the latest late
+arrival, 596.7 ps, is reported and not judged.
+
+A clean-checkout `make signoff` of d6d65fc, made outside this project's
+build records, failed the top's electrical check in both revisions at
+`clk_core_slew_61353/A` (65.64 ps at SS, 63.46 ps at TT, 63.03 ps at FF,
+two more items of each revision not named in the report). That pin was on
+a statistics counter's gated tree across FE, which the top's tree stage no
+longer builds (gates twinned across FE since 10bd4e0), and on release run
+Y's layout the top's electrical check passes in both revisions (13 of 13 items in each).
+The tries of run 30 that the layout no longer needs are in
+`runs/30_tries.patch`, which applies to d6d65fc.
 
 ## Open items
 
 Every miss of `signoff` and of the project's own checks stands in
 `signoff/pending` with its figure. Beyond those, these are open:
 
-- Release run R was not one `make signoff` from an empty build folder to
-  the end at one commit (section Release, run 28): its first invocation
-  was ended by the end of a working session, and the top's 1.00 ns round
-  was built again at 6c77cb6 with a 10 ps setup margin, after the round at
-  5 ps had routed the record queue's output gate enable to -0.6 ps. Every
-  other stage ran once, at 49ae2b0, and the final `make -j4 signoff` at
-  626ad68 ran no stage again.
+- The global route stage's incremental route after its repairs destroyed
+  the wires of four of the eight tree nets that the stage before had
+  routed across FE, and the global router routed them again (release run
+  Y, run 32). Their guides still cross FE beside their drivers, and the
+  slew check passes, but a later change can lead them round again. Which
+  repair marked them was not traced.
 - The stream files' rules in `Makefile` go by file dates, not by content
   stamps as the stages do, so a new clone on a kept build folder streams
   every level's GDS again (the same bytes in release run R). Not changed.
 - The hand-off SDC files name sign-off's reference registers in both
-  revisions (release run R: `mr_data[54]` at 1.04 ns and
-  `u_record_queue.entry[55]` at 1.00 ns for `clk_core`, `held_wdata[15]`
-  for `clk_cfg`, the same pins as in sign-off's effective SDC), since the
-  hand-off reads the parasitics before the constraints (93f4a0d). Release
-  1.4's SDC files chose on arrivals without wire parasitics.
+  revisions (release run Y: `u_regs.local_read[24]` for `clk_core` and
+  `request` for `clk_cfg` in both, the same pins as in sign-off's
+  effective SDC at SS), since the hand-off reads the parasitics before the
+  constraints (93f4a0d). Release 1.4's SDC files chose on arrivals without
+  wire parasitics.
 - FE's final databases differ between release runs O and R, while FE's DEF,
   netlists, GDS, parasitics and views are the same (`checks/compare_builds.py`,
   22 of 24 files, run 28). Every stage's database up to the tree stage is
@@ -430,35 +377,6 @@ Every miss of `signoff` and of the project's own checks stands in
   slew buffers in FE's routed database did not converge (569 violations
   after 11 passes, run 15), so FE's last hold, setup and slew misses are met
   by threshold swaps in place.
-- The slew at clock tree pins and ROW's register skew, which release 1.5
-  misses (`signoff/pending`, run 28), in both revisions alike: FE's net
-  `net5929` runs 74.2 um from the tree stage's slew buffer
-  `clk_core_slew_86326` to its two loads and reads 64.5 ps at SS at
-  `clk_core_split_856308/A`; at the top, the root buffer of the gated tree
-  of `u_stats.g_counter[5]` stands south of FE and drives two buffers north
-  of it on 118.2 um of wire, 82.4 ps at SS; ROW's registers spread 36.7 ps
-  at SS (35 ps allowed). Main changes the tree stage and the closing rounds
-  at all three causes at 9113e61 (run 29, sections on the tree stage and
-  the closing rounds above). Release run S at
-  9113e61 (run 29) has laid out ROW and FE, whose own checks pass: ROW's
-  register skew 23.7 ps and SRAM lead 25.4 ps at SS, its tree pins at most
-  51.5 ps at SS; FE's register skew 25.9 ps, its tree pins at most
-  51.2 ps at SS; ROW and FE signed off in both revisions (`SIGNOFF
-  PASS`; FE's first sign-off failed its record on power, 7.70 mW against
-  7.37 mW, and passed once ad83a02 recorded the new figures). Its top was
-  routed clean (detailed route 6,584 s) but not closed; a probe of it
-  before the closing rounds read the loads of four statistics counters'
-  root nets (`clknet_0_u_stats.g_counter[11].counter_clk` and others, which
-  now drive their near loads and one buffer across FE) at 61.6 to 73.1 ps
-  at SS, so the top's slew is not mended yet unless its first round's
-  `clockslew` repairs them, which was not run. The top's and the flat
-  figures and the top's sign-off are not there; the three items stay open
-  until one layout at one commit passes them all.
-  Release run S's partition stages up to the tree stage were built at
-  557977d, which differs from 9113e61 in the top's tree stage only, and
-  their tree stages at 9113e61 wrote the same databases, so no later stage
-  ran again; release run T, from an empty build folder at 9113e61, runs
-  beside it at the lowest priority.
 - FE's `clk_core_regs` tree: the tree builder hangs some of FE's ungated
   registers 150 um from their leaf buffer, behind branch buffers that run
   west and back east along the partition (165.8 um of average sink wire on
@@ -515,12 +433,11 @@ Every miss of `signoff` and of the project's own checks stands in
   In release run H the top's first closing round left it at -10.7 ps after
   routing (run 22). Not repaired at its cause, the load on `mr_ready`'s
   path.
-- In run 18c the placer put every statistics counter in the north logic
-  region, beside the record queue, where runs 14 to 17 had them on both
-  sides of FE; why it did so was not traced. The south logic region holds
-  24 cells. Read in run 20 on run 19e's, release run D's and release run
-  E's top: all 442 cells of `u_stats` and all 32 of `u_epoch` lie north of
-  FE. Three tries to hold them in the south logic region, as the
+- The placer decides on which side of FE the top's own registers stand.
+  On the placement of release runs U, V and Y, nine of the 13 statistics
+  counters have registers on both sides of FE (run 30), and the tree stage
+  twins their clock gates; in runs 18c to 20 every statistics counter stood
+  north of FE. Three tries to hold them in the south logic region, as the
   specification plans, failed at global placement or global route (run 14).
 - Repeats of whole builds (run 26): release run M (clean clone at
   7f2d6a8) and release run N (clean clone at bc8b1c2) gave ROW's and FE's
@@ -560,35 +477,28 @@ Every miss of `signoff` and of the project's own checks stands in
 
 ## Release
 
-Release 1.5 is commit 626ad68. Release run R built every level in both
-revisions to GDS from committed files, all but the top's 1.00 ns revision
-at 49ae2b0 and that one at 6c77cb6 (which changes only that round's setup
-margin), starting from a clean clone with an empty build folder; `make
--j4 signoff` in a clean clone at 626ad68 on that build folder ran no stage
-again and gave `SIGNOFF PASS` with `signoff run --release` on all six
-configurations (`asd_row`, `asd_fe`, `asd_top` and their `_eco`
-revisions). `make handoff` and `make handoff-eco` wrote both revisions'
-views from it, which `checks/pin_order.py` passes. The make ended with
-status 2, because the project's own checks miss the items below (run 28,
-`runs/28_release_run_r.rst`). No single `make signoff` ran from an empty
-build folder to the end at one commit: the first invocation was ended by
-the end of a working session, and the top's 1.00 ns round was built again
-at 6c77cb6.
+Release 1.6 is commit 85e6861. Release run Y, `make -j4 signoff` in a
+clean clone at 85e6861 with an empty build folder (run 32), built every
+level in both revisions to GDS from committed files and gave `SIGNOFF
+PASS` with `signoff run --release` on all six configurations (`asd_row`,
+`asd_fe`, `asd_top` and their `_eco` revisions), and every project check
+passed; the make ended with status 0 after 10,520 s (2:55:20). `make handoff`
+and `make handoff-eco` wrote both revisions' views from that build, which
+`checks/pin_order.py` passes. In the clean clone the lock check is not
+applicable, since the lock lies outside the repository; `signoff lock` in
+the working copy passes. Release 1.6 has release 1.5's RTL. Its clock
+trees differ: the top twins each clock gate whose registers lie on both
+sides of FE (run 30), ROW sets its SRAM lead within 1 ps of 27.5 ps and
+the top's second closing round narrows the partitions' register means by
+threshold swaps (run 31), and the top's tree nets across FE are routed
+ahead of the rest (run 32).
 
-Signed off: every level in both revisions, by `signoff`, with the release
-bars. In the clean clone the lock check is not applicable, since the lock
-lies outside the repository; `signoff lock` in the working copy passes.
-
-Not signed off, with its figure and cause in `signoff/pending` and
-`runs/`: the slew at clock tree pins of FE (64.5 ps at SS and 60.0 ps at
-TT, against 60 ps) and of the top (82.4, 76.0 and 73.8 ps at SS, TT and
-FF), in both revisions, and ROW's register skew (36.7 ps at SS against
-35 ps). Figures from the SRAMs' typical-only model are estimates. Met by
-the project's checks: flat timing in both revisions at SS and FF in both
-modes, the flat insertion and sink window, the SRAM lead, FE's register
-skew and the partitions' register means in both revisions, SLVT in both
-revisions, utilization, outline, channels, layers, ECO changes, scan shift
-and the four-state run.
+Release 1.5 was commit 626ad68 (release run R, run 28): `SIGNOFF PASS` on
+all six configurations, while the project's checks missed the slew at
+clock tree pins of FE (64.5 ps at SS) and of the top (82.4 ps at SS) and
+ROW's register skew (36.7 ps at SS against 35 ps). Release run R took
+three `make` invocations on one build folder, and the top's 1.00 ns round
+was built again at 6c77cb6 with a 10 ps setup margin.
 
 Release 1.4 was commit a2296ac (release run L, run 23, 10,960 s); at it
 the project's checks missed FE's utilization (68.8% against 58%), and its
